@@ -86,3 +86,10 @@ min = 500
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 12
+
+# outline frozen with the RTL: a 210.6 x 157.95 um core (4:3) at 50% starting utilization,
+# in a 214.92 x 162.27 um die
+[[goal]]
+figure = "die_area_um2"
+min = 34874
+max = 34876
