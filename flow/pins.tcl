@@ -74,7 +74,7 @@ lappend names csr_ack
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend names "csr_rdata\[$bit\]"
 }
-lappend names reg_clk reg_rst_n
+lappend names reg_rst_n
 spread_pins $names M5 north 8.0 56.0
 
 # Scan ports between the register port and the middle
@@ -84,7 +84,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 spread_pins $names M5 north 60.0 80.0
 
-# core_clk at the middle of the north edge, core_rst_n beside it
+# Find the M7 track nearest a point, one track past a reserved one
+# Every fourth M7 track from the first is kept free for the chip's routing, and the power grid's stacks
+# land two tracks past a reserved one, so a clock port on the track after a reserved one meets neither.
+proc clock_track {x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
+  set best ""
+  set index 0
+  foreach track [$grid getGridX] {
+    set along [expr {$track / double($dbu)}]
+    if {$index % 4 == 1 && ($best eq "" || abs($along - $x) < abs($best - $x))} {
+      set best $along
+    }
+    incr index
+  }
+  return $best
+}
+
+# core_clk on M7 at the middle of the north edge, core_rst_n beside it
+# Both clock ports enter on M7, so that the nets from the ports to the tree's root buffers are trunk
+# wiring on M6 and M7 from the edge on.
 set middle [expr {($core_left + $core_right) / 2.0}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle $die_top] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M7 -location [list [clock_track $middle] $die_top] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$middle - 4.0}] $die_top] -force_to_die_boundary
+
+# reg_clk on M7 just east of the register port
+place_pin -pin_name reg_clk -layer M7 -location [list [clock_track 57.0] $die_top] -force_to_die_boundary
