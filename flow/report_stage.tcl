@@ -15,8 +15,13 @@ set_propagated_clock [all_clocks]
 
 # Estimate or extract the parasitics
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# The extraction reaches the timer only through a SPEF file, read at each corner.
 if {$::env(STAGE_PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $::env(REPORT_FILE)].spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 } else {
   estimate_parasitics -placement
 }
