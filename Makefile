@@ -48,12 +48,14 @@ MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/con
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
 MIN_CLK_ROUTING_LAYER := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/config.mk)
 export DESIGN_NAME NUM_CORES CHECK_LIB_FILES FAST_CHECK_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES) $(FLOW_NETLIST_ARGS) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
+  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES) $(FLOW_NETLIST_ARGS) DONT_USE_CELLS="$(DONT_USE)"
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
+ECO_FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: all synth floorplan place equivalence early picture check-floorplan check-floorplan-case check-flow-cases clean FORCE
-.PHONY: cts route final gds signoff check-yield check-yield-case check-clock check-clock-case check-slvt check-slvt-case routed-picture
+.PHONY: hold-report cts route eco final gds signoff check-yield check-yield-case check-clock check-clock-case check-slvt check-slvt-case routed-picture
 .DEFAULT_GOAL := all
 all: check-floorplan
 
@@ -189,10 +191,13 @@ FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR := $(BUILD)/signoff_full
 CTS_DEF := $(CTS_DIR)/$(DESIGN_NAME).def
 ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_NAME).def
+ECO_DIR := $(BUILD)/eco
+ECO_DEF := $(ECO_DIR)/$(DESIGN_NAME).def
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
-CTS_SCRIPTS := flow/config.mk flow/yield_rules.tcl flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
+CTS_SCRIPTS := flow/config.mk flow/yield_rules.tcl flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_stitch.tcl flow/port_hold.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/yield_rules.tcl flow/route_prepare.tcl tools/clock_routing.tcl
+ECO_SCRIPTS := flow/config.mk flow/hold_eco.tcl flow/route_prepare.tcl flow/yield_rules.tcl tools/clock_routing.tcl
 FINAL_SCRIPTS := flow/config.mk flow/final_prepare.tcl
 STAGE_SCRIPTS := flow/report_stage.tcl flow/write_views.tcl scripts/clock_report.tcl
 
@@ -210,8 +215,11 @@ $(STAMPS)/cts.sha: $(PLACED_DEF) FORCE
 $(STAMPS)/route.sha: $(CTS_DEF) FORCE
 	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)
 
-$(STAMPS)/final.sha: $(ROUTED_DEF) FORCE
-	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)
+$(STAMPS)/eco.sha: $(ROUTED_DEF) FORCE
+	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(ECO_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)
+
+$(STAMPS)/final.sha: $(ECO_DEF) FORCE
+	$(call stamp,$(ECO_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)
 
 # Time a stage in both modes at SS and FF
 # $(1) database, $(2) parasitics (placement or extracted), $(3) report stem, $(4) extra settings
@@ -256,7 +264,24 @@ $(ROUTED_DEF): $(STAMPS)/route.sha
 	  printf "route: global route fit for detailed routing (no edge short of tracks, setup %.1f ps)\n", wns }' \
 	  $(ROUTE_DIR)/global_route.func.rpt
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
+	$(call stage_report,$(FLOW_RESULTS)/5_route.odb,extracted,$(ROUTE_DIR)/route)
 	STAGE_DB=$(FLOW_RESULTS)/5_route.odb VIEW_DEF=$@.new $(PNR) flow/write_views.tcl >> $(ROUTE_DIR)/write_views.log 2>&1
+	mv $@.new $@
+
+# Hold ECO on the routed layout
+# The repair reads the extracted wires, routes the nets it changed and writes the database that the
+# final stage reads. It always starts from the routed database as the router left it.
+eco: $(ECO_DEF)
+$(ECO_DEF): $(STAMPS)/eco.sha
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	ECO_DB_IN=$(FLOW_RESULTS)/5_route_routed.odb ECO_DB_OUT=$(FLOW_RESULTS)/5_route.odb ECO_SDC=$(FUNC_SDC) \
+	  ECO_SPEF=$(ECO_DIR)/routed.spef ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt ECO_DONT_USE="$(DONT_USE)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(PNR) flow/hold_eco.tcl > $(ECO_DIR)/hold_eco.log 2>&1 || { tail -20 $(ECO_DIR)/hold_eco.log; exit 1; }
+	grep -h "^hold eco: " $(ECO_DIR)/hold_eco.log
+	$(call stage_report,$(FLOW_RESULTS)/5_route.odb,extracted,$(ECO_DIR)/eco)
+	STAGE_DB=$(FLOW_RESULTS)/5_route.odb VIEW_DEF=$@.new $(PNR) flow/write_views.tcl > $(ECO_DIR)/write_views.log 2>&1
 	mv $@.new $@
 
 # Final report, extraction and the GDS merge
@@ -270,6 +295,19 @@ $(FINAL_DEF): $(STAMPS)/final.sha
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(FLOW_RESULTS)/6_final.def $@
 $(FINAL_GDS): $(FINAL_DEF)
+
+# Hold slack and hold buffers by endpoint class
+# HOLD_DB is a stage's database, HOLD_PARASITICS placement, global_routing, extracted or a SPEF file, and
+# HOLD_COMPARE=1 adds the difference between them and placement estimates on the same database.
+HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_PARASITICS ?= extracted
+HOLD_REPORT ?= $(BUILD)/hold/hold.rpt
+hold-report:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	STAGE_DB=$(HOLD_DB) STAGE_SDC=$(FUNC_SDC) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_COMPARE=$(HOLD_COMPARE) \
+	  REPORT_FILE=$(HOLD_REPORT) $(PNR) flow/report_hold.tcl > $(basename $(HOLD_REPORT)).log 2>&1 \
+	  || { tail -20 $(basename $(HOLD_REPORT)).log; exit 1; }
+	cat $(HOLD_REPORT)
 
 # Yield rules on the routed layout
 check-yield: $(FINAL_DEF)
@@ -341,7 +379,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST); then \
+	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
 	    if grep -q "^$$check\b" signoff/pending 2>/dev/null; then \
 	      echo "signoff: $$check missed, listed in signoff/pending"; \
 	    else \
@@ -353,7 +391,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(FLOOR_DIR) $(PLACE_DIR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/equivalence.pass $(BUILD)/early $(CASE_DIR)
-	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(SIGNOFF_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SIGNOFF_DIR)
 
 # Bench, coverage and mutants through sign-off's function checks
 function-checks:

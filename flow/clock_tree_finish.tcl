@@ -109,6 +109,12 @@ dict for {name mterms} $macro_pins {
   puts [format "clock tree: %s on %s under %s" $name $buffer_name [$parent getName]]
 }
 
+# Stitch the chains again along the leaf nets
+# Consecutive flip-flops of a chain now share a leaf buffer or clock gate wherever the chain lengths
+# allow, so that most links see no skew and need no hold buffer.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+detailed_placement
+
 # Read the constraints again against the built tree
 # Port budgets count from the mean clock arrival, which exists only now. scan_en is left free in the flow,
 # so that the shift paths between scan flip-flops get hold repair as well.
@@ -125,6 +131,14 @@ unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Keep the tree before repair for the hold report
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+
+# Delay the input ports that miss hold
+source [file join [file dirname [info script]] port_hold.tcl]
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper

@@ -59,9 +59,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export TIMING_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
-# Hold is repaired on estimated wires, which read the fast corner's hold up to 35 ps better than the
-# extracted layout does at the SRAM inputs and the ports.
-export HOLD_SLACK_MARGIN = 40
+# Hold is repaired on estimates at a 10 ps margin, which covers the estimates' error at most endpoints of
+# every class (runs/hold-02), and once more on the extracted routed layout by the hold ECO.
+export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_MARGIN = 8
+# Input ports that miss hold get delay cells once, on the port net, ahead of their fanout.
+export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export PORT_HOLD_TARGET = 15
+export PORT_SETUP_FLOOR = 200
 export SKIP_REPORT_METRICS = 1
 
 # Routing

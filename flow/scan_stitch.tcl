@@ -88,6 +88,37 @@ proc serpentine {insts band} {
   return [lmap entry [lsort -integer -index 0 $sorted] { lindex $entry 2 }]
 }
 
+# Sort flip-flops by the net on their clock pin, the groups along the serpentine
+# Flip-flops on one clock net follow each other, so that a link between them sees no skew but that of
+# the net's own wire. Before the tree a group is a clock gate's output or the clock port, after it a leaf
+# buffer's or a clock gate's output net.
+proc clock_order {insts band} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $along $members]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [lindex $entry 2] $band]
+  }
+  return $ordered
+}
+
 # Collect the scan flip-flops by clock
 set clock_of {}
 set core_flops {}
@@ -110,7 +141,7 @@ puts "scan chains: [llength $core_flops] core_clk and [llength $reg_flops] reg_c
 # Chains 0 to 6 hold core_clk flip-flops. Chain 7 holds the rest of them, a lockup latch and then every
 # reg_clk flip-flop, so that it crosses clocks once. Lengths differ by one at most.
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set ordered [serpentine $core_flops $band]
+set ordered [clock_order $core_flops $band]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
@@ -136,14 +167,16 @@ if {$start != [llength $ordered]} {
 # Insert the lockup latch
 # DLLx1 is open while core_clk is low, so the last core_clk flip-flop's data reach the first reg_clk
 # flip-flop half a cycle late, which holds it through the shared shift edge.
-set last_core [lindex $chains end end]
-set lockup [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] scan_lockup_7]
+set lockup [$block findInst scan_lockup_7]
+if {$lockup eq "NULL"} {
+  set lockup [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] scan_lockup_7]
+  [$lockup findITerm CLK] connect [[$block findBTerm core_clk] getNet]
+}
 lassign [[lindex $reg_flops 0] getLocation] x y
 $lockup setLocation $x $y
 $lockup setPlacementStatus PLACED
-[$lockup findITerm CLK] connect [[$block findBTerm core_clk] getNet]
 set chain_7 [lindex $chains end]
-lappend chain_7 $lockup {*}[serpentine $reg_flops $band]
+lappend chain_7 $lockup {*}[clock_order $reg_flops $band]
 lset chains end $chain_7
 
 # Keep chain ends off synchronizer first stages
@@ -186,8 +219,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set driver $iterm
     }
   }
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "" && [string match scan_out_buffer_* [[$driver getInst] getName]]} {
     set buffer [$driver getInst]
+    lassign [[lindex $chains $chain end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   } else {
     if {$driver ne ""} {
       $driver disconnect
@@ -206,25 +242,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chains: chain $chain has $flops flip-flops, [[lindex $chains $chain 0] getName] to [[lindex $chains $chain end] getName]"
 }
 
-# Remove tie cells left without loads
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set used 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      set used 1
+# Remove tie cells and buffers left without loads
+# Stitching again after the tree leaves the buffers that earlier repairs put on the old links driving
+# nothing.
+proc has_loads {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIE|BUF|INV)} $master] || [[$inst getMaster] getType] ne "CORE"} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
     }
-  }
-  if {!$used} {
+    if {$output eq "" || ([$output getNet] ne "NULL" && [has_loads [$output getNet]])} continue
+    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isOutputSignal]} {
-        $iterm disconnect
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      $iterm disconnect
+      if {[$iterm isOutputSignal]} {
         odb::dbNet_destroy $net
       }
     }
     odb::dbInst_destroy $inst
+    incr removed
   }
 }
 
