@@ -275,14 +275,18 @@ $(FINAL_GDS): $(FINAL_DEF)
 check-yield: $(FINAL_DEF)
 	$(PYTHON) scripts/yield_report --def $(FINAL_DEF) --lef $(LEF_FILES) --report $(FINAL_DIR)/yield_rules.rpt
 
-# A clock trunk on M4, an unpadded scan flip-flop and a wire on a reserved M7 track must each be caught
+# A clock trunk on M4, a trunk that drops to M5 between its pins, an unpadded scan flip-flop and a wire on a
+# reserved M7 track must each be caught. The dropped trunk must show its M5 wire and two vias and nothing of
+# the via stacks at its pins.
 check-yield-case:
 	@mkdir -p $(CASE_DIR)
 	@$(PYTHON) scripts/yield_report --def tests/cases/yield_rules_broken.def --lef $(LEF_FILES) \
 	  --report $(CASE_DIR)/yield_rules.rpt > $(CASE_DIR)/yield_rules.log 2>&1; status=$$?; cat $(CASE_DIR)/yield_rules.log; \
-	if [ $$status -eq 1 ] && grep -q "^clock_layers_violations 1" $(CASE_DIR)/yield_rules.rpt \
-	  && grep -q "^cell_padding_violations 2" $(CASE_DIR)/yield_rules.rpt \
-	  && grep -q "^reserved_m7_tracks_violations 1" $(CASE_DIR)/yield_rules.rpt; then \
+	if [ $$status -eq 1 ] && grep -q "^clock_layers_violations 2$$" $(CASE_DIR)/yield_rules.rpt \
+	  && grep -q "clock net clk_trunk .* has 1 shape off" $(CASE_DIR)/yield_rules.rpt \
+	  && grep -q "clock net clk_jog .* has 3 shapes off .*: M5 wire (9.000 10.960) - (9.300 10.960)," $(CASE_DIR)/yield_rules.rpt \
+	  && grep -q "^cell_padding_violations 2$$" $(CASE_DIR)/yield_rules.rpt \
+	  && grep -q "^reserved_m7_tracks_violations 1$$" $(CASE_DIR)/yield_rules.rpt; then \
 	  echo "check-yield-case: the report caught each broken rule, as it must"; \
 	else \
 	  echo "check-yield-case: the report missed a broken rule"; exit 1; \

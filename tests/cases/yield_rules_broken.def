@@ -1,4 +1,4 @@
-# Layout case: a clock trunk on M4, a scan flip-flop hemmed in on both sides, a strap on a reserved M7 track, mostly SLVT cells
+# Layout case: a clock trunk on M4, a trunk that drops to M5 between its pins, a scan flip-flop hemmed in on both sides, a strap on a reserved M7 track, mostly SLVT cells
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -11,7 +11,7 @@ TRACKS X 16 DO 312 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 312 STEP 64 LAYER M7 ;
 TRACKS X 60 DO 416 STEP 48 LAYER M6 ;
 TRACKS Y 16 DO 312 STEP 64 LAYER M6 ;
-COMPONENTS 7 ;
+COMPONENTS 9 ;
     - u_buf_l BUFx2_ASAP7_75t_SL + PLACED ( 810 1080 ) N ;
     - u_flop_a SDFHx1_ASAP7_75t_SL + PLACED ( 1080 1080 ) N ;
     - u_buf_r BUFx2_ASAP7_75t_SL + PLACED ( 2430 1080 ) N ;
@@ -19,6 +19,8 @@ COMPONENTS 7 ;
     - u_inv INVx1_ASAP7_75t_R + PLACED ( 10044 1080 ) N ;
     - u_root BUFx4_ASAP7_75t_SL + PLACED ( 5400 5400 ) N ;
     - u_leaf BUFx4_ASAP7_75t_SL + PLACED ( 14958 5400 ) N ;
+    - u_mid BUFx4_ASAP7_75t_SL + PLACED ( 5400 10800 ) N ;
+    - u_far BUFx4_ASAP7_75t_SL + PLACED ( 14958 10800 ) N ;
 END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
@@ -31,7 +33,7 @@ SPECIALNETS 1 ;
       + ROUTED M7 32 + SHAPE STRIPE ( 272 0 ) ( 272 20000 )
       NEW M7 32 + SHAPE STRIPE ( 400 0 ) ( 400 20000 ) ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
     - clk ( PIN clk ) ( u_root A ) + USE CLOCK
       + ROUTED M7 ( 1936 19984 ) ( * 5552 )
       NEW M6 ( 1936 5552 ) ( 5600 * ) ;
@@ -40,5 +42,22 @@ NETS 3 ;
     - clk_leaf ( u_leaf Y ) ( u_flop_a CLK ) ( u_flop_c CLK ) + USE CLOCK
       + ROUTED M3 ( 15100 5532 ) ( * 1212 )
       NEW M2 ( 1500 1212 ) ( 15100 * ) ;
+    - clk_jog ( u_mid Y ) ( u_far A ) + USE CLOCK
+      + ROUTED M6 ( 5748 10960 ) ( 9000 * )
+      NEW M5 ( 9000 10960 ) ( 9300 * )
+      NEW M6 ( 9300 10960 ) ( 15033 * )
+      NEW M4 ( 14985 10960 ) ( 15033 * )
+      NEW M5 ( 9000 10960 ) VIA56
+      NEW M5 ( 9300 10960 ) VIA56
+      NEW M1 ( 5748 10960 ) VIA12
+      NEW M2 ( 5748 10960 ) VIA23
+      NEW M3 ( 5748 10960 ) VIA34
+      NEW M4 ( 5748 10960 ) VIA45
+      NEW M5 ( 5748 10960 ) VIA56
+      NEW M1 ( 14985 10960 ) VIA12
+      NEW M2 ( 14985 10960 ) VIA23
+      NEW M3 ( 14985 10960 ) VIA34
+      NEW M4 ( 15033 10960 ) VIA45
+      NEW M5 ( 15033 10960 ) VIA56 ;
 END NETS
 END DESIGN
