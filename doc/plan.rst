@@ -427,8 +427,8 @@ descriptor, through a core reset.
 Clocks and scan
 ---------------
 
-``core_clk`` enters at the middle of the north edge, on M5. Its trunks route on M6 and M7, over the slot rows,
-to taps spread over the block, and the clock gates stand at the taps. The tree reaches 15,836
+``core_clk`` enters at the middle of the north edge, on M5. Its trunks route on M6 and M7 over the slot rows
+and spread over the block, and the clock gates hang on the tree's leaf buffers. The tree reaches 15,836
 flip-flops and the 22 macros. The clock targets are measured at SS over every flip-flop and macro clock pin by
 ``scripts/clock_report.tcl``, because sign-off's own clock figures leave out the macros' pins.
 
@@ -454,6 +454,47 @@ If the entry gates still break the skew budget, each FIFO falls back to a single
 The SRAM clock pins are taken off the net before clock tree synthesis and hung on the register tree after
 it, at leaf level, so that each macro is clocked within the skew budget of the flip-flops it talks to.
 ``reg_clk`` gets a small tree of its own under the same layer rule.
+
+The routed tree does not end its trunks at taps with one gate each. The tree builder makes one tree from the
+``core_clk`` port and hangs the 105 gates on 14 of its leaf buffers, four or five buffers below the port.
+Each gate drives a tree of its own, one or two buffers deep, to its flip-flops. The 7,400 flip-flops without
+a gate and the 22 macro clock pins hang six to eight buffers below the port on the same tree, balanced
+against the gated branches. The first part of the budget is therefore measured from the port to each gate's
+clock input, and the second from there to each gated flip-flop. ``scripts/clock_report.tcl`` reports both
+parts and the ungated pins apart, at SS with extracted parasitics and without derates.
+
+.. list-table:: Clock split on the routed layout of runs/signoff-01 (commit 142266f)
+   :header-rows: 1
+
+   * - Part
+     - Pins
+     - Budget
+     - Measured
+   * - port to clock gate inputs
+     - 105 gates
+     - at most 230 ps
+     - 157.4 to 207.4 ps, spread 49.9 ps
+   * - gate clock input to gated flip-flop
+     - 8,352 flip-flops
+     - at most 100 ps
+     - 55.3 to 102.9 ps, spread 47.6 ps
+   * - port to gated flip-flop
+     - 8,352 flip-flops
+     - at most 350 ps
+     - 247.2 to 265.2 ps, spread 18.1 ps
+   * - port to ungated flip-flop
+     - 7,400 flip-flops
+     - at most 350 ps
+     - 245.6 to 268.4 ps, spread 22.7 ps
+   * - port to SRAM clock pin
+     - 22 macros
+     - at most 350 ps
+     - 243.5 to 258.9 ps, spread 15.4 ps
+
+The second part misses its budget by 2.9 ps. The worst case is behind an output buffer entry gate
+(``u_release.output_entry[1]``), whose clock input the tree reaches among the earliest, at 159.1 ps. The
+tree builder pads the tree below that gate to balance it. The first part is 22.6 ps inside its budget, and
+the whole insertion delay stays within the 330 ps planned, with 24.8 ps of skew over all pins.
 
 Every flip-flop except the reset synchronizers' is swapped for ``SDFH`` after the floorplan and stitched by
 location after global placement into eight chains, from ``scan_in[k]`` to ``scan_out[k]``, that differ by
