@@ -331,8 +331,9 @@ check-slvt-case:
 # Picture of the routed layout, committed under runs/
 routed-picture: runs/routed_layout.png
 runs/routed_layout.png: $(FINAL_DEF) flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIRES=1 \
-	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_ROUTED=1 \
+	  openroad -gui -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }
 
 # Whole sign-off, then the project's own checks
 # The reset check and the scan shift run take the routed netlist.

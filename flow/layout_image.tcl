@@ -8,21 +8,75 @@ foreach vt {L R SL} {
 read_lef $platform/fakeram7_256x34.lef
 read_lef $platform/fakeregfile_128x64.lef
 read_def $::env(IMAGE_DEF)
+file delete -force $::env(IMAGE_FILE)
 
-# Show cells, macros, pins and the M9 straps
-# With IMAGE_WIRES set, show the signal and clock wiring on M4 to M7 in place of the supply straps.
-set hidden {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8}
-if {[info exists ::env(IMAGE_WIRES)]} {
-  set hidden {M1 M2 M3 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
-}
-set options {}
-foreach layer $hidden {
-  lappend options -display_option [list "Layers/$layer" false]
-}
-if {[info exists ::env(IMAGE_WIRES)]} {
-  lappend options -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}
-  lappend options -display_option {"Instances/Physical/Fill cell" false}
-} else {
+if {![info exists ::env(IMAGE_ROUTED)]} {
+  # Show cells, macros, pins and the M9 straps
+  set options {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list "Layers/$layer" false]
+  }
   lappend options -display_option {"Nets/Signal" false}
+  save_image -width 1000 {*}$options $::env(IMAGE_FILE)
+} else {
+  # Require the GUI
+  # Colours, highlights and the selection live in the display controls, which exist only in the GUI
+  # (openroad -gui, offscreen).
+  if {![gui::enabled]} {
+    error "layout picture: the routed picture must be drawn with openroad -gui"
+  }
+  set block [ord::get_db_block]
+
+  # Hide the wiring but the M9 straps
+  # The straps are drawn at their full 1.6 um in a pale colour, so that the clock trunks read over them.
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M9" visible true
+  gui::set_display_controls "Layers/M9" color "#7888a8"
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+
+  # Highlight the clock trunks in red
+  # A trunk is a clock net that reaches no flip-flop, latch or macro clock pin, as in the yield rules.
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]] && $pin eq "CLK"} {
+        set leaf 1
+      } elseif {[$master isBlock] && [string match *clk $pin]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      gui::highlight_net [$net getName] 4
+      incr trunks
+    }
+  }
+  puts "layout picture: $trunks clock trunks highlighted"
+
+  # Outline the SRAMs
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      gui::selection_add_inst [$inst getName]
+      incr macros
+    }
+  }
+  puts "layout picture: $macros SRAMs outlined"
+  if {$trunks == 0 || $macros == 0} {
+    error "layout picture: found $trunks clock trunks and $macros SRAMs"
+  }
+
+  # Draw the whole die
+  # Without an area the offscreen GUI has no view to draw.
+  set die [$block getDieArea]
+  set microns [$block getDbUnitsPerMicron]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $microns}}]
+  save_image -area $area -width 1000 $::env(IMAGE_FILE)
 }
-save_image -width 1000 {*}$options $::env(IMAGE_FILE)
+if {![file exists $::env(IMAGE_FILE)]} {
+  error "layout picture: $::env(IMAGE_FILE) was not written"
+}
