@@ -679,12 +679,13 @@ Pins stand on the die edge, on the preferred-direction layer of the edge, and of
      - 100
      - west of the slot block, about 68 um, and the middle of the edge for ``core_clk``
      - 0.68 um
-     - M5
+     - M5, clock ports M7
 
 The east edge is the tightest. Its 322 pins take every third M4 track, which leaves two free tracks between
-neighbouring pins for pin access. The clock pins are on M5, so the clock nets leave their pins with a short
-step below M6, which the rule report accepts as pin access up to 0.75 um. Clock pins on M7 would remove that
-exception and are not yet in the flow.
+neighbouring pins for pin access. ``core_clk`` and ``reg_clk`` enter on M7, on the track after a reserved
+track, so each clock net is on the trunk layers from the edge on. The rule report accepts a clock trunk's
+shape below M6 only within 0.5 um of a pin shape of a cell on that net. That distance covers the via stack
+from a pin under one of the M6 strap pairs (0.672 um tall) to the first free M6 track beside it.
 
 Yield rules
 -----------
