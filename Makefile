@@ -330,13 +330,15 @@ runs/routed_layout.png: $(FINAL_DEF) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIRES=1 \
 	  openroad -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1
 
+include flow/views.mk
+
 # Whole sign-off, then the project's own checks
 # The reset check and the scan shift run take the routed netlist.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 # Every check runs. A missed one fails the target unless signoff/pending lists its key.
 OWN_CHECKS := check-floorplan check-yield check-clock check-slvt xcheck scan-shift
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR)
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
