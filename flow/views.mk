@@ -24,7 +24,7 @@ define views_run
 	$(3) FLOW_HOME=$(FLOW_HOME) $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
-.PHONY: views views-clean
+.PHONY: views views-check check-lef-pins-case views-clean
 views: $(VIEWS)
 
 # GDS of the merged layout
@@ -68,6 +68,64 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_DIR)
 	$(call views_run,flow/write_constraints_view.tcl,$(VIEWS_LOGS)/write_constraints_view_$*.log,VIEW_DB=$(VIEWS_DB) \
 	  VIEW_LIB_FILES="$(CHECK_LIB_FILES)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef VIEW_MODE_SDC=$< VIEW_SDC=$@.new)
 	mv $@.new $@
+
+# Read each view back with the tool that the chip uses for it
+# A read-back fails on an error, or on a warning printed while it reads the views, between its two marker
+# lines. The kit's own warnings come before the first. In shift mode the timer leaves the core_clk
+# registers untimed, because their clock gates have the test enable held at 1, so the port paths timed
+# there are on reg_clk.
+# $(1) command, $(2) log
+define views_read_back
+	$(1) > $(2) 2>&1 || { grep "^read-back: \|rror" $(2) | tail -20; exit 1; }
+	@if sed -n '/^read-back: reading the views/,/^read-back: views read/p' $(2) | grep -i "warning\|error"; then \
+	  echo "views-check: warnings while reading the views, see $(2)"; exit 1; \
+	fi
+	@grep -q "^read-back: views read" $(2) || { echo "views-check: $(2) does not show the views read"; exit 1; }
+	@grep "^read-back: " $(2) | grep -v "reading the views\|views read"
+endef
+
+STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
+views-check: $(VIEWS)
+	$(PYTHON) scripts/check_lef_pins --lef $(VIEWS_LEF) --def $(FINAL_DEF)
+	$(call views_read_back,TECH_LEF=$(VIEWS_TECH_LEF) VIEW_LEF=$(VIEWS_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_TOP_DEF=$(VIEWS_LOGS)/top.def VIEW_TOP_DRC=$(VIEWS_LOGS)/top_drc.rpt \
+	  $(PNR) flow/check_abstract.tcl,$(VIEWS_LOGS)/check_abstract.log)
+	$(call views_read_back,VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib VIEW_TOP_NETLIST=$(VIEWS_LOGS)/top_ss.v \
+	  $(STA) flow/check_timing_view.tcl,$(VIEWS_LOGS)/check_timing_view_ss.log)
+	$(call views_read_back,VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib VIEW_TOP_NETLIST=$(VIEWS_LOGS)/top_ff.v \
+	  $(STA) flow/check_timing_view.tcl,$(VIEWS_LOGS)/check_timing_view_ff.log)
+	$(call views_read_back,VIEW_LIB_FILES="$(CHECK_LIB_FILES)" VIEW_NETLIST=$(VIEWS_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	  VIEW_INPUT=in0_valid VIEW_OUTPUT=out_valid $(STA) flow/check_netlist_view.tcl,$(VIEWS_LOGS)/check_netlist_view_ss_func.log)
+	$(call views_read_back,VIEW_LIB_FILES="$(FAST_CHECK_LIB_FILES)" VIEW_NETLIST=$(VIEWS_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	  VIEW_INPUT=in0_valid VIEW_OUTPUT=out_valid $(STA) flow/check_netlist_view.tcl,$(VIEWS_LOGS)/check_netlist_view_ff_func.log)
+	$(call views_read_back,VIEW_LIB_FILES="$(CHECK_LIB_FILES)" VIEW_NETLIST=$(VIEWS_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef VIEW_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
+	  VIEW_INPUT=csr_req VIEW_OUTPUT="scan_out[7]" $(STA) flow/check_netlist_view.tcl,$(VIEWS_LOGS)/check_netlist_view_ss_shift.log)
+	$(call views_read_back,VIEW_LIB_FILES="$(CHECK_LIB_FILES)" VIEW_NETLIST=$(VIEWS_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib \
+	  $(STA) flow/check_clock_insertion.tcl,$(VIEWS_LOGS)/check_clock_insertion_ss.log)
+	$(call views_read_back,VIEW_LIB_FILES="$(FAST_CHECK_LIB_FILES)" VIEW_NETLIST=$(VIEWS_NETLIST) \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef VIEW_LIBERTY=$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib \
+	  $(STA) flow/check_clock_insertion.tcl,$(VIEWS_LOGS)/check_clock_insertion_ff.log)
+	@echo "views-check: every view was read back without a fault"
+
+# A LEF with one pin moved and one on the wrong layer must fail the pin check on exactly those two
+check-lef-pins-case: $(VIEWS_LEF) $(FINAL_DEF)
+	@mkdir -p $(CASE_DIR)
+	sed -f tests/cases/lef_pins_broken.sed $(VIEWS_LEF) > $(CASE_DIR)/lef_pins_broken.lef
+	@test "$$(diff $(VIEWS_LEF) $(CASE_DIR)/lef_pins_broken.lef | grep -c '^>')" = 2 \
+	  || { echo "check-lef-pins-case: the edit did not change exactly two lines of the LEF"; exit 1; }
+	@$(PYTHON) scripts/check_lef_pins --lef $(CASE_DIR)/lef_pins_broken.lef --def $(FINAL_DEF) \
+	  > $(CASE_DIR)/lef_pins.log 2>&1; status=$$?; cat $(CASE_DIR)/lef_pins.log; \
+	if [ $$status -eq 1 ] && grep -q "^  pin out_valid: moved on M4" $(CASE_DIR)/lef_pins.log \
+	  && grep -q "^  pin csr_req: .* on M4 in the LEF, on M5 in the DEF" $(CASE_DIR)/lef_pins.log \
+	  && grep -q "^FAIL: 2 differences" $(CASE_DIR)/lef_pins.log; then \
+	  echo "check-lef-pins-case: the check failed on the moved pin and the pin on the wrong layer, as it must"; \
+	else \
+	  echo "check-lef-pins-case: the check did not fail on exactly the two broken pins"; exit 1; \
+	fi
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
