@@ -92,31 +92,39 @@ proc load_parasitics {kind} {
   }
 }
 
-# Follow a hold buffer forward through buffers to the pins it serves
-proc served_pins {inst} {
-  set pins {}
-  set pending [list $inst]
-  for {set guard 0} {[llength $pending] > 0 && $guard < 64} {incr guard} {
-    set current [lindex $pending 0]
+# Follow a hold buffer forward to the endpoints it serves
+# Buffers and hold cells are passed through first. Where they end on a gate's input, the search goes on
+# through the gate's outputs, a few levels deep, until it meets an endpoint.
+proc served_endpoints {inst endpoints} {
+  set found {}
+  set pending [list [list $inst 0]]
+  set seen {}
+  while {[llength $pending] > 0 && [llength $found] == 0} {
+    lassign [lindex $pending 0] current depth
     set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$current getName]] || $depth > 8} continue
+    dict set seen [$current getName] 1
     foreach iterm [$current getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set next [$load getInst]
-        if {[regexp {^(BUF|HB)} [[$next getMaster] getName]] && [regexp {^(hold|rebuffer|load_slew)} [$next getName]]} {
-          lappend pending $next
+        set pin [string map {\\ ""} "[$next getName]/[[$load getMTerm] getName]"]
+        if {[dict exists $endpoints $pin]} {
+          lappend found $pin
         } else {
-          lappend pins [string map {\\ ""} "[$next getName]/[[$load getMTerm] getName]"]
+          lappend pending [list $next [expr {$depth + 1}]]
         }
       }
       foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
+        if {[dict exists $endpoints [$bterm getName]]} {
+          lappend found [$bterm getName]
+        }
       }
     }
   }
-  return $pins
+  return $found
 }
 
 # Time the stage
@@ -134,14 +142,17 @@ if {$compare} {
 # Count hold buffers by the class they serve
 set buffers {}
 set unclassed 0
+set port_cells 0
 foreach inst [$block getInsts] {
+  if {[string match port_hold* [$inst getName]]} {
+    incr port_cells
+    continue
+  }
   if {![string match hold* [$inst getName]]} continue
   set class ""
-  foreach pin [served_pins $inst] {
-    if {[dict exists $measured $pin]} {
-      set class [lindex [dict get $measured $pin] 0]
-      break
-    }
+  set pins [served_endpoints $inst $measured]
+  if {[llength $pins] > 0} {
+    set class [lindex [dict get $measured [lindex $pins 0]] 0]
   }
   if {$class eq ""} {
     incr unclassed
@@ -191,4 +202,5 @@ foreach class $classes {
     [expr {$delta_count == 0 ? "-" : [format %.1f [expr {$delta_sum / $delta_count}]]}]]
 }
 puts $report "hold_buffers_unclassed $unclassed"
+puts $report "port_delay_cells $port_cells"
 close $report
