@@ -427,7 +427,7 @@ descriptor, through a core reset.
 Clocks and scan
 ---------------
 
-``core_clk`` enters at the middle of the north edge, on M5. Its trunks route on M6 and M7 over the slot rows
+``core_clk`` enters at the middle of the north edge, on M7. Its trunks route on M6 and M7 over the slot rows
 and spread over the block, and the clock gates hang on the tree's leaf buffers. The tree reaches 15,836
 flip-flops and the 22 macros. The clock targets are measured at SS over every flip-flop and macro clock pin by
 ``scripts/clock_report.tcl``, because sign-off's own clock figures leave out the macros' pins.
@@ -496,9 +496,12 @@ The second part misses its budget by 2.9 ps. The worst case is behind an output 
 tree builder pads the tree below that gate to balance it. The first part is 22.6 ps inside its budget, and
 the whole insertion delay stays within the 330 ps planned, with 24.8 ps of skew over all pins.
 
-Every flip-flop except the reset synchronizers' is swapped for ``SDFH`` after the floorplan and stitched by
-location after global placement into eight chains, from ``scan_in[k]`` to ``scan_out[k]``, that differ by
-at most one flip-flop in length. That is about 1,580 flip-flops a chain. The ``reg_clk`` flip-flops close
+Every flip-flop except the reset synchronizers' is swapped for ``SDFH`` after the floorplan and stitched
+after global placement into eight chains, from ``scan_in[k]`` to ``scan_out[k]``, that differ by at most one
+flip-flop in length. That is about 1,980 flip-flops a chain. The flip-flops are ordered by the net on their
+clock pins, and the groups follow a serpentine over the core. Once the tree is built the chains are stitched
+again in the same way, so that consecutive flip-flops share a leaf buffer or clock gate and a link between
+them meets hold without a buffer. The ``reg_clk`` flip-flops close
 chain 7 behind a lockup latch (``DLLx1_ASAP7_75t_L``) clocked by ``core_clk``. The two stages of each
 synchronizer stand next to each other in their chain, so that a first stage drives nothing but its second
 stage, and no chain ends on a first stage. The scan flip-flop has only an inverted output, so the chains
@@ -798,6 +801,12 @@ window test, the release decision and the increment of the expected sequence.
    * - SLVT share of standard cells
      - at most 28%
      - 1.0% after global placement (runs/place-02), 1.2% routed (runs/signoff-01)
+
+Hold is repaired after the tree and after global routing at a 10 ps margin on estimated wires, and once more
+on the routed layout with its extracted parasitics, at 8 ps, in a scripted ECO that routes the changed nets
+again. Each input port that misses hold gets its delay cells once, on the port net ahead of its fanout, so
+that the six FIFO entries of an ingress bit share them. runs/hold-02 gives the hold buffers by class of
+endpoint.
 
 The placed slack is a screen for logic depth before repair. With propagated clocks, extracted parasitics and
 both modes at SS, TT and FF, the routed design has +166.9 ps of setup and +14.5 ps of hold slack at its worst
