@@ -44,11 +44,12 @@ foreach mterm [$master getMTerms] {
     puts "read-back: supply pin [$mterm getName] with [join [lmap {layer count} $layers {string cat "$count on $layer"}] {, }]"
   }
 }
+# Only the two clock ports stand on M7
 set off_layers [lsearch -all -inline -not -regexp $centres {^M[45] }]
-if {[llength $off_layers] > 0} {
-  error "read-back: signal pin shapes off M4 and M5: [lrange $off_layers 0 4]"
+if {[llength $off_layers] != 2 || [llength [lsearch -all -regexp $off_layers {^M7 }]] != 2} {
+  error "read-back: signal pin shapes off M4 and M5 other than the two clock ports on M7: [lrange $off_layers 0 4]"
 }
-puts "read-back: [llength $centres] signal pin shapes on M4 and M5"
+puts "read-back: [llength $centres] signal pin shapes, all on M4 and M5 but the two clock ports on M7"
 
 # Find the openings between the M7 blockages
 # An opening at the block's edge is bounded by the chip's wiring, not by the block.
@@ -200,7 +201,8 @@ foreach inst [$block getInsts] {
   foreach centre $centres {
     lassign $centre layer x y
     lassign [landing $orientation $x $y [$box xMin] [$box yMin]] x y
-    if {$layer eq "M5" && ![on_grid $x $m5_grid] || $layer eq "M4" && ![on_grid $y $m4_grid]} {
+    if {$layer eq "M5" && ![on_grid $x $m5_grid] || $layer eq "M4" && ![on_grid $y $m4_grid]
+        || $layer eq "M7" && ![on_grid $x $m7_grid]} {
       incr off_track
     }
   }
