@@ -27,7 +27,7 @@ route-08,d867f69 with uncommitted layout scripts,sign-off,166.9,0.0,14.5,,0,1974
 signoff-01,142266f,sign-off,166.9,0.0,14.5,0,0,19741.0,make signoff from a clean clone; SIGNOFF PASS with 28 checks passed; IR drop 1.55%; core_clk 268.4 ps insertion 24.8 ps skew; SLVT 1.2%; yield rules 0 0 0
 hold-01,35e6358 with HOLD_SLACK_MARGIN 15,sign-off slack electrical,189.1,0.0,-0.1,0,,,64867 cells of which 12662 buffers against 83871; hold misses at scan_in[3] by 0.14 ps at FF; not adopted
 hold-02,67208ac,clock tree,87.6,0.0,10.1,,,10106.4,estimates; hold at FF; chains stitched again along leaf nets; 1927 port delay cells; 663 hold buffers at a 10 ps margin; cells 58348
-hold-02,67208ac,global route,125.2,0.0,10.7,0,,10174.9,estimates; hold at FF; none short of tracks; 1484 hold buffers; cells 59172
-hold-02,67208ac,hold ECO,147.1,0.0,11.8,,0,10191.2,router's extraction through SPEF; 219 hold buffers at an 8 ps margin; 440 nets routed again; cells 59391
+hold-02,67208ac,global route,125.2,0.0,10.7,0,,10174.9,estimates; hold at FF; none short of tracks; 1461 hold buffers in all; cells 59172
+hold-02,67208ac,hold ECO,147.1,0.0,11.8,,0,10191.2,router's extraction through SPEF; 219 hold buffers at an 8 ps margin, 1680 in all; 440 nets routed again; cells 59391
 hold-02,67208ac,sign-off slack electrical clocks sdc routing,150.9,0.0,11.6,,0,,all five checks passed; clock ports on M7; yield rules 0 0 0
 signoff-02,1644aae,sign-off,150.9,0.0,11.6,0,0,9991.4,make signoff with --record; SIGNOFF PASS with 28 checks passed; cells 59391; power 118.6 mW; IR drop 1.55%; core_clk 269.7 ps insertion 35.5 ps skew; SLVT 0.8%; yield rules 0 0 0
