@@ -2,20 +2,21 @@ Alkaid-ROB integration
 ======================
 
 Alkaid-ROB is placed in the chip as a hard macro, four instances, one for each 400 Gb/s egress pipe. Each
-instance is the flat routed block, with 22 SRAM macros and 83,871 placed cells in a die of 214.92 x 162.27 um.
-The sixteen ingress ports enter on the west and south edges from the core fabric, the chain descriptors
-leave on the east edge to the traffic manager, and the register port, clocks, resets and scan ports stand
-on the north edge. Inside the block signals route on M1 to M7, and M8 and M9 carry its power grid.
+instance is the flat routed block, with 22 SRAM macros and 59,391 placed standard cells (fill and tap cells
+not counted) in a die of 214.92 x 162.27 um. The sixteen ingress ports enter on the west and south edges from
+the core fabric, the chain descriptors leave on the east edge to the traffic manager, and the register port,
+clocks, resets and scan ports stand on the north edge. Inside the block signals route on M1 to M7, and M8 and
+M9 carry its power grid.
 
-Every coordinate is in um from the lower-left corner of the die, with the block in R0. The figures come
-from runs/signoff-01 (commit 142266f), and each table names where it was read. They will be refreshed from
-the final sign-off run. Some figures were read off the routed layout of runs/signoff-01 with the timer and
-the committed constraints, outside the make targets, and the text says so where it uses them.
+Every coordinate is in um from the lower-left corner of the die, with the block in N (R0). The figures come
+from the final layout, which signed off in runs/signoff-02 (commit 1644aae), and each table names where it
+was read. A table marked as re-measured was read off that routed layout with our own timer script, the
+committed constraints and sign-off's extraction, outside the make targets.
 
 Outline
 -------
 
-.. list-table:: Outline (runs/signoff-01)
+.. list-table:: Outline, runs/signoff-02 (commit 1644aae)
    :header-rows: 1
 
    * - Item
@@ -25,24 +26,42 @@ Outline
    * - core
      - x 2.16 to 212.76, y 2.16 to 160.11 (210.6 x 157.95 um)
    * - signal pins
-     - 1,606, each 0.024 um wide and 0.084 um deep from the die edge
+     - 1,606. The pins on M4 and M5 are 0.024 um wide and 0.084 um deep from the die edge, and the two clock
+       pins on M7 are 0.032 um wide and 0.070 um deep.
    * - supply pins
-     - ``VDD`` and ``VSS``, M9 straps over the core
+     - ``VDD`` and ``VSS``, straps on M9 and M8 over the core
    * - layers taken
-     - M1 to M7 for signals and the grid, M8 and M9 for the grid
+     - M1 to M7 for signals and the grid, M8 and M9 for the grid, with 840 reserved M7 tracks left open
    * - orientation
-     - R0 in every table. In MY the west and east pins trade edges and every x becomes 214.92 - x.
+     - N or FS only (see Placement)
 
 Every edge carries pins, so you must leave routing room on all four sides of each instance.
+
+Placement
+---------
+
+Place each instance in N (R0) or FS (MX). A copy flipped left to right (FN or S) cannot have both its M5 pins
+and its reserved M7 tracks on the chip's tracks, because the block's width of 214.92 um is not a multiple of
+0.192 um, the common pitch of M5 (0.048 um) and M7 (0.064 um).
+
+With the kit's track setup counted from the chip's origin (M4 and M5 at 0.012 um plus a multiple of 0.048 um,
+M7 at 0.016 um plus a multiple of 0.064 um), a copy stands on the tracks when its x origin is a multiple of
+0.192 um. Its y origin must put the M4 pins on their tracks, which means a multiple of 0.048 um in N and
+0.042 um plus a multiple of 0.048 um in FS. In FS the north and south edges trade places and every y becomes
+162.27 - y.
+
+The read-back of the views on this layout (runs/views-02) placed two copies in N and two in FS by these
+rules. Every copy had a free chip track in each of its 840 reserved openings and no pin off its track, and a
+net routed on M7 straight over two copies had no violation.
 
 Pins
 ----
 
-Pins on the west and east edges are on M4, and pins on the south and north edges on M5, except the two
-clock pins, which are on M7. Pins stand on the track grid (0.048 um on M4 and M5), so the step between
-neighbours takes one of two values.
+Pins on the west and east edges are on M4, and pins on the south and north edges on M5, except the two clock
+pins, which are on M7. Pins stand on the track grid (0.048 um on M4 and M5), so the step between neighbours
+takes one of two values.
 
-.. list-table:: Pins by edge (6_final.def of runs/signoff-01)
+.. list-table:: Pins by edge, 6_final.def of runs/signoff-02 (commit 1644aae)
    :header-rows: 1
 
    * - Edge
@@ -73,141 +92,58 @@ neighbours takes one of two values.
      - M5, and M7 for ``core_clk`` and ``reg_clk``
      - register port, clocks, resets, scan
      - 100
-     - x 8.316 to 107.484
+     - x 8.316 to 107.344
      - 0.576 or 0.624 um on the register port, 1.152 or 1.200 um on the scan ports
-
-Ingress ports
-~~~~~~~~~~~~~
 
 Each ingress port is one run of 74 pins: ``in<N>_valid``, then ``in<N>_desc[0]`` to ``in<N>_desc[71]``, then
 ``in<N>_ready``. On the west edge a run rises from south to north and port 0 is at the north end. On the south
 edge a run goes from west to east and port 8 is at the west end, so ports 7 and 8 meet at the south-west
 corner.
 
-.. list-table:: Ingress port runs (6_final.def of runs/signoff-01)
-   :header-rows: 1
+.. csv-table:: Ingress port runs, 6_final.def of runs/signoff-02 (commit 1644aae)
+   :header: "Port", "Edge", "``in<N>_valid`` at", "``in<N>_ready`` at"
 
-   * - Port
-     - Edge
-     - ``in<N>_valid`` at
-     - ``in<N>_ready`` at
-   * - ``in0``
-     - west
-     - y 140.508
-     - y 159.996
-   * - ``in1``
-     - west
-     - y 120.780
-     - y 140.220
-   * - ``in2``
-     - west
-     - y 101.004
-     - y 120.492
-   * - ``in3``
-     - west
-     - y 81.276
-     - y 100.764
-   * - ``in4``
-     - west
-     - y 61.548
-     - y 80.988
-   * - ``in5``
-     - west
-     - y 41.772
-     - y 61.260
-   * - ``in6``
-     - west
-     - y 22.044
-     - y 41.532
-   * - ``in7``
-     - west
-     - y 2.316
-     - y 21.756
-   * - ``in8``
-     - south
-     - x 2.268
-     - x 19.596
-   * - ``in9``
-     - south
-     - x 19.836
-     - x 37.164
-   * - ``in10``
-     - south
-     - x 37.356
-     - x 54.684
-   * - ``in11``
-     - south
-     - x 54.924
-     - x 72.252
-   * - ``in12``
-     - south
-     - x 72.492
-     - x 89.772
-   * - ``in13``
-     - south
-     - x 90.012
-     - x 107.340
-   * - ``in14``
-     - south
-     - x 107.580
-     - x 124.908
-   * - ``in15``
-     - south
-     - x 125.148
-     - x 142.428
-
-Output and north-edge ports
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+   ``in0``, west, y 140.508, y 159.996
+   ``in1``, west, y 120.780, y 140.220
+   ``in2``, west, y 101.004, y 120.492
+   ``in3``, west, y 81.276, y 100.764
+   ``in4``, west, y 61.548, y 80.988
+   ``in5``, west, y 41.772, y 61.260
+   ``in6``, west, y 22.044, y 41.532
+   ``in7``, west, y 2.316, y 21.756
+   ``in8``, south, x 2.268, x 19.596
+   ``in9``, south, x 19.836, x 37.164
+   ``in10``, south, x 37.356, x 54.684
+   ``in11``, south, x 54.924, x 72.252
+   ``in12``, south, x 72.492, x 89.772
+   ``in13``, south, x 90.012, x 107.340
+   ``in14``, south, x 107.580, x 124.908
+   ``in15``, south, x 125.148, x 142.428
 
 The output port is one run on the east edge, rising from ``out_valid`` at y 6.108 through ``out_desc[0]``
 (y 6.252) to ``out_desc[319]`` (y 59.772) and ``out_ready`` at y 59.916. It stands below the slot SRAMs, so
 the traffic manager meets the block on the southern 60 um of the east edge.
 
-.. list-table:: North edge, west to east (6_final.def of runs/signoff-01)
-   :header-rows: 1
+The two clock pins stand on M7, each on the track just east of a reserved track, so that the nets from the
+pins to the clock trees are trunk wiring on M6 and M7 from the edge on. Route each clock to its pin on M7
+from outside the north edge.
 
-   * - Pins
-     - Layer
-     - x
-   * - ``csr_req``
-     - M5
-     - 8.316
-   * - ``csr_write``
-     - M5
-     - 8.892
-   * - ``csr_addr[0]`` to ``csr_addr[11]``
-     - M5
-     - 9.468 to 15.996
-   * - ``csr_wdata[0]`` to ``csr_wdata[31]``
-     - M5
-     - 16.572 to 34.956
-   * - ``csr_ack``
-     - M5
-     - 35.580
-   * - ``csr_rdata[0]`` to ``csr_rdata[31]``
-     - M5
-     - 36.156 to 54.540
-   * - ``reg_clk``
-     - M7
-     - 55.116 (runs/signoff-01)
-   * - ``reg_rst_n``
-     - M5
-     - 55.692
-   * - ``scan_en``
-     - M5
-     - 60.588
-   * - ``scan_in[k]`` and ``scan_out[k]``, k = 0 to 7, in pairs
-     - M5
-     - ``scan_in[k]`` at 61.788 + 2.352 k, ``scan_out[k]`` 1.152 east of it, to 79.404
-   * - ``core_rst_n``
-     - M5
-     - 103.452
-   * - ``core_clk``
-     - M7
-     - 107.484 (runs/signoff-01)
+.. csv-table:: North edge, west to east, 6_final.def of runs/signoff-02 (commit 1644aae)
+   :header: "Pins", "Layer", "x"
 
-In runs/signoff-01 both clock pins stood on M5 at the x given. The final run places them on M7 tracks off the
-reserved ones, and its LEF gives their exact positions.
+   ``csr_req``, M5, 8.316
+   ``csr_write``, M5, 8.892
+   ``csr_addr[0]`` to ``csr_addr[11]``, M5, 9.516 to 16.092
+   ``csr_wdata[0]`` to ``csr_wdata[31]``, M5, 16.716 to 35.292
+   ``csr_ack``, M5, 35.916
+   ``csr_rdata[0]`` to ``csr_rdata[31]``, M5, 36.492 to 55.116
+   ``reg_rst_n``, M5, 55.692
+   ``reg_clk``, M7, 56.912
+   ``scan_en``, M5, 60.588
+   "``scan_in[k]``, k = 0 to 7", M5, 61.788 + 2.352 k
+   "``scan_out[k]``, k = 0 to 7", M5, 62.940 + 2.352 k
+   ``core_rst_n``, M5, 103.452
+   ``core_clk``, M7, 107.344
 
 Clocks
 ------
@@ -218,11 +154,11 @@ Clocks
    * - Port
      - Functional mode
      - Shift mode
-     - Sinks (runs/signoff-01)
+     - Sinks
    * - ``core_clk``
      - 800 MHz (1.25 ns)
      - 100 MHz, in step with ``reg_clk``
-     - 15,752 flip-flops, 22 SRAM clock pins, clock gates and the scan lockup latch
+     - 15,752 flip-flops, 22 SRAM clock pins, 105 clock gates and the scan lockup latch
    * - ``reg_clk``
      - 200 MHz (5.0 ns), asynchronous to ``core_clk``
      - 100 MHz, in step with ``core_clk``
@@ -230,128 +166,66 @@ Clocks
 
 The block was closed with 40 ps of setup uncertainty on ``core_clk``, 150 ps on ``reg_clk`` and 8 ps of hold
 uncertainty on both, inside its own share of every path. The table gives the insertion delay from the clock
-pin to every flip-flop and SRAM clock pin, with the on-chip variation derates off. The SS figures on the
-flow's extraction are those of ``scripts/clock_report.tcl`` in runs/signoff-01, against the specification's
-limits of 350 ps and 80 ps. The other rows were read off the same routed layout with the timer, the
-functional constraints and each corner's Liberty files, on the flow's extraction and on sign-off's own.
+pin to every flip-flop and SRAM clock pin, with the on-chip variation derates off and a ``BUFx4_ASAP7_75t_R``
+driving the pin. The first row comes from ``scripts/clock_report.tcl`` in the run, which holds it to the
+specification's limits of 350 ps and 80 ps, and the other rows were re-measured with our own timer script.
 
-.. list-table:: Insertion delay and skew (routed layout of runs/signoff-01)
-   :header-rows: 1
+.. csv-table:: Insertion delay and skew, runs/signoff-02 (commit 1644aae), other rows re-measured
+   :header: "Clock", "Corner", "Parasitics", "Earliest", "Latest", "Skew"
 
-   * - Clock
-     - Corner
-     - Parasitics
-     - Earliest
-     - Latest
-     - Skew
-   * - ``core_clk``
-     - SS
-     - flow
-     - 243.5 ps
-     - 268.4 ps
-     - 24.8 ps
-   * - ``core_clk``
-     - SS
-     - sign-off
-     - 249.7 ps
-     - 275.9 ps
-     - 26.1 ps
-   * - ``core_clk``
-     - FF
-     - flow
-     - 148.8 ps
-     - 170.8 ps
-     - 22.0 ps
-   * - ``core_clk``
-     - FF
-     - sign-off
-     - 153.4 ps
-     - 177.6 ps
-     - 24.2 ps
-   * - ``reg_clk``
-     - SS
-     - sign-off
-     - 70.8 ps
-     - 72.2 ps
-     - 1.4 ps
-   * - ``reg_clk``
-     - FF
-     - sign-off
-     - 41.0 ps
-     - 42.7 ps
-     - 1.7 ps
+   ``core_clk``, SS, flow, 234.2 ps, 269.7 ps, 35.5 ps
+   ``core_clk``, SS, sign-off, 236.7 ps, 271.7 ps, 35.1 ps
+   ``core_clk``, FF, flow, 143.4 ps, 168.7 ps, 25.3 ps
+   ``core_clk``, FF, sign-off, 144.4 ps, 170.9 ps, 26.5 ps
+   ``reg_clk``, SS, sign-off, 76.5 ps, 78.0 ps, 1.4 ps
+   ``reg_clk``, FF, sign-off, 44.6 ps, 46.0 ps, 1.4 ps
 
-The port budgets below count from the mean clock arrival over the block's flip-flops. Sign-off reads that
-mean as 252.2 ps at SS, 191.7 ps at TT and 158.1 ps at FF for ``core_clk``, and as 69.2, 50.6 and 40.7 ps for
-``reg_clk``. Every register on a port path stands within 9.6 ps of the mean at every corner (runs/signoff-01).
+The tree hangs its 105 clock gates on leaf buffers four to six buffers below the port, and each gate drives
+its own tree of one or two buffers. The same script splits the insertion at the gates, at SS on the flow's
+extraction, against the plan's budgets.
+
+.. csv-table:: Clock split, runs/signoff-02 (commit 1644aae)
+   :header: "Part", "Pins", "Budget", "Measured"
+
+   port to clock gate inputs, 105 gates, 230 ps, 154.3 to 207.1 ps
+   gate clock input to gated flip-flop, "8,352 flip-flops", 100 ps, 54.1 to 109.6 ps
+   port to gated flip-flop, "8,352 flip-flops", 350 ps, 244.1 to 267.6 ps
+   port to ungated flip-flop, "7,400 flip-flops", 350 ps, 234.2 to 269.7 ps
+   port to SRAM clock pin, 22 macros, 350 ps, 241.5 to 267.0 ps
+
+The second part is 9.6 ps over the plan's budget. The total stays inside the specification's limit, so the
+overrun does not reach your side.
+
+Every port budget counts from the mean clock arrival over the block's flip-flops, not from the clock pin.
+Sign-off reads that mean as 246.0 ps at SS, 185.4 ps at TT and 151.8 ps at FF for ``core_clk``, and as 75.2,
+55.1 and 44.3 ps for ``reg_clk``. Every register on a port path stands within 14.8 ps of the mean at every
+corner (runs/signoff-02).
 
 You should balance the core fabric and traffic manager clocks so that their flip-flops on these ports see
-the ``core_clk`` edge when the block's registers do, about 252 ps after the ``core_clk`` pin at SS and
-158 ps at FF. The block's insertion falls by 94 ps from SS to FF. A chip tree that scales differently
+the ``core_clk`` edge when the block's registers do, about 246 ps after the ``core_clk`` pin at SS and
+152 ps at FF. The block's insertion falls by 94 ps from SS to FF. A chip tree that scales differently
 between corners drifts against the block by the difference, and the drift comes out of the port slack
 given below.
 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The
-block was closed with a ``BUFx4_ASAP7_75t_R`` driving every input, the clock pins included, and 4 fF on every
-output. Put a buffer of at least that strength next to each input pin, and buffer each output next to its
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driving every input, the clock pins included, and 4 fF on
+every output. Put a buffer of at least that strength next to each input pin, and buffer each output next to its
 pin if your load is larger.
 
-.. list-table:: Port budgets in functional mode (constraints and sign-off limits)
-   :header-rows: 1
+.. csv-table:: Port budgets in functional mode (constraints and sign-off limits)
+   :header: "Ports", "Clock", "Input delay, max and min", "Output delay, max and min", "Left inside the block"
 
-   * - Ports
-     - Clock
-     - Input delay, max and min
-     - Output delay, max and min
-     - Left inside the block
-   * - ``in<N>_valid``, ``in<N>_desc``
-     - ``core_clk``
-     - 650 ps, 0
-     -
-     - 560 ps
-   * - ``in<N>_ready``
-     - ``core_clk``
-     -
-     - 650 ps, 0
-     - 560 ps
-   * - ``out_ready``
-     - ``core_clk``
-     - 450 ps, 0
-     -
-     - 760 ps
-   * - ``out_valid``, ``out_desc``
-     - ``core_clk``
-     -
-     - 450 ps, 0
-     - 760 ps
-   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
-     - ``reg_clk``
-     - 2.0 ns, 0
-     -
-     - 2.85 ns
-   * - ``csr_ack``, ``csr_rdata``
-     - ``reg_clk``
-     -
-     - 2.0 ns, 0
-     - 2.85 ns
-   * - ``scan_in``
-     - ``core_clk``
-     - 625 ps, 0
-     -
-     - 585 ps
-   * - ``scan_out[0]`` to ``scan_out[6]``
-     - ``core_clk``
-     -
-     - 625 ps, 0
-     - 585 ps
-   * - ``scan_out[7]``
-     - ``reg_clk``
-     -
-     - 2.5 ns, 0
-     - 2.35 ns
+   "``in<N>_valid``, ``in<N>_desc``", ``core_clk``, "650 ps, 0", "", 560 ps
+   ``in<N>_ready``, ``core_clk``, "", "650 ps, 0", 560 ps
+   ``out_ready``, ``core_clk``, "450 ps, 0", "", 760 ps
+   "``out_valid``, ``out_desc``", ``core_clk``, "", "450 ps, 0", 760 ps
+   "``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``", ``reg_clk``, "2.0 ns, 0", "", 2.85 ns
+   "``csr_ack``, ``csr_rdata``", ``reg_clk``, "", "2.0 ns, 0", 2.85 ns
+   ``scan_in``, ``core_clk``, "625 ps, 0", "", 585 ps
+   ``scan_out[0]`` to ``scan_out[6]``, ``core_clk``, "", "625 ps, 0", 585 ps
+   ``scan_out[7]``, ``reg_clk``, "", "2.5 ns, 0", 2.35 ns
 
 In shift mode both clocks have a period of 10 ns. ``scan_in`` and every ``scan_out`` then get 5.0 ns each way
 (``scan_out[7]`` against ``reg_clk``, the others against ``core_clk``), with a minimum of 0, and every
@@ -371,57 +245,24 @@ Your side of every port must meet these conditions:
 - Your capturing flip-flop meets hold with the block's output changing at the reference edge (the minimum
   output delay of 0).
 
-The spare slack at the pins of the signed-off layout is small for hold. The table was read off the routed
-layout of runs/signoff-01 with the timer, sign-off's extraction for each corner and the committed
-constraints, and its worst setup slack (ingress inputs at SS) is sign-off's worst path of the block.
+The spare hold slack at the pins is small. Every ``in<N>_desc`` bit already passes through one to three
+``HB2xp67`` delay cells on its net ahead of its fanout, which the flow put in to meet hold at FF (1,923 cells
+on the 1,152 nets in the final netlist, counted with our own script). The worst setup slack below (ingress
+inputs at SS) is sign-off's worst path of the block.
 
-.. list-table:: Worst slack at the ports (routed layout of runs/signoff-01)
-   :header-rows: 1
+.. csv-table:: Worst slack at the ports, runs/signoff-02 (commit 1644aae), re-measured
+   :header: "Ports", "Mode", "Setup at SS", "Hold at FF"
 
-   * - Ports
-     - Mode
-     - Setup at SS
-     - Hold at FF
-   * - ``in<N>_valid``, ``in<N>_desc``
-     - func
-     - 166.9 ps
-     - 30.8 ps
-   * - ``in<N>_ready``
-     - func
-     - 217.1 ps
-     - 61.2 ps
-   * - ``out_ready``
-     - func
-     - 296.7 ps
-     - 40.0 ps
-   * - ``out_valid``, ``out_desc``
-     - func
-     - 301.7 ps
-     - 53.4 ps
-   * - register port inputs
-     - func
-     - 2,441.9 ps
-     - 39.5 ps
-   * - register port outputs
-     - func
-     - 2,623.0 ps
-     - 55.3 ps
-   * - ``scan_in``
-     - func
-     - 353.9 ps
-     - 21.0 ps
-   * - ``scan_out``
-     - func
-     - 307.5 ps
-     - 65.2 ps
-   * - ``scan_in``
-     - shift
-     - 4,732.8 ps
-     - 21.9 ps
-   * - ``scan_out``
-     - shift
-     - 4,738.1 ps
-     - 64.3 ps
+   "``in<N>_valid``, ``in<N>_desc``", func, 150.9 ps, 20.0 ps
+   ``in<N>_ready``, func, 213.4 ps, 68.9 ps
+   ``out_ready``, func, 284.7 ps, 47.2 ps
+   "``out_valid``, ``out_desc``", func, 241.9 ps, 56.7 ps
+   register port inputs, func, "2,461.0 ps", 12.4 ps
+   register port outputs, func, "2,615.7 ps", 55.5 ps
+   ``scan_in``, func, 361.2 ps, 25.9 ps
+   ``scan_out``, func, 364.2 ps, 50.6 ps
+   ``scan_in``, shift, "4,738.3 ps", 27.8 ps
+   ``scan_out``, shift, "4,712.4 ps", 50.6 ps
 
 Power
 -----
@@ -433,7 +274,7 @@ width and net, so that one set of straps runs through all four instances. Place 
 x origin is the x of one of your ``VSS`` straps less 6.16 um, modulo 20 um. M8 inside the outline belongs to
 the block's grid, so your M8 must stay outside it.
 
-.. list-table:: Block grid on M8 and M9 (flow/pdn.tcl and 6_final.def of runs/signoff-01)
+.. list-table:: Block grid on M8 and M9, flow/pdn.tcl and 6_final.def of runs/signoff-02 (commit 1644aae)
    :header-rows: 1
 
    * - Layer
@@ -458,40 +299,32 @@ the block's grid, so your M8 must stay outside it.
      - y = 9.76 + 10.8 k, k = 0 to 13
      - x 2.388 to 212.428
 
-In flow/pdn.tcl these are offsets of 2.2 um (M8) and 4.0 um (M9) from the core's lower-left corner.
-
-Reserved M7 tracks
-~~~~~~~~~~~~~~~~~~
-
 M7 is vertical, with tracks at x = 0.016 + 0.064 n. Every fourth track, x = 0.016 + 0.256 k for k = 0 to 839,
 is kept free over the whole height of the die for your own routing across the block. Nothing of the block
-uses those tracks, its grid's via landings on M7 included. The rule report of runs/signoff-01 found no
-violation over the 840 tracks. Your M7 tracks must coincide with the block's. With the flow's ASAP7 track
-setup (M7 offset 0.016 um and pitch 0.064 um from the chip's origin), that means an instance x origin on a
-multiple of 0.064 um.
-
-Power and drop
-~~~~~~~~~~~~~~
+uses those tracks, its grid's via landings on M7 included, and the rule report of runs/signoff-02 found
+none of the block's 18,150 M7 shapes on them. Placed by the rules in Placement, your M7 tracks coincide with
+the block's.
 
 The power comes from the workload bench run (every port busy, 2,000 fragments and 500 packets per 1,000
 cycles) at typical, 0.70 V. The SRAMs have typical-only views, so the power and the drop are estimates.
 The drop is static, with ideal supplies at the M9 pins.
 
-.. list-table:: Power and static drop of one instance (runs/signoff-01, estimates)
+.. list-table:: Power and static drop of one instance, runs/signoff-02 (commit 1644aae), estimates
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power, workload
-     - 119.3 mW (about 170 mA at 0.70 V), 477 mW for four instances
+     - 118.6 mW (about 169 mA at 0.70 V), 474 mW for four instances
    * - SRAMs
-     - 102.2 mW, their Liberty power plus the specification's 1.5 mW per 256x34 and 2.5 mW per 128x64
+     - 102.2 mW (86% of the total), their Liberty access power at the workload's activity (63.2 mW) plus the
+       specification's full-load 1.5 mW per 256x34 and 2.5 mW per 128x64 (39 mW)
    * - standard cells
-     - 17.0 mW, of which 4.0 mW clock tree, 8.5 mW sequential and 4.5 mW combinational
+     - 16.3 mW, of which 3.9 mW clock tree, 8.5 mW sequential and 4.0 mW combinational
    * - leakage, part of the total
      - 2.9 mW
    * - static drop on ``VDD``
-     - 10.9 mV, 1.55%, at the context SRAM ``u_lane_1/u_context_1`` (73.2, 92.5)
+     - 10.85 mV, 1.55%, at the context SRAM ``u_lane_1/u_context_1`` (73.2, 92.5)
    * - static drop on ``VSS``
      - 9.98 mV, 1.43%, at the context SRAM ``u_lane_0/u_context_1`` (73.2, 141.8)
 
@@ -504,10 +337,9 @@ Resets
 
 ``core_rst_n`` resets the engine in the ``core_clk`` domain and ``reg_rst_n`` the register port in
 ``reg_clk``. Both are active low, asserted asynchronously and released through a two-stage synchronizer in
-their own clock domain. The interface specification, section Reset, gives what each does at the ports.
-Everything outside the synchronizers resets synchronously, so the clock of each domain must run while its
-reset is released. At power-up, hold both resets low with both clocks running, then release them in either
-order, because each domain's reset is defined alone.
+their own clock domain. Everything outside the synchronizers resets synchronously, so the clock of each
+domain must run while its reset is released. At power-up, hold both resets low with both clocks running,
+then release them in either order, because each domain's reset is defined alone.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -516,12 +348,13 @@ order, because each domain's reset is defined alone.
      - While it is low
      - After it rises
    * - ``core_rst_n``
-     - Every ``in<N>_ready`` and ``out_valid`` is low and ``csr_ack`` is held low. Every fragment and packet in
-       flight is discarded, every group restarts at sequence 0 and every register returns to its reset value.
+     - Every ``in<N>_ready`` and ``out_valid`` is low and ``csr_ack`` is held low. Every fragment and packet
+       in flight is discarded, every group restarts at sequence 0 and every register returns to its reset
+       value.
      - The contexts and group records are cleared in 128 cycles, and ``in<N>_ready`` rises 132 ``core_clk``
-       cycles after ``core_rst_n`` rises (interface specification, section Core reset). Register accesses
-       work during the clearing. The cores that feed this instance must restart their sequences at 0 and
-       treat every handle as free.
+       cycles after ``core_rst_n`` rises (interface specification, section Core reset). Register accesses work
+       during the clearing. The cores that feed this instance must restart their sequences at 0 and treat
+       every handle as free.
    * - ``reg_rst_n``
      - ``csr_ack`` is low and the register port is idle. Traffic goes on, and the registers keep their values.
      - The release takes two ``reg_clk`` edges through the synchronizer, and a ``csr_req`` that is high is
@@ -534,32 +367,19 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Every flip-flop is on a
-chain except the six of the three reset synchronizers. Each scan flip-flop has only an inverted output, so a
-chain of odd length inverts its data end to end.
+chain except the six of the three reset synchronizers. The chains were stitched again after the clock tree,
+so that neighbours in a chain share a leaf buffer or clock gate. Each scan flip-flop has only an inverted
+output, so a chain of odd length inverts its data end to end.
 
-.. list-table:: Scan chains (stitching log of runs/signoff-01)
-   :header-rows: 1
+.. csv-table:: Scan chains, scan shift check of runs/signoff-02 (commit 1644aae) on the routed netlist
+   :header: "Chain", "Length", "Clock", "End to end"
 
-   * - Chain
-     - Length
-     - Clock
-     - End to end
-   * - 0 to 5
-     - 1,979 flip-flops each
-     - ``core_clk``
-     - inverted
-   * - 6
-     - 1,978 flip-flops
-     - ``core_clk``
-     - not inverted
-   * - 7
-     - 1,978 flip-flops, 1,898 on ``core_clk``, the lockup latch, then 80 on ``reg_clk``
-     - both
-     - not inverted
+   0 to 5, "1,979 flip-flops each", ``core_clk``, inverted
+   6, "1,978 flip-flops", ``core_clk``, not inverted
+   7, "1,978 flip-flops, 1,898 on ``core_clk``, the lockup latch, then 80 on ``reg_clk``", both, not inverted
 
-The scan shift check of runs/signoff-01 shifted a pattern through all 15,830 flip-flops, on the placed and
-on the routed netlist, and found every chain's length and inversion as given. A full load of the longest chain takes 1,979 shift
-cycles, 19.8 us at 100 MHz.
+The check shifted a pattern through all 15,830 flip-flops and found every chain's length and inversion as
+given. A full load of the longest chain takes 1,979 shift cycles, 19.8 us at 100 MHz.
 
 Chain 7 crosses from ``core_clk`` to ``reg_clk`` once, through the lockup latch ``scan_lockup_7``
 (``DLLx1_ASAP7_75t_L``), which is clocked by ``core_clk`` and open while it is low. During shift you must drive
@@ -577,30 +397,57 @@ specification, sections Register access, Registers and Concurrent events. Every 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``.
+``make views`` builds the hand-off views from the final routed database into ``build/views/``, and
+``make views-check`` reads every view but the GDS back with the tool that the chip uses for it. The views of
+this layout are recorded in runs/views-02.
 
-.. list-table::
+.. list-table:: Hand-off views of runs/signoff-02 (commit 1644aae)
    :header-rows: 1
 
    * - File
-     - View
+     - Contents
    * - ``alkaid_rob.gds``
-     - layout
+     - The merged layout. The two SRAM cells are empty in it, because the kit's SRAMs have an abstract only.
    * - ``alkaid_rob.lef``
-     - abstract for placement and routing
-   * - ``alkaid_rob_ss.lib``
-     - timing at SS (0.63 V, 100 C)
-   * - ``alkaid_rob_ff.lib``
-     - timing at FF
+     - The abstract, 214.92 x 162.27 um, with the 1,606 signal pins and ``VDD`` and ``VSS`` on M9 and M8. M1
+       to M6 are blocked over the whole die, and M7 everywhere but the 840 openings on the reserved tracks. M8
+       and M9 hold nothing but the supply pins.
    * - ``alkaid_rob.v``
-     - routed netlist
-   * - ``alkaid_rob_slow.spef``, ``alkaid_rob_fast.spef``
-     - extracted parasitics for the slow and fast corners
+     - The routed netlist, 59,391 standard cells and 22 SRAMs, without tap, fill and decap cells and without
+       supply connections.
+   * - ``alkaid_rob_ss.spef``, ``alkaid_rob_ff.spef``
+     - The extracted parasitics of 61,569 nets. ASAP7 has one set of extraction rules, so the FF file is a
+       copy of the SS one.
+   * - ``alkaid_rob_ss.lib``, ``alkaid_rob_ff.lib``
+     - Timing models of the functional mode at SS and FF.
    * - ``alkaid_rob_func.sdc``, ``alkaid_rob_shift.sdc``
-     - constraints of the functional and shift modes
+     - The block's constraints of each mode, written back by the timer. The port delays name the register
+       clock pin that stands at the mean arrival at SS
+       (``u_slot_bank_0.queue[1].entry_data[1][6]$_DFFE_PP_/CLK`` for ``core_clk`` and
+       ``u_csr_bridge.request_data[13]$_DFFE_PP_/CLK`` for ``reg_clk``).
 
-Paths through the SRAMs in the Liberty views rest on the SRAMs' typical-only views, like every SRAM figure
-in this guide.
+Timing models and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup and hold arcs of the timing models carry the block's derates (5% on cells and wires, 10% on the
+SRAMs). The clock-to-output arcs and the clock tree paths carry none, so your own derates apply to them. Do
+not derate the check arcs again, or the variation is counted twice. Re-measured on the netlist of this
+layout at SS, the ``out_valid`` clock-to-output arc equals the netlist's without derates (672.2 ps), while
+the setup and hold arcs of ``in0_valid`` stand within 6.5 ps of the derated netlist and 24 to 32 ps from the
+netlist without derates, with the clock uncertainty left out of both.
+
+The clock tree paths count from an ideal edge at the clock pin, without the ``BUFx4_ASAP7_75t_R`` that the
+Clocks tables include, so the latest register reads about 12 ps lower at SS and 5 ps lower at FF.
+
+.. csv-table:: Clock tree paths of the timing models, runs/views-02
+   :header: "Clock", "SS, min and max", "FF, min and max"
+
+   ``core_clk``, 208.6 and 258.1 ps, 131.6 and 163.6 ps
+   ``reg_clk``, 50.6 and 55.1 ps, 33.3 and 36.4 ps
+
+There is no timing model of the shift mode. Time the scan ports in shift mode on the netlist, with the SPEF
+and the shift constraints. The model writer also leaves out path exceptions with ``-through`` or ``-to``,
+which are the bounds on the crossings between the two clocks, so a model may be too tight there.
 
 What was not run or checked
 ---------------------------
@@ -616,9 +463,17 @@ What was not run or checked
   drop of four instances on one chip grid were analysed.
 - Only the functional and shift modes were timed. A capture cycle with both clocks in step has no hold check
   on the paths between ``core_clk`` and ``reg_clk``, and the switching of ``scan_en`` is not timed.
-- DRC ran on a sample of the die's windows, as sign-off does for a die of this size.
-- The figures are those of runs/signoff-01, where the clock pins stood on M5. Moving them to M7 will shift
-  the clock figures a little, and the final run's figures replace these.
-- No view built by ``make views`` was used for a figure here, and no comparison of the Liberty views with
-  the block's own timing is recorded yet.
-- The routing of your signals over the reserved M7 tracks has not been tried against the block.
+- In shift mode our timer script found paths at only three of the eight ``scan_in`` ports and four of the eight
+  ``scan_out`` ports, so the shift rows of the port slack cover those alone. The functional rows time the
+  same paths against tighter budgets.
+- DRC ran on 75 of the die's 374 windows, as sign-off does for a die of this size.
+- Only the clock tree paths of the timing models are compared with the netlist by ``make views-check``. The
+  port arcs were compared for ``in0_valid`` and ``out_valid`` alone, and the gap of up to 6.5 ps on the
+  check arcs is not explained.
+- The port delays in the constraint views name reference pins chosen at SS. Sign-off chooses them at each
+  corner, and the FF choice was not compared.
+- The GDS view was not read back. The views hold no description of the scan chain order for pattern
+  generation, and the abstract carries no antenna figures (ASAP7 has no antenna rules).
+- A net over the reserved M7 tracks was routed only in the small top of ``make views-check``. In a trial on
+  the layout of runs/signoff-01, OpenROAD's global router took such a net round the block instead, so a chip
+  routed with OpenROAD may need its own guides to use the reserved tracks.

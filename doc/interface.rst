@@ -416,6 +416,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. The eight chains run from ``scan_in[k]``
-to ``scan_out[k]``, and every flip-flop but the reset synchronizers is on a chain. A chain inverts its data,
-because the library's scan flip-flop has only an inverted output. ``scan_en`` must be low in functional mode,
+to ``scan_out[k]``, and every flip-flop but the reset synchronizers is on a chain. The library's scan flip-flop
+has only an inverted output, so chains 0 to 5 (1,979 flip-flops each) invert their data and chains 6 and 7
+(1,978 each) do not. ``scan_en`` must be low in functional mode,
 where ``scan_out`` has no meaning.
