@@ -504,8 +504,8 @@ again in the same way, so that consecutive flip-flops share a leaf buffer or clo
 them meets hold without a buffer. The ``reg_clk`` flip-flops close
 chain 7 behind a lockup latch (``DLLx1_ASAP7_75t_L``) clocked by ``core_clk``. The two stages of each
 synchronizer stand next to each other in their chain, so that a first stage drives nothing but its second
-stage, and no chain ends on a first stage. The scan flip-flop has only an inverted output, so the chains
-invert. ``scan_en`` gets a buffer tree of its own.
+stage, and no chain ends on a first stage. The scan flip-flop has only an inverted output, so a chain of odd
+length inverts its data and one of even length does not. ``scan_en`` gets a buffer tree of its own.
 
 Floorplan
 ---------
