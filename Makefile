@@ -380,7 +380,7 @@ include flow/views.mk
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 # Every check runs. A missed one fails the target unless signoff/pending lists its key.
-OWN_CHECKS := check-floorplan check-yield check-clock check-slvt xcheck scan-shift views-check
+OWN_CHECKS := check-floorplan check-yield check-clock check-slvt xcheck scan-shift views-check check-lef-pins-case
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR)
 	status=0; \
@@ -409,7 +409,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # Each step runs in order and a failed step does not stop the later ones, so that one run shows every
 # failure. The last line counts the steps that passed and failed.
 CI_STEPS := function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
-  check-yield-case check-slvt-case check-lef-pins-case xcheck-case scan-shift-case model-case
+  check-yield-case check-slvt-case xcheck-case scan-shift-case model-case
 .PHONY: ci function-checks
 ci:
 	@passed=0; failed=0; \
