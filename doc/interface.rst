@@ -407,10 +407,37 @@ high.
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-While ``reg_rst_n`` is low, ``csr_ack`` is low and the register port is idle. An access already passed to
-the ``core_clk`` side completes there and its result is discarded. After the release, a ``csr_req`` that is
-high is a new access, which starts once the old access has left the crossing, and is acknowledged as
-usual. The engine carries on with its traffic throughout, and its registers keep their values.
+``csr_ack`` falls as ``reg_rst_n`` falls. While ``reg_rst_n`` is low the register port takes no request and
+``csr_ack`` stays low. The engine carries on with its traffic throughout, and its registers keep their
+values.
+
+An access that the port took before the reset and that had not yet raised ``csr_ack`` is still performed
+once in the ``core_clk`` domain, and its result is discarded. The reset does not shorten its round trip
+through the crossing into ``core_clk`` and back. After the release, a ``csr_req`` that is high is a new
+access, also when ``csr_ack`` had already risen for it before the reset. The port takes it at a rising edge
+of ``reg_clk`` at which ``csr_req`` is high, as the table gives. Edges are rising edges of ``reg_clk``, and
+edge 0 is the one that took the old access, if there was one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - the port can take a request again
+     - the third edge after ``reg_rst_n`` rises
+   * - the old access has left the crossing
+     - edge 7
+   * - the new access is taken
+     - the first edge at which ``csr_req`` is high that is no earlier than either of the two above
+   * - ``csr_ack`` rises
+     - the fourth edge after the one that took the new access
+   * - ``csr_ack`` falls
+     - the first edge after that at which ``csr_req`` is low
+
+So a short reset early in an access makes the new access wait for edge 7, and a long one makes it wait for
+the release alone. These counts hold with ``core_clk`` at four times the ``reg_clk`` frequency, as
+specified. A faster ``core_clk`` can take one edge off the round trip, so that the old access leaves at edge
+6 and ``csr_ack`` rises at the third edge.
 
 Scan
 ----
