@@ -171,6 +171,17 @@ module alkaid_rob_tb;
   // First offset of each concurrency sweep with the later outcome
   int        crossing [3];
 
+  // Register-port edge tracking
+  longint    reg_edge;
+  bit        reg_low_seen;
+  int        reg_reset_left;
+  bit        port_ack;
+  longint    port_taken;
+  bit        port_discard;
+  bit        port_judged;
+  bit        port_window;
+  bit        port_closing;
+
   // Core reset tracking
   bit        waiting_init;
   longint    release_edge;
@@ -514,6 +525,70 @@ module alkaid_rob_tb;
     end
   end
 
+  // Register-port reset rule
+  // The port is followed edge by edge, as the interface's register-port reset rule gives it, and csr_ack is
+  // judged from each register reset until the first access taken after it has finished. The counts are exact
+  // only with core_clk at four times reg_clk, so other periods leave the rule unjudged, as does any core reset.
+  always @(negedge reg_rst_n) begin
+    reg_low_seen = 1;
+    port_window = 1;
+    port_closing = 0;
+  end
+
+  always @(posedge reg_clk) begin
+    bit reset_edge;
+    bit acknowledged;
+    reg_edge++;
+
+    // Count the edges still in reset
+    reset_edge = reg_rst_n !== 1'b1 || reg_low_seen || reg_reset_left > 0;
+    if (reg_rst_n !== 1'b1)
+      reg_reset_left = 2;
+    else if (reg_low_seen)
+      reg_reset_left = 1;
+    else if (reg_reset_left > 0)
+      reg_reset_left--;
+    reg_low_seen = 0;
+
+    // Take, acknowledge and release accesses
+    if (reset_edge) begin
+      port_ack = 0;
+      port_discard = 1;
+      port_window = 1;
+      port_closing = 0;
+    end
+    else begin
+      acknowledged = port_ack;
+      if (reg_edge == port_taken + 4 && !port_discard)
+        port_ack = 1;
+      else if (csr_req !== 1'b1)
+        port_ack = 0;
+      if (acknowledged && !port_ack && port_closing) begin
+        port_window = 0;
+        port_closing = 0;
+      end
+      if (csr_req === 1'b1 && !acknowledged && reg_edge >= port_taken + 7) begin
+        if (port_window && !port_closing && port_judged && port_taken >= 0)
+          $display("register port: access after the reset taken at edge %0d, %0d edges after the old one",
+                   reg_edge, reg_edge - port_taken);
+        else if (port_window && !port_closing && port_judged)
+          $display("register port: access after the reset taken at edge %0d", reg_edge);
+        port_taken = reg_edge;
+        port_discard = 0;
+        if (port_window)
+          port_closing = 1;
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    bit expected;
+    expected = port_ack && reg_rst_n === 1'b1 && reg_reset_left == 0 && !reg_low_seen;
+    if (judge_reg && port_judged && port_window && csr_ack !== expected)
+      fail($sformatf("csr_ack is %b after reg_clk edge %0d, the reset rule gives %b (access taken at %0d)",
+                     csr_ack, reg_edge, expected, port_taken));
+  end
+
   // Timing helpers
   task automatic wait_cycles(int n);
     repeat (n) @(posedge core_clk);
@@ -614,6 +689,9 @@ module alkaid_rob_tb;
       fail("csr_ack still high just after core_rst_n fell");
     model.reset();
     reset_sender();
+    if (port_judged)
+      $display("register port: the reset rule is no longer judged, because a core reset came");
+    port_judged = 0;
     $display("core reset asserted at cycle %0d", cycle);
   endtask
 
@@ -1665,6 +1743,55 @@ module alkaid_rob_tb;
     check_registers("core_reset");
   endtask
 
+  // Short register reset across one read
+  // The read is taken at edge 0, and reg_rst_n is low over edge `at` alone, so the port is in reset for edges
+  // at to at + 2. csr_req stays high, and the monitor judges when the new access is taken and acknowledged.
+  task automatic reg_reset_across_read(int at, bit [11:0] address, bit [31:0] expected);
+    longint first;
+    wait_reg_cycles(8);
+    csr_write = 0;
+    csr_addr = address;
+    csr_req = 1;
+    first = reg_edge + 1;
+    repeat (at - 1)
+      @(posedge reg_clk);
+    assert_reg_reset();
+    release_reg_reset();
+    for (int i = 0; i < 40 && csr_ack !== 1'b1; i++)
+      @(negedge reg_clk);
+    if (csr_ack !== 1'b1)
+      fail($sformatf("reg_reset: no csr_ack for the read held across a reset at edge %0d", at));
+    else if (csr_rdata !== expected)
+      fail($sformatf("reg_reset: read held across a reset at edge %0d gave 0x%08h, expected 0x%08h", at,
+                     csr_rdata, expected));
+    $display("reg_reset: reset at edge %0d of a read, csr_ack high after edge %0d", at, reg_edge - first);
+    csr_req = 0;
+    while (csr_ack !== 1'b0)
+      @(negedge reg_clk);
+  endtask
+
+  // Short register reset across a write that is dropped, then another access at once
+  // The write was taken before the reset, so it must take effect, and the read raised straight after the
+  // release must return its own register.
+  task automatic reg_reset_across_write(int at, bit [31:0] value);
+    bit [31:0] data;
+    wait_reg_cycles(8);
+    csr_write = 1;
+    csr_addr = ADDR_LATE_PACKETS;
+    csr_wdata = value;
+    csr_req = 1;
+    repeat (at - 1)
+      @(posedge reg_clk);
+    assert_reg_reset();
+    csr_req = 0;
+    release_reg_reset();
+    csr_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("reg_reset: read after a reset at edge %0d of a write gave 0x%08h", at, data));
+    model.write_register(ADDR_LATE_PACKETS, value);
+    csr_expect(ADDR_LATE_PACKETS, value, "write taken before a register reset");
+  endtask
+
   // Register-port reset in mid-traffic
   task automatic test_reg_reset();
     bit [31:0] data;
@@ -1736,7 +1863,8 @@ module alkaid_rob_tb;
       model.write_register(ADDR_LATE_PACKETS, 32'h100 + round);
       csr_expect(ADDR_LATE_PACKETS, 32'h100 + round, "write held across the register reset");
 
-      // Write in flight, dropped during the reset: either value is allowed
+      // Write in flight, dropped during the reset
+      // The port took the write before the reset, so it is performed although it is never acknowledged.
       $display("reg_reset: round %0d, write in flight, csr_req dropped", round);
       csr_read(ADDR_DUPLICATES, old);
       @(negedge reg_clk);
@@ -1751,10 +1879,10 @@ module alkaid_rob_tb;
       release_reg_reset();
       wait_reg_cycles(20);
       csr_read(ADDR_DUPLICATES, data);
-      if (data != old && data != 32'hABC0 + round)
+      if (data !== 32'hABC0 + round)
         fail($sformatf("DUPLICATES read 0x%08h after an interrupted write of 0x%08h over 0x%08h", data,
                        32'hABC0 + round, old));
-      model.duplicates = data;
+      model.write_register(ADDR_DUPLICATES, 32'hABC0 + round);
 
       // Acknowledged read with csr_req still high: a new access after the reset
       $display("reg_reset: round %0d, csr_ack high, csr_req held", round);
@@ -1778,6 +1906,13 @@ module alkaid_rob_tb;
         @(negedge reg_clk);
       wait_cycles(200);
     end
+
+    // Short resets at every edge of an access
+    $display("reg_reset: short resets across one access");
+    for (int at = 1; at <= 8; at++)
+      reg_reset_across_read(at, at % 2 ? ADDR_ID : ADDR_LATE_FRAGMENTS, at % 2 ? ID_VALUE : 32'h1234);
+    for (int at = 1; at <= 5; at++)
+      reg_reset_across_write(at, 32'h200 + at);
 
     traffic_mode = TRAFFIC_NONE;
     out_ready_mode = READY_HIGH;
@@ -1827,6 +1962,17 @@ module alkaid_rob_tb;
       port_fragments[p] = 0;
     last_progress = 0;
     measure_latency = 0;
+    reg_edge = 0;
+    reg_low_seen = 0;
+    reg_reset_left = 0;
+    port_ack = 0;
+    port_taken = -100;
+    port_discard = 0;
+    port_window = 0;
+    port_closing = 0;
+    port_judged = core_period > 1.2375 && core_period < 1.2625;
+    if (!port_judged)
+      $display("register port: the reset rule is not judged at a core_clk period of %.3f ns", core_period);
     waiting_init = 0;
     release_edge = 0;
     init_edges = 0;
