@@ -32,6 +32,7 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/mutant_proofs.mk
 include model/model.mk
 
 # Slow-corner libraries, macros last
