@@ -9,7 +9,7 @@ LANE_RTL := rtl/rob_lane_merge.v rtl/rob_lane.v rtl/rob_sram_rf.v
 LANE_MODELS := models/fakeregfile_128x64.v
 
 .PHONY: mutant-proofs mutant-proof-counter mutant-proof-counter-case mutant-proof-lane mutant-proof-lane-case
-.PHONY: mutant-proof-lane-eqcheck
+.PHONY: mutant-proof-lane-equivalence
 
 mutant-proofs: mutant-proof-counter mutant-proof-counter-case mutant-proof-lane mutant-proof-lane-case
 
@@ -53,10 +53,12 @@ define counter_proof
 	$(call counter_job,$(1),unchanged.yaml,unchanged.v)
 	cd $(1) && eqcheck --config synthesis.yaml > synthesis.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' synthesis.out; \
-	  test $$status = 0 || { echo "$(notdir $(1)): the netlist of the patched RTL was not proved, exit $$status"; exit 1; }
+	  test $$status = 0 \
+	  || { echo "$(notdir $(1)): the netlist of the patched RTL was not proved, exit $$status"; exit 1; }
 	cd $(1) && eqcheck --config unchanged.yaml > unchanged.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' unchanged.out; \
-	  test $$status = $(3) || { echo "$(notdir $(1)): exit $$status against the unchanged RTL, where $(3) is due"; exit 1; }
+	  test $$status = $(3) \
+	  || { echo "$(notdir $(1)): exit $$status against the unchanged RTL, where $(3) is due"; exit 1; }
 	@echo "$(notdir $(1)): exit $(3) against the unchanged RTL, as due"
 endef
 
@@ -71,9 +73,10 @@ mutant-proof-counter-case:
 # Prove a patched lane 0 against the unchanged one, inside its merge
 # The lane alone is not equivalent, because its frag_valid input could rise while both input entries are
 # held, which the merge never allows: frag_valid needs lane_ready, which is low from the edge after
-# the second entry fills. The equivalence checker finds no relation for this from reset (exit 2, see
-# mutant-proof-lane-eqcheck), so a miter of Yosys and ABC's dprove stand in, from a start of zeros and with
-# the register file models in place of the macros. $(3) is the verdict due: equivalent or not equivalent.
+# the second entry fills. eqcheck finds no relation for this from reset (exit 2, see
+# mutant-proof-lane-equivalence), so a miter of Yosys and ABC's dprove stand in, from a start of zeros and
+# with the register file models in place of the macros. $(3) is the verdict due: equivalent or not
+# equivalent.
 define lane_proof
 	rm -rf $(1) && mkdir -p $(1)/rtl
 	cp $(LANE_RTL) $(1)/rtl/
@@ -108,13 +111,14 @@ mutant-proof-lane-case:
 # The equivalence checker on the lane proof, which ends with no answer
 # It repeats the attempt that the miter stands in for. The context is synthesized with the patched lane
 # and proved from reset against the unchanged RTL, and the verdict and exit status are printed.
-MUTANT_LANE_CHECK_DIR = $(MUTANT_PROOF_DIR)/lane_eqcheck
-mutant-proof-lane-eqcheck:
+MUTANT_LANE_CHECK_DIR = $(MUTANT_PROOF_DIR)/lane_equivalence
+mutant-proof-lane-equivalence:
 	rm -rf $(MUTANT_LANE_CHECK_DIR) && mkdir -p $(MUTANT_LANE_CHECK_DIR)/in $(MUTANT_LANE_CHECK_DIR)/rtl
 	cp $(LANE_RTL) $(MUTANT_LANE_CHECK_DIR)/rtl/
 	patch -s -p2 -d $(MUTANT_LANE_CHECK_DIR)/rtl < tests/cases/mutant_lane_second_load.patch
-	gatesyn ref --top rob_lane_context $(MUTANT_PROOF_LIBS) --findings $(MUTANT_LANE_CHECK_DIR)/in/unchanged.findings \
-	  -o $(MUTANT_LANE_CHECK_DIR)/in/unchanged.v tests/lane_context.v $(LANE_RTL) > $(MUTANT_LANE_CHECK_DIR)/ref.log 2>&1 \
+	gatesyn ref --top rob_lane_context $(MUTANT_PROOF_LIBS) \
+	  --findings $(MUTANT_LANE_CHECK_DIR)/in/unchanged.findings -o $(MUTANT_LANE_CHECK_DIR)/in/unchanged.v \
+	  tests/lane_context.v $(LANE_RTL) > $(MUTANT_LANE_CHECK_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(MUTANT_LANE_CHECK_DIR)/ref.log; exit 1; }
 	gatesyn --top rob_lane_context $(MUTANT_PROOF_LIBS) $(foreach pattern,$(SYNTH_DONT_USE),--dont-use '$(pattern)') \
 	  --period 1250 --same-polarity --registers keep --threads $(MUTANT_PROOF_THREADS) \
@@ -139,4 +143,4 @@ mutant-proof-lane-eqcheck:
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(MUTANT_LANE_CHECK_DIR)/job.yaml
 	cd $(MUTANT_LANE_CHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; grep -h 'Verdict' eqcheck.out; echo "lane_eqcheck: exit $$status"; exit $$status
+	  status=$$?; grep -h 'Verdict' eqcheck.out; echo "lane_equivalence: exit $$status"; exit $$status
