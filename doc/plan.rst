@@ -463,7 +463,7 @@ against the gated branches. The first part of the budget is therefore measured f
 clock input, and the second from there to each gated flip-flop. ``scripts/clock_report.tcl`` reports both
 parts and the ungated pins apart, at SS with extracted parasitics and without derates.
 
-.. list-table:: Clock split on the routed layout of runs/signoff-01 (commit 142266f)
+.. list-table:: Clock split on the routed layout of runs/signoff-02
    :header-rows: 1
 
    * - Part
@@ -473,28 +473,29 @@ parts and the ungated pins apart, at SS with extracted parasitics and without de
    * - port to clock gate inputs
      - 105 gates
      - at most 230 ps
-     - 157.4 to 207.4 ps, spread 49.9 ps
+     - 154.3 to 207.1 ps, spread 52.9 ps
    * - gate clock input to gated flip-flop
      - 8,352 flip-flops
      - at most 100 ps
-     - 55.3 to 102.9 ps, spread 47.6 ps
+     - 54.1 to 109.6 ps, spread 55.5 ps
    * - port to gated flip-flop
      - 8,352 flip-flops
      - at most 350 ps
-     - 247.2 to 265.2 ps, spread 18.1 ps
+     - 244.1 to 267.6 ps, spread 23.5 ps
    * - port to ungated flip-flop
      - 7,400 flip-flops
      - at most 350 ps
-     - 245.6 to 268.4 ps, spread 22.7 ps
+     - 234.2 to 269.7 ps, spread 35.5 ps
    * - port to SRAM clock pin
      - 22 macros
      - at most 350 ps
-     - 243.5 to 258.9 ps, spread 15.4 ps
+     - 241.5 to 267.0 ps, spread 25.5 ps
 
-The second part misses its budget by 2.9 ps. The worst case is behind an output buffer entry gate
-(``u_release.output_entry[1]``), whose clock input the tree reaches among the earliest, at 159.1 ps. The
-tree builder pads the tree below that gate to balance it. The first part is 22.6 ps inside its budget, and
-the whole insertion delay stays within the 330 ps planned, with 24.8 ps of skew over all pins.
+The second part misses its budget by 9.6 ps, behind a gate whose clock input the tree reaches among the
+earliest, so that the tree builder pads the tree below it to balance it with the rest. In the layout of
+runs/signoff-01 the same part read 55.3 to 102.9 ps. The first part is 22.9 ps inside its budget, and the
+whole insertion delay, 269.7 ps with 35.5 ps of skew over all pins, stays within the 330 ps planned and
+the specification's 350 ps and 80 ps.
 
 Every flip-flop except the reset synchronizers' is swapped for ``SDFH`` after the floorplan and stitched
 after global placement into eight chains, from ``scan_in[k]`` to ``scan_out[k]``, that differ by at most one
@@ -736,10 +737,10 @@ whole budget belongs to this grid and no share goes to another level.
    * - macro current at 0.63 V
      - 62 mA
    * - standard-cell power, workload activity
-     - 17.0 mW of 119.3 mW in all, the macros' 102.2 mW being their Liberty power with the figures above
-       added (estimate, runs/signoff-01)
+     - 16.3 mW of 118.6 mW in all, the macros' 102.2 mW being their Liberty power with the figures above
+       added (estimate, runs/signoff-02)
    * - static drop per rail
-     - 10.9 mV, 1.55% at the typical corner (estimate, runs/signoff-01)
+     - 10.85 mV, 1.55% at the typical corner (estimate, runs/signoff-02)
 
 Sign-off analyses the drop at the typical corner, where 3% is 21.0 mV. The grid is sized against the 18.9 mV of
 the SS supply, which is the tighter of the two. The slot block carries 24 mW in about 0.011 mm², so the
@@ -800,7 +801,7 @@ window test, the release decision and the increment of the expected sequence.
      - +58 ps after global placement (runs/place-02)
    * - SLVT share of standard cells
      - at most 28%
-     - 1.0% after global placement (runs/place-02), 1.2% routed (runs/signoff-01)
+     - 1.0% after global placement (runs/place-02), 0.8% routed (runs/signoff-02)
 
 Hold is repaired after the tree and after global routing at a 10 ps margin on estimated wires, and once more
 on the routed layout with its extracted parasitics, at 8 ps, in a scripted ECO that routes the changed nets
@@ -809,8 +810,8 @@ that the six FIFO entries of an ingress bit share them. runs/hold-02 gives the h
 endpoint.
 
 The placed slack is a screen for logic depth before repair. With propagated clocks, extracted parasitics and
-both modes at SS, TT and FF, the routed design has +166.9 ps of setup and +14.5 ps of hold slack at its worst
-corners (runs/signoff-01).
+both modes at SS, TT and FF, the routed design has +150.9 ps of setup at SS and +11.6 ps of hold slack at FF
+at its worst (runs/signoff-02).
 
 Crossings
 ~~~~~~~~~
