@@ -463,7 +463,7 @@ against the gated branches. The first part of the budget is therefore measured f
 clock input, and the second from there to each gated flip-flop. ``scripts/clock_report.tcl`` reports both
 parts and the ungated pins apart, at SS with extracted parasitics and without derates.
 
-.. list-table:: Clock split on the routed layout of runs/signoff-02
+.. list-table:: Clock split on the routed layout of runs/signoff-03
    :header-rows: 1
 
    * - Part
@@ -738,9 +738,9 @@ whole budget belongs to this grid and no share goes to another level.
      - 62 mA
    * - standard-cell power, workload activity
      - 16.3 mW of 118.6 mW in all, the macros' 102.2 mW being their Liberty power with the figures above
-       added (estimate, runs/signoff-02)
+       added (estimate, runs/signoff-03)
    * - static drop per rail
-     - 10.85 mV, 1.55% at the typical corner (estimate, runs/signoff-02)
+     - 10.85 mV, 1.55% at the typical corner (estimate, runs/signoff-03)
 
 Sign-off analyses the drop at the typical corner, where 3% is 21.0 mV. The grid is sized against the 18.9 mV of
 the SS supply, which is the tighter of the two. The slot block carries 24 mW in about 0.011 mm², so the
@@ -801,7 +801,7 @@ window test, the release decision and the increment of the expected sequence.
      - +58 ps after global placement (runs/place-02)
    * - SLVT share of standard cells
      - at most 28%
-     - 1.0% after global placement (runs/place-02), 0.8% routed (runs/signoff-02)
+     - 1.0% after global placement (runs/place-02), 0.8% routed (runs/signoff-03)
 
 Hold is repaired after the tree and after global routing at a 10 ps margin on estimated wires, and once more
 on the routed layout with its extracted parasitics, at 8 ps, in a scripted ECO that routes the changed nets
@@ -811,7 +811,7 @@ endpoint.
 
 The placed slack is a screen for logic depth before repair. With propagated clocks, extracted parasitics and
 both modes at SS, TT and FF, the routed design has +150.9 ps of setup at SS and +11.6 ps of hold slack at FF
-at its worst (runs/signoff-02).
+at its worst (runs/signoff-03).
 
 Crossings
 ~~~~~~~~~
