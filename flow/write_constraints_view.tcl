@@ -8,9 +8,9 @@ read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
 # Resolve the mode's constraints
-# The port delays count from the mean clock arrival, which a helper outside the project works out on the
-# built tree. Written back by the timer, they name the register clock pin that was chosen, and the file
-# needs no helper.
+# The port delays count from the mean clock arrival, which the sign-off command's SDC procedure works out
+# on the built tree. Written back by the timer, they name the register clock pin that was chosen, and the
+# file no longer sources that procedure.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODE_SDC)
 write_sdc $::env(VIEW_SDC)

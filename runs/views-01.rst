@@ -145,9 +145,9 @@ Constraints
 -----------
 
 Each mode's SDC was read on the routed block at SS with the extracted parasitics and written back by the
-timer. The port delays now name the register clock pin that the helper chose as the mean arrival
+timer. The port delays now name the register clock pin that the SDC procedure chose as the mean arrival
 (``u_fifo_12.g_entry[5].entry[22]$_DFF_P_/CLK`` for ``core_clk`` and ``u_csr_bridge.rdata_q[29]$_DFFE_PP_/CLK``
-for ``reg_clk``), and neither file sources the helper any more.
+for ``reg_clk``), and neither file sources the procedure any more.
 
 Read-back
 ---------
