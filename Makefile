@@ -405,6 +405,7 @@ runs/routed_layout.png: $(FINAL_DEF) flow/layout_image.tcl
 	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }
 
 include flow/views.mk
+include eco/eco.mk
 
 # Whole sign-off, then the project's own checks
 # The reset check and the scan shift run take the routed netlist.

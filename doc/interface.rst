@@ -290,6 +290,10 @@ address is acknowledged. Unmapped addresses read as zero and ignore writes.
 Registers
 ~~~~~~~~~
 
+The register map has two revisions. Revision 1, below, is carried by the layouts of releases 1.0 and 1.1.
+Revision 2 is carried by the layout of release 1.2, which is made from release 1.1 by a metal-only change.
+Its differences are given after the concurrent events. ``ID`` tells the two apart.
+
 .. list-table::
    :header-rows: 1
 
@@ -380,6 +384,90 @@ Concurrent events
    * - several errors
      - ``FIRST_ERROR`` takes lane 0 (even handles) before lane 1, and either lane before a late packet
 
+Register map revision 2
+-----------------------
+
+Revision 2 changes three registers. Everything not listed here is as in revision 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Change
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524F4202
+     - version 2
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000000
+     - ``ingress_enable`` resets to 0, so every ``in<N>_ready`` stays low after a core reset until you
+       write 1 to it
+   * - 0x00C
+     - ``FIRST_ERROR``
+     - RO, write clears
+     - 0x00000000
+     - bits 11:9 ``index``, the fragment index of the captured duplicate or late fragment (the same bits
+       as the descriptor's fragment index), and 0 for a late packet. A write clears it with the other fields.
+
+Opening the ingress ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset you must write 1 to ``CONTROL.ingress_enable`` before the ports take fragments. The
+write can be made during the clearing or after it, and ``in<N>_ready`` rises at the later of two times:
+
+- two ``core_clk`` cycles after the clearing ends (``STATUS.init_done``), that is 132 ``core_clk`` cycles
+  after ``core_rst_n`` rises, as in revision 1. This is the time for a write made during the clearing.
+- two ``core_clk`` cycles after the write is performed in the ``core_clk`` domain. With ``core_clk`` at
+  four times the ``reg_clk`` frequency and the edges of both clocks aligned, the write is performed at the
+  fourth ``core_clk`` edge after the ``reg_clk`` edge that takes the request, and ``in<N>_ready`` is high
+  from the sixth. The first fragment can be taken at the seventh edge. A request that meets the
+  synchronizer's setup window takes one edge more.
+
+In both cases ``in<N>_ready`` is high before ``csr_ack`` rises for the write, which is at the fourth
+``reg_clk`` edge after the one that took the request, so you can send as soon as the write is acknowledged.
+A port whose FIFO is full stays low until it has room, as always. Writing 0 closes the ports two cycles after
+the write is performed, as in revision 1.
+
+Errors in revision 2
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps the index of the fragment that it checked last, and ``FIRST_ERROR`` captures it with the
+kind, group and handle of the same error. The rules of revision 1 hold for every field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Outcome in ``FIRST_ERROR``
+   * - a duplicate fragment
+     - kind 1 with the fragment's group, handle and index
+   * - a late fragment, by any of the three late rules of the error table (a complete packet not yet
+       released, a packet that has left while the handle keeps its group and sequence, or a handle busy
+       with a packet of another group or sequence)
+     - kind 2 with the fragment's group, handle and index
+   * - a late packet
+     - kind 3 with the packet's group and handle, and index 0
+   * - errors of both lanes in one cycle
+     - every field is lane 0's. The fields of one error are never mixed with another's.
+   * - an error in the cycle of a ``FIRST_ERROR`` clear
+     - the new error is captured, with its index
+   * - an error while ``FIRST_ERROR`` is valid
+     - nothing changes, and the index stays that of the first error
+
+Resets in revision 2
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset returns ``CONTROL`` to 0, also when ingress was enabled before it. After the clearing every
+``in<N>_ready`` stays low until you write 1 to ``ingress_enable`` again. A register-port reset alone
+changes no register, so ingress stays enabled and fragments keep flowing. ``FIRST_ERROR`` with its index
+is cleared by a core reset and kept through a register-port reset.
+
 Reset
 -----
 
@@ -447,3 +535,7 @@ to ``scan_out[k]``, and every flip-flop but the reset synchronizers is on a chai
 has only an inverted output, so chains 0 to 5 (1,979 flip-flops each) invert their data and chains 6 and 7
 (1,978 each) do not. ``scan_en`` must be low in functional mode,
 where ``scan_out`` has no meaning.
+
+Revision 2 keeps the chains of revision 1 unchanged. Its nine new flip-flops (``FIRST_ERROR.index`` and
+each lane's index of the fragment checked last) are not on a chain, so they can't be loaded or observed by
+shift.
