@@ -1,11 +1,11 @@
 include = "signoff/alkaid_rob.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/rev2/src/design.json"
 
 # register map revision 2 on the layout of release 1.1
 [files]
-synth = "build/eco/synth/alkaid_rob.v"
-def = "build/eco/final/alkaid_rob.def"
-gds = "build/eco/final/alkaid_rob.gds"
+synth = "build/rev2/synth/alkaid_rob.v"
+def = "build/rev2/final/alkaid_rob.def"
+gds = "build/rev2/final/alkaid_rob.gds"
 
 # functional mode and scan shift
 [[mode]]
@@ -125,3 +125,30 @@ reason = "the lockup latch between the core_clk and reg_clk flip-flops of scan c
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers, so bits 1 and 0 are ignored"
+
+# metal-only change on the routed layout of release 1.1
+[frozen]
+start = "build/final/alkaid_rob.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+reason = "register map revision 2 is wired from the spare cells of release 1.1 on the lower metal layers"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
