@@ -406,6 +406,7 @@ runs/routed_layout.png: $(FINAL_DEF) flow/layout_image.tcl
 
 include flow/views.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # Whole sign-off, then the project's own checks
 # The reset check and the scan shift run take the routed netlist.

@@ -33,3 +33,35 @@ $(REV2_SYNTH_NETLIST): $(REV2_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory $@ REV2_INNER=1 SYNTH_DIR=$(REV2_DIR)/synth SYNTH_NETLIST=$@ \
 	  RTL_FILES="$(REV2_RTL_FILES)" STAMPS=$(REV2_DIR)/stamps
 endif
+
+# Spare gates of the release, from the spare cluster of the flow settings
+SPARE_VT := $(shell sed -n 's/^export SPARE_VT = //p' flow/config.mk)
+SPARE_KINDS := $(filter-out DFFHQNx1,$(filter-out 0 1 2 3 4 5 6 7 8 9,$(shell \
+  awk '/^export SPARE_CLUSTER = /{on=1; sub(/^export SPARE_CLUSTER = /, "")} on{line=$$0; sub(/\\$$/, "", line); print line; if ($$0 !~ /\\$$/) on=0}' flow/config.mk)))
+SPARE_GATES := $(foreach kind,$(SPARE_KINDS),$(kind)_ASAP7_75t_$(SPARE_VT))
+SPARE_FLIP_FLOP := DFFHQNx1_ASAP7_75t_$(SPARE_VT)
+SPARE_LIB_FILES := $(filter %_$(SPARE_VT)VT_SS_nldm_211120.lib.gz %_$(SPARE_VT)VT_SS_nldm_220122.lib.gz %_$(SPARE_VT)VT_SS_nldm_220123.lib,$(SLOW_CELL_LIBS))
+REV2_PATCH := $(REV2_DIR)/patch
+REV2_EDITS := $(REV2_DIR)/edits.tcl
+RELEASE_DEF := $(FINAL_DEF)
+
+.PHONY: eco-patch eco-edits
+
+# Find the patch between the release layout and the resynthesized netlist
+eco-patch: $(REV2_PATCH)/patch.v
+$(REV2_PATCH)/patch.v: $(REV2_SYNTH_NETLIST) $(RELEASE_DEF) eco/find_patch.py
+	rm -rf $(REV2_PATCH) && mkdir -p $(REV2_PATCH)
+	$(PYTHON) eco/find_patch.py --layout $(RELEASE_DEF) --netlist $(REV2_SYNTH_NETLIST) \
+	  --liberty $(CHECK_LIB_FILES) --ignore-port 'scan_out*' --out $(REV2_PATCH)/patch \
+	  2>&1 | tee $(REV2_PATCH)/find_patch.log
+
+# Give the spare gates a Liberty of their own, one unit of area a cell
+$(REV2_PATCH)/spares.lib: $(REV2_PATCH)/patch.v eco/spare_library.py
+	$(PYTHON) eco/spare_library.py --cells $(SPARE_GATES) --liberty $(SPARE_LIB_FILES) --out $@
+
+# Take every mapped gate and new flip-flop from the nearest free spare of its kind
+eco-edits: $(REV2_EDITS)
+$(REV2_EDITS): $(REV2_PATCH)/mapped.v eco/assign_spares.py
+	$(PYTHON) eco/assign_spares.py --layout $(RELEASE_DEF) --patch $(REV2_PATCH)/patch --mapped $(REV2_PATCH)/mapped.v \
+	  --liberty $(CHECK_LIB_FILES) --flip-flop $(SPARE_FLIP_FLOP) --edits $@ --report $(REV2_DIR)/spares_used.rpt \
+	  2>&1 | tee $(REV2_PATCH)/assign_spares.log

@@ -87,6 +87,7 @@ class Netlist:
         self.driver = {}
         self.loads = {}
         self.layers = {}
+        self.raw = {}
 
     def index(self, library):
         for name, (master, pins) in self.cells.items():
@@ -171,6 +172,7 @@ def read_def(path):
             if section == 'components':
                 fields = text.split()
                 name, master = unescape(fields[1]), fields[2]
+                netlist.raw[name] = fields[1]
                 place = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)', text)
                 netlist.cells[name] = (master, {})
                 if place:
@@ -185,6 +187,7 @@ def read_def(path):
                 head = text.split('+', 1)[0]
                 fields = head.split()
                 net = unescape(fields[1])
+                netlist.raw[net] = fields[1]
                 netlist.layers[net] = set(re.findall(r'\b(M\d)\b', text))
                 for owner, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head):
                     if owner == 'PIN':
@@ -193,6 +196,30 @@ def read_def(path):
                     if owner in netlist.cells:
                         netlist.cells[owner][1][pin] = net
     return netlist
+
+
+# Apply an edit list, and give the spare flip-flops the names of the registers that they hold
+def apply_edits(netlist, path, spares):
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith('#'):
+                continue
+            name = unescape(fields[1])
+            if name not in netlist.cells:
+                sys.exit(f'find_patch: edit names a missing cell {name}')
+            if fields[0] == 'eco_disconnect':
+                netlist.cells[name][1].pop(fields[2], None)
+            elif fields[0] == 'eco_connect':
+                netlist.cells[name][1][fields[2]] = unescape(fields[3])
+            else:
+                sys.exit(f'find_patch: unknown edit {fields[0]}')
+    with open(spares) as handle:
+        for line in handle:
+            fields = line.split()
+            if line.startswith('#') or len(fields) < 3 or not fields[1].startswith('DFF'):
+                continue
+            netlist.cells[fields[0]] = netlist.cells.pop(fields[2])
 
 
 # Simulate a netlist over bit vectors
@@ -346,6 +373,8 @@ def main():
     parser.add_argument('--netlist', required=True, help='resynthesized netlist')
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--ignore-port', nargs='*', default=[])
+    parser.add_argument('--edits', help='check an edit list instead: apply it and compare')
+    parser.add_argument('--spares', help='report of the spares taken, which names the new registers')
     parser.add_argument('--layers', nargs='+', default=['M1', 'M2', 'M3', 'M4', 'M5'])
     parser.add_argument('--out', required=True, help='stem of the patch netlist and its description')
     arguments = parser.parse_args()
@@ -357,6 +386,8 @@ def main():
     print(f'find_patch: {len(new.cells)} cells in the new netlist', flush=True)
     for name in [name for name, (_, pins) in old.cells.items() if not pins]:
         del old.cells[name]
+    if arguments.edits:
+        apply_edits(old, arguments.edits, arguments.spares)
     masters = {master for master, _ in old.cells.values()} | {master for master, _ in new.cells.values()}
     library = read_liberty(arguments.liberty, masters)
     old.index(library)
@@ -383,6 +414,13 @@ def main():
         if not np.array_equal(new_simulator.value(new_net, leaf_values), old_simulator.value(old_net, leaf_values)):
             changed.append(point)
     print(f'find_patch: {len(changed)} changed points, {len(added)} inputs of new registers', flush=True)
+    if arguments.edits:
+        for point in changed + added:
+            print('find_patch: still differs', '/'.join(point))
+        if changed or added:
+            sys.exit(f'find_patch: the edited layout differs from the new netlist at {len(changed) + len(added)} points')
+        print('find_patch: the edited layout agrees with the new netlist at every point on random patterns')
+        return
     for point in changed:
         print('find_patch: changed', '/'.join(point))
     for point in added:
