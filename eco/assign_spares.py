@@ -140,7 +140,7 @@ def main():
         chosen[name] = best
 
     # Write the edits
-    raw = lambda name: layout.raw.get(name, name)
+    raw = lambda name: '{' + layout.raw.get(name, name) + '}'
     lines = ['# Edits of register map revision 2 on the release 1.1 layout, written by eco/assign_spares.py']
     net_names = {}
 
@@ -149,7 +149,7 @@ def main():
             source = patch['inputs'][net]
             if source[0] == 'register':
                 return new_net_name(source[1] + '_' + source[2])
-            return raw(source[1])
+            return layout.raw.get(source[1], source[1])
         if net in patch['outputs']:
             point = patch['outputs'][net]
             return new_net_name(point[0] + '_' + point[1])
@@ -160,18 +160,18 @@ def main():
         for pin, net in sorted(pins.items()):
             if library[master]['pins'][pin][0] != 'output':
                 lines.append(f'eco_disconnect {raw(spare)} {pin}')
-            lines.append(f'eco_connect {raw(spare)} {pin} {net_of(net)}')
+            lines.append(f'eco_connect {raw(spare)} {pin} {{{net_of(net)}}}')
     for name in sorted(registers):
         spare = chosen[name]
         port = next(port for port, point in patch['outputs'].items() if point[0] == name)
         lines.append(f'eco_disconnect {raw(spare)} D')
-        lines.append(f'eco_connect {raw(spare)} D {net_of(port)}')
-        lines.append(f'eco_connect {raw(spare)} QN {new_net_name(name + "_QN")}')
+        lines.append(f'eco_connect {raw(spare)} D {{{net_of(port)}}}')
+        lines.append(f'eco_connect {raw(spare)} QN {{{new_net_name(name + "_QN")}}}')
     for port, point in sorted(patch['outputs'].items()):
         if point[0] in registers:
             continue
         lines.append(f'eco_disconnect {raw(point[0])} {point[1]}')
-        lines.append(f'eco_connect {raw(point[0])} {point[1]} {net_of(port)}')
+        lines.append(f'eco_connect {raw(point[0])} {point[1]} {{{net_of(port)}}}')
     with open(arguments.edits, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
 

@@ -65,3 +65,25 @@ $(REV2_EDITS): $(REV2_PATCH)/mapped.v eco/assign_spares.py
 	$(PYTHON) eco/assign_spares.py --layout $(RELEASE_DEF) --patch $(REV2_PATCH)/patch --mapped $(REV2_PATCH)/mapped.v \
 	  --liberty $(CHECK_LIB_FILES) --flip-flop $(SPARE_FLIP_FLOP) --edits $@ --report $(REV2_DIR)/spares_used.rpt \
 	  2>&1 | tee $(REV2_PATCH)/assign_spares.log
+
+# Apply the edits to the layout's netlist and compare every register with the new netlist
+.PHONY: eco-edits-check eco-edits-case
+eco-edits-check: $(REV2_EDITS)
+	$(PYTHON) eco/find_patch.py --layout $(RELEASE_DEF) --netlist $(REV2_SYNTH_NETLIST) --liberty $(CHECK_LIB_FILES) \
+	  --ignore-port 'scan_out*' --edits $(REV2_EDITS) --spares $(REV2_DIR)/spares_used.rpt --out $(REV2_PATCH)/check
+
+# An edit list that leaves CONTROL.ingress_enable on its old input must fail the comparison at that register
+eco-edits-case: $(REV2_EDITS)
+	@mkdir -p $(REV2_DIR)/cases
+	sed -f tests/cases/rev2_edits_dropped.sed $(REV2_EDITS) > $(REV2_DIR)/cases/edits_dropped.tcl
+	@test "$$(diff $(REV2_EDITS) $(REV2_DIR)/cases/edits_dropped.tcl | grep -c '^<')" = 2 \
+	  || { echo "eco-edits-case: the edit did not drop exactly two lines"; exit 1; }
+	@$(PYTHON) eco/find_patch.py --layout $(RELEASE_DEF) --netlist $(REV2_SYNTH_NETLIST) --liberty $(CHECK_LIB_FILES) \
+	  --ignore-port 'scan_out*' --edits $(REV2_DIR)/cases/edits_dropped.tcl --spares $(REV2_DIR)/spares_used.rpt \
+	  --out $(REV2_DIR)/cases/check > $(REV2_DIR)/cases/edits_dropped.log 2>&1; status=$$?; tail -3 $(REV2_DIR)/cases/edits_dropped.log; \
+	if [ $$status -ne 0 ] && grep -q "still differs u_csr.ingress_enable" $(REV2_DIR)/cases/edits_dropped.log \
+	  && grep -q "differs from the new netlist at 1 points" $(REV2_DIR)/cases/edits_dropped.log; then \
+	  echo "eco-edits-case: the comparison failed at the dropped register alone, as it must"; \
+	else \
+	  echo "eco-edits-case: the comparison did not fail at the dropped register alone"; exit 1; \
+	fi

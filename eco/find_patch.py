@@ -202,7 +202,7 @@ def read_def(path):
 def apply_edits(netlist, path, spares):
     with open(path) as handle:
         for line in handle:
-            fields = line.split()
+            fields = line.replace('{', ' ').replace('}', ' ').split()
             if not fields or fields[0].startswith('#'):
                 continue
             name = unescape(fields[1])
