@@ -5,3 +5,21 @@ $(REV2_PATCH)/mapped.v: $(REV2_PATCH)/spares.lib
 	gatesyn --top eco_patch --lib $< --goal area -o $@ $(REV2_PATCH)/patch.v > $(REV2_PATCH)/map.log 2>&1 \
 	  || { tail -20 $(REV2_PATCH)/map.log; exit 1; }
 	grep -h "FLOW-040" $(REV2_PATCH)/map.log
+
+# Prove the revision 2 layout's netlist equal to the patched RTL
+# The spare flip-flops carry the spare names in the layout. The proof reads a copy of the netlist in which
+# they are named after the registers that they hold, so that the checker pairs them; unpaired, it found no
+# relation between the registers and gave no answer.
+.PHONY: rev2-equivalence rev2-equivalence-run
+rev2-equivalence: $(REV2_NETLIST) $(REV2_DIR)/spares_used.rpt eco/name_spares.py
+	@mkdir -p $(REV2_DIR)/equivalence
+	$(PYTHON) eco/name_spares.py --netlist $(REV2_NETLIST) --spares $(REV2_DIR)/spares_used.rpt \
+	  --out $(REV2_DIR)/equivalence/named.v
+	$(MAKE) --no-print-directory rev2-equivalence-run
+
+rev2-equivalence-run: RTL_FILES = $(REV2_RTL_FILES)
+rev2-equivalence-run: PLACED_NETLIST = $(REV2_DIR)/equivalence/named.v
+rev2-equivalence-run: SYNTH_DIR = $(REV2_DIR)/synth
+rev2-equivalence-run: EQUIVALENCE_DIR = $(realpath $(BUILD))/rev2/equivalence/proof
+rev2-equivalence-run:
+	$(run_equivalence)
