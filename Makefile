@@ -338,7 +338,7 @@ SPARE_DEF ?= $(FINAL_DEF)
 SPARE_REPORT ?= $(dir $(SPARE_DEF))spares.rpt
 spares: $(SPARE_DEF)
 	$(PYTHON) scripts/spare_report --def $(SPARE_DEF) --lef $(LEF_FILES) --config flow/config.mk \
-	  --reach $(SPARE_REACH) --report $(SPARE_REPORT)
+	  --reach $(SPARE_REACH) --report $(SPARE_REPORT) $(SPARE_ARGS)
 
 # The same on the placed layout, for CI
 spares-placed: $(PLACED_DEF)

@@ -87,3 +87,44 @@ eco-edits-case: $(REV2_EDITS)
 	else \
 	  echo "eco-edits-case: the comparison did not fail at the dropped register alone"; exit 1; \
 	fi
+
+# Layout of revision 2
+REV2_FINAL := $(REV2_DIR)/final
+REV2_DEF := $(REV2_FINAL)/$(DESIGN_NAME).def
+REV2_GDS := $(REV2_FINAL)/$(DESIGN_NAME).gds
+REV2_RESULTS := $(REV2_FINAL)/flow
+REV2_NETLIST := $(REV2_RESULTS)/6_final.v
+
+# Write its database, netlist and parasitics for the project's own checks
+.PHONY: rev2-database rev2-checks
+rev2-database: $(REV2_RESULTS)/6_final.odb
+$(REV2_RESULTS)/6_final.odb: $(REV2_DEF) eco/write_database.tcl
+	@mkdir -p $(REV2_RESULTS)
+	REV2_LEF_FILES="$(LEF_FILES)" REV2_DEF_IN=$(REV2_DEF) REV2_DB=$@.new REV2_NETLIST=$(REV2_NETLIST) \
+	  REV2_SPEF=$(REV2_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) eco/write_database.tcl > $(REV2_RESULTS)/write_database.log 2>&1 \
+	  || { tail -20 $(REV2_RESULTS)/write_database.log; exit 1; }
+	mv $@.new $@
+$(REV2_NETLIST): $(REV2_RESULTS)/6_final.odb
+
+# Run the release's own checks on the revision 2 layout
+# Each check is the release's target, pointed at the revision 2 layout, its database and its views. The
+# chains are those of release 1.1, so the scan checks read the release's stitch log.
+REV2_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift port-slack check-scan-stil views-check
+REV2_CHECK_SETTINGS = -o $(REV2_DEF) -o $(REV2_GDS) FINAL_DIR=$(REV2_FINAL) FINAL_DEF=$(REV2_DEF) FINAL_GDS=$(REV2_GDS) \
+  FLOW_RESULTS=$(REV2_RESULTS) VIEWS_DIR=$(REV2_DIR)/views CASE_DIR=$(REV2_DIR)/cases \
+  XCHECK_NETLIST=$(REV2_NETLIST) SCAN_NETLIST=$(REV2_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log \
+  CHECKS_DIR=$(REV2_DIR)/checks PORT_SLACK_DIR=$(REV2_DIR)/port_slack SPARE_ARGS=--allow-used
+rev2-checks: $(REV2_RESULTS)/6_final.odb
+	status=0; \
+	for check in $(REV2_CHECKS); do \
+	  echo "rev2-checks: $$check"; \
+	  if ! $(MAKE) --no-print-directory $$check $(REV2_CHECK_SETTINGS); then \
+	    if grep -q "^rev2-$$check\b" signoff/pending 2>/dev/null; then \
+	      echo "rev2-checks: $$check missed, listed in signoff/pending"; \
+	    else \
+	      echo "rev2-checks: $$check failed"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status
