@@ -65,3 +65,6 @@ export ROUTE_TOOL_TCL := $(abspath tools/clock_routing.tcl)
 # The router's last overflow line gives the gcell edges short of real tracks. Edges over its derated capacity
 # alone still have free tracks and are not counted.
 ROUTE_OVERFLOW = sed -n 's/.*GRT-9038.*, \([0-9]*\) edges short of tracks.*/\1/p' $(FLOW_LOGS)/5_1_grt.log | tail -1
+
+# Rule check of a routed DEF by the router, without routing
+ROUTE_CHECK_SCRIPT := tools/route_check.tcl
