@@ -93,3 +93,30 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 	mv $(REV2_LAYOUT_DIR)/eco.def $@
 
 $(REV2_FINAL_GDS) $(REV2_FINAL_SPEF): $(REV2_FINAL_DEF)
+
+# A wire of an untouched net moved a track must fail the wire comparison on that net alone, and the rule
+# check with violations
+REV2_CASE_DIR := $(REV2_DIR)/cases
+.PHONY: eco-layout-case
+eco-layout-case: $(REV2_FINAL_DEF)
+	rm -rf $(REV2_CASE_DIR) && mkdir -p $(REV2_CASE_DIR)
+	sed -f tests/cases/eco_wire_moved.sed $(REV2_FINAL_DEF) > $(REV2_CASE_DIR)/wire_moved.def
+	@test "$$(diff $(REV2_FINAL_DEF) $(REV2_CASE_DIR)/wire_moved.def | grep -c '^>')" = 1 \
+	  || { echo "eco-layout-case: the edit did not change exactly one line of the DEF"; exit 1; }
+	@$(PYTHON) eco/compare_wires.py --start $(FINAL_DEF) --eco $(REV2_CASE_DIR)/wire_moved.def \
+	  --nets $(REV2_LAYOUT_DIR)/touched_nets.txt --report $(REV2_CASE_DIR)/compare_wires.rpt \
+	  > $(REV2_CASE_DIR)/compare_wires.log 2>&1; status=$$?; grep "FAIL" $(REV2_CASE_DIR)/compare_wires.log; \
+	if [ $$status -eq 1 ] && grep -q "^compare wires: FAIL: net _029872_ differs, and no edit touched it$$" $(REV2_CASE_DIR)/compare_wires.log \
+	  && grep -q "^compare wires: FAIL: 1 differences$$" $(REV2_CASE_DIR)/compare_wires.log; then \
+	  echo "eco-layout-case: the wire comparison failed on the moved wire alone, as it must"; \
+	else \
+	  echo "eco-layout-case: the wire comparison did not fail on exactly the moved wire"; exit 1; \
+	fi
+	@CHECK_LEF_FILES="$(LEF_FILES)" CHECK_DEF=$(REV2_CASE_DIR)/wire_moved.def CHECK_DRC_REPORT=$(REV2_CASE_DIR)/route_check.rpt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(REV2_NUM_CORES) $(ROUTE_CHECK_SCRIPT) > $(REV2_CASE_DIR)/route_check.log 2>&1; \
+	status=$$?; grep "^route check: " $(REV2_CASE_DIR)/route_check.log; \
+	if [ $$status -eq 1 ] && grep -q "^route check: [1-9][0-9]* violations" $(REV2_CASE_DIR)/route_check.log; then \
+	  echo "eco-layout-case: the rule check failed on the moved wire, as it must"; \
+	else \
+	  echo "eco-layout-case: the rule check passed the moved wire"; exit 1; \
+	fi
