@@ -9,7 +9,7 @@ REV2_FINAL_SPEF := $(REV2_FINAL_DIR)/$(DESIGN_NAME)_ss.spef $(REV2_FINAL_DIR)/$(
 REV2_FLOW_WORK := $(REV2_DIR)/flow
 REV2_FLOW_RESULTS := $(REV2_FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
 REV2_LAYOUT_SCRIPTS := eco/layout.mk eco/apply_edits.tcl eco/route_edits.tcl eco/splice_routes.py eco/def_sections.py \
-  eco/compare_wires.py eco/write_layout_db.tcl $(ROUTE_CHECK_SCRIPT) flow/report_stage.tcl
+  eco/compare_wires.py eco/check_gds_vias.py eco/write_layout_db.tcl $(ROUTE_CHECK_SCRIPT) flow/report_stage.tcl
 # Top routing layers, tried from the lowest
 # M6 and M7 carry the clock trunks and the reserved M7 tracks, M8 and M9 the supplies, so the touched nets
 # never reach them.
@@ -80,6 +80,7 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 	$(FLOW_MAKE) WORK_HOME=$(abspath $(REV2_FLOW_WORK)) do-gds > $(REV2_LAYOUT_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(REV2_LAYOUT_DIR)/gds.log; exit 1; }
 	cp $(REV2_FLOW_RESULTS)/6_final.gds $(REV2_FINAL_GDS)
+	$(GDS_PYTHON) eco/check_gds_vias.py --def $(REV2_LAYOUT_DIR)/eco.def --gds $(REV2_FINAL_GDS)
 
 # Extract and time the layout as the release's final stage does
 # ASAP7 has one set of extraction rules, so the extraction of the functional mode serves both corners.
@@ -95,7 +96,8 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 $(REV2_FINAL_GDS) $(REV2_FINAL_SPEF): $(REV2_FINAL_DEF)
 
 # A wire of an untouched net moved a track must fail the wire comparison on that net alone, and the rule
-# check with violations
+# check with violations. The same layout streamed from another folder must fail the via check, because the
+# merge then finds no LEF for the signal vias.
 REV2_CASE_DIR := $(REV2_DIR)/cases
 .PHONY: eco-layout-case
 eco-layout-case: $(REV2_FINAL_DEF)
@@ -119,4 +121,15 @@ eco-layout-case: $(REV2_FINAL_DEF)
 	  echo "eco-layout-case: the rule check failed on the moved wire, as it must"; \
 	else \
 	  echo "eco-layout-case: the rule check passed the moved wire"; exit 1; \
+	fi
+	cp $(REV2_FINAL_DEF) $(REV2_CASE_DIR)/6_final.def
+	$(FLOW_MAKE) WORK_HOME=$(abspath $(REV2_FLOW_WORK)) RESULTS_DIR=$(abspath $(REV2_CASE_DIR)) \
+	  GDS_MERGED_FILE=$(abspath $(REV2_CASE_DIR))/elsewhere.gds do-gds-merged > $(REV2_CASE_DIR)/elsewhere.log 2>&1 \
+	  || { tail -20 $(REV2_CASE_DIR)/elsewhere.log; exit 1; }
+	@$(GDS_PYTHON) eco/check_gds_vias.py --def $(REV2_FINAL_DEF) --gds $(REV2_CASE_DIR)/elsewhere.gds \
+	  > $(REV2_CASE_DIR)/gds_vias.log 2>&1; status=$$?; head -3 $(REV2_CASE_DIR)/gds_vias.log; \
+	if [ $$status -eq 1 ] && grep -q "^gds vias: FAIL: VIA12: [0-9]* in the DEF, 0 in the GDS$$" $(REV2_CASE_DIR)/gds_vias.log; then \
+	  echo "eco-layout-case: the via check failed on the GDS streamed from another folder, as it must"; \
+	else \
+	  echo "eco-layout-case: the via check passed the GDS streamed from another folder"; exit 1; \
 	fi
