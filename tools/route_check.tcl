@@ -1,4 +1,4 @@
-# Alkaid-ROB rule check of a routed DEF
+# Alkaid-ROB rule and wiring check of a routed DEF
 
 foreach lef $::env(CHECK_LEF_FILES) {
   read_lef $lef
@@ -14,7 +14,10 @@ if {[file exists $::env(CHECK_DRC_REPORT)]} {
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
-puts "route check: $violations violations in $::env(CHECK_DEF)"
-if {$violations > 0} {
+
+# Count opens and dead ends by metal alone
+set faults [check_wiring -verbose]
+puts "route check: $violations violations and $faults wiring faults in $::env(CHECK_DEF)"
+if {$violations > 0 || $faults > 0} {
   exit 1
 }
