@@ -117,7 +117,7 @@ eco-layout-case: $(REV2_FINAL_DEF)
 	@CHECK_LEF_FILES="$(LEF_FILES)" CHECK_DEF=$(REV2_CASE_DIR)/wire_moved.def CHECK_DRC_REPORT=$(REV2_CASE_DIR)/route_check.rpt \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(REV2_NUM_CORES) $(ROUTE_CHECK_SCRIPT) > $(REV2_CASE_DIR)/route_check.log 2>&1; \
 	status=$$?; grep "^route check: " $(REV2_CASE_DIR)/route_check.log; \
-	if [ $$status -eq 1 ] && grep -q "^route check: [1-9][0-9]* violations" $(REV2_CASE_DIR)/route_check.log; then \
+	if [ $$status -eq 1 ] && grep -q "^route check: [1-9][0-9]* violations and [1-9][0-9]* wiring faults" $(REV2_CASE_DIR)/route_check.log; then \
 	  echo "eco-layout-case: the rule check failed on the moved wire, as it must"; \
 	else \
 	  echo "eco-layout-case: the rule check passed the moved wire"; exit 1; \
