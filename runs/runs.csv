@@ -37,3 +37,4 @@ signoff-04,06074e9,sign-off,134.9,0.0,10.8,0,0,10108.9,make signoff with --recor
 views-04,eefb5b4,hand-off views,,,,,,,views of the signoff-04 layout; model comparison within 0.72 ps with ramp inputs at SS and FF in both modes; scan_in hold 14.3 ps optimistic with driven inputs (port net); port slack every port in both modes; scan description 8 chains 15830 cells; GDS read-back passed; 12 min 32 s
 signoff-05,1bff69a,sign-off,134.9,0.0,10.8,0,0,10108.9,make signoff from a clean clone with an empty HOME; SIGNOFF PASS with 29 checks passed and the record compared; every own check passed with the spare, port slack, scan description, GDS and model checks and their broken cases; 59 min 11 s
 release-1.1,1bff69a,sign-off --release,134.9,0.0,10.8,0,0,10108.9,signoff run --release on the layout of signoff-05; SIGNOFF PASS with 29 checks passed; 43 min 42 s
+eco-layout-01,d40b617,spare cell ECO,131.5,0.0,11.0,,0,,revision 2 edits on release 1.1 (slack from the flow stage report with extraction); 74 nets routed on M2 and M3 with 0 violations; untouched nets and supply wiring byte-identical; frozen kept 6 of 6 items and failed its layer items M1 to M5 because the table names the layers to hold; 1 min 46 s
