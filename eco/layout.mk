@@ -19,7 +19,7 @@ REV2_NUM_CORES := 4
 .PHONY: eco-layout
 eco-layout: $(REV2_FINAL_DEF)
 
-$(STAMPS)/rev2_layout.sha: $(FINAL_DEF) FORCE
+$(STAMPS)/rev2_layout.sha: $(FINAL_DEF) $(REV2_EDITS) FORCE
 	$(call stamp,$(FINAL_DEF) $(REV2_EDITS) $(REV2_LAYOUT_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk,$(REV2_ROUTE_LAYERS) $(REV2_NUM_CORES))
 
 $(REV2_FINAL_DEF): NUM_CORES := $(REV2_NUM_CORES)
