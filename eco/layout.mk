@@ -10,11 +10,13 @@ REV2_FLOW_WORK := $(REV2_DIR)/flow
 REV2_FLOW_RESULTS := $(REV2_FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
 REV2_LAYOUT_SCRIPTS := eco/layout.mk eco/apply_edits.tcl eco/route_edits.tcl eco/splice_routes.py eco/def_sections.py \
   eco/compare_wires.py eco/check_gds_vias.py eco/write_layout_db.tcl $(ROUTE_CHECK_SCRIPT) flow/report_stage.tcl
+
 # Top routing layers, tried from the lowest
 # M6 and M7 carry the clock trunks and the reserved M7 tracks, M8 and M9 the supplies, so the touched nets
 # never reach them.
 REV2_ROUTE_LAYERS := M3 M4 M5
 REV2_NUM_CORES := 4
+REV2_PNR = $(OPENROAD_EXE) -exit -no_init -threads $(REV2_NUM_CORES)
 
 .PHONY: eco-layout
 eco-layout: $(REV2_FINAL_DEF)
@@ -22,8 +24,6 @@ eco-layout: $(REV2_FINAL_DEF)
 $(STAMPS)/rev2_layout.sha: $(FINAL_DEF) $(REV2_EDITS) FORCE
 	$(call stamp,$(FINAL_DEF) $(REV2_EDITS) $(REV2_LAYOUT_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk,$(REV2_ROUTE_LAYERS) $(REV2_NUM_CORES))
 
-$(REV2_FINAL_DEF): NUM_CORES := $(REV2_NUM_CORES)
-$(REV2_FINAL_DEF): PNR = $(OPENROAD_EXE) -exit -no_init -threads $(REV2_NUM_CORES)
 $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 	rm -rf $(REV2_LAYOUT_DIR) $(REV2_FINAL_DIR) $(REV2_FLOW_WORK)
 	mkdir -p $(REV2_LAYOUT_DIR) $(REV2_FINAL_DIR)
@@ -31,7 +31,7 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 # Apply the edits and list the touched nets
 	ECO_LEF_FILES="$(LEF_FILES)" ECO_DEF_IN=$(FINAL_DEF) ECO_EDITS=$(REV2_EDITS) \
 	  ECO_DEF_OUT=$(REV2_LAYOUT_DIR)/patched.def ECO_NETS=$(REV2_LAYOUT_DIR)/touched_nets.txt \
-	  $(PNR) eco/apply_edits.tcl > $(REV2_LAYOUT_DIR)/apply_edits.log 2>&1 \
+	  $(REV2_PNR) eco/apply_edits.tcl > $(REV2_LAYOUT_DIR)/apply_edits.log 2>&1 \
 	  || { tail -20 $(REV2_LAYOUT_DIR)/apply_edits.log; exit 1; }
 	grep -h "^apply edits: " $(REV2_LAYOUT_DIR)/apply_edits.log
 
@@ -45,7 +45,7 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 	    echo "eco layout: routing the touched nets up to $$layer, old wiring kept: $$keep"; \
 	    if ECO_LEF_FILES="$(LEF_FILES)" ECO_DEF_IN=$(REV2_LAYOUT_DIR)/patched.def ECO_NETS=$(REV2_LAYOUT_DIR)/touched_nets.txt \
 	      ECO_TOP_LAYER=$$layer ECO_KEEP_BRANCHES=$$keep ECO_DRC_REPORT=$$run.drc.rpt ECO_ROUTED_DEF=$$run.def \
-	      $(PNR) eco/route_edits.tcl > $$run.log 2>&1; then \
+	      $(REV2_PNR) eco/route_edits.tcl > $$run.log 2>&1; then \
 	      grep -h "^route edits: " $$run.log | grep -v "^route edits: rank"; \
 	      echo "$$(sed -n 's/^route edits: rank //p' $$run.log) $$run" >> $(REV2_LAYOUT_DIR)/routes.txt; \
 	    else \
@@ -68,7 +68,7 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 
 # Check the spliced layout whole
 	CHECK_LEF_FILES="$(LEF_FILES)" CHECK_DEF=$(REV2_LAYOUT_DIR)/eco.def CHECK_DRC_REPORT=$(REV2_FINAL_DIR)/route_check.rpt \
-	  $(PNR) $(ROUTE_CHECK_SCRIPT) > $(REV2_LAYOUT_DIR)/route_check.log 2>&1 \
+	  $(REV2_PNR) $(ROUTE_CHECK_SCRIPT) > $(REV2_LAYOUT_DIR)/route_check.log 2>&1 \
 	  || { grep "^route check: \|rror" $(REV2_LAYOUT_DIR)/route_check.log | tail -20; exit 1; }
 	grep -h "^route check: " $(REV2_LAYOUT_DIR)/route_check.log
 
@@ -77,7 +77,7 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 # the flow's own results folder.
 	mkdir -p $(REV2_FLOW_RESULTS) $(REV2_FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/base
 	cp $(REV2_LAYOUT_DIR)/eco.def $(REV2_FLOW_RESULTS)/6_final.def
-	$(FLOW_MAKE) WORK_HOME=$(abspath $(REV2_FLOW_WORK)) do-gds > $(REV2_LAYOUT_DIR)/gds.log 2>&1 \
+	$(FLOW_MAKE) WORK_HOME=$(abspath $(REV2_FLOW_WORK)) NUM_CORES=$(REV2_NUM_CORES) do-gds > $(REV2_LAYOUT_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(REV2_LAYOUT_DIR)/gds.log; exit 1; }
 	cp $(REV2_FLOW_RESULTS)/6_final.gds $(REV2_FINAL_GDS)
 	$(GDS_PYTHON) eco/check_gds_vias.py --def $(REV2_LAYOUT_DIR)/eco.def --gds $(REV2_FINAL_GDS)
@@ -85,9 +85,14 @@ $(REV2_FINAL_DEF): $(STAMPS)/rev2_layout.sha
 # Extract and time the layout as the release's final stage does
 # ASAP7 has one set of extraction rules, so the extraction of the functional mode serves both corners.
 	ECO_LEF_FILES="$(LEF_FILES)" ECO_DEF_IN=$(REV2_LAYOUT_DIR)/eco.def ECO_DB_OUT=$(REV2_LAYOUT_DIR)/eco.odb \
-	  $(PNR) eco/write_layout_db.tcl > $(REV2_LAYOUT_DIR)/write_layout_db.log 2>&1 \
+	  $(REV2_PNR) eco/write_layout_db.tcl > $(REV2_LAYOUT_DIR)/write_layout_db.log 2>&1 \
 	  || { tail -20 $(REV2_LAYOUT_DIR)/write_layout_db.log; exit 1; }
-	$(call stage_report,$(REV2_LAYOUT_DIR)/eco.odb,extracted,$(REV2_FINAL_DIR)/final)
+	for mode in func shift; do \
+	  STAGE_DB=$(REV2_LAYOUT_DIR)/eco.odb STAGE_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc STAGE_PARASITICS=extracted \
+	    REPORT_FILE=$(REV2_FINAL_DIR)/final.$$mode.rpt $(REV2_PNR) flow/report_stage.tcl > $(REV2_FINAL_DIR)/final.$$mode.log 2>&1 \
+	    || { tail -20 $(REV2_FINAL_DIR)/final.$$mode.log; exit 1; }; \
+	done
+	cat $(REV2_FINAL_DIR)/final.func.rpt $(REV2_FINAL_DIR)/final.shift.rpt
 	mv $(REV2_FINAL_DIR)/final.func.spef $(REV2_FINAL_DIR)/$(DESIGN_NAME)_ss.spef
 	cp $(REV2_FINAL_DIR)/$(DESIGN_NAME)_ss.spef $(REV2_FINAL_DIR)/$(DESIGN_NAME)_ff.spef
 	rm -f $(REV2_FINAL_DIR)/final.shift.spef
@@ -115,7 +120,7 @@ eco-layout-case: $(REV2_FINAL_DEF)
 	  echo "eco-layout-case: the wire comparison did not fail on exactly the moved wire"; exit 1; \
 	fi
 	@CHECK_LEF_FILES="$(LEF_FILES)" CHECK_DEF=$(REV2_CASE_DIR)/wire_moved.def CHECK_DRC_REPORT=$(REV2_CASE_DIR)/route_check.rpt \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(REV2_NUM_CORES) $(ROUTE_CHECK_SCRIPT) > $(REV2_CASE_DIR)/route_check.log 2>&1; \
+	  $(REV2_PNR) $(ROUTE_CHECK_SCRIPT) > $(REV2_CASE_DIR)/route_check.log 2>&1; \
 	status=$$?; grep "^route check: " $(REV2_CASE_DIR)/route_check.log; \
 	if [ $$status -eq 1 ] && grep -q "^route check: [1-9][0-9]* violations and [1-9][0-9]* wiring faults" $(REV2_CASE_DIR)/route_check.log; then \
 	  echo "eco-layout-case: the rule check failed on the moved wire, as it must"; \
@@ -123,7 +128,7 @@ eco-layout-case: $(REV2_FINAL_DEF)
 	  echo "eco-layout-case: the rule check passed the moved wire"; exit 1; \
 	fi
 	cp $(REV2_FINAL_DEF) $(REV2_CASE_DIR)/6_final.def
-	$(FLOW_MAKE) WORK_HOME=$(abspath $(REV2_FLOW_WORK)) RESULTS_DIR=$(abspath $(REV2_CASE_DIR)) \
+	$(FLOW_MAKE) WORK_HOME=$(abspath $(REV2_FLOW_WORK)) NUM_CORES=$(REV2_NUM_CORES) RESULTS_DIR=$(abspath $(REV2_CASE_DIR)) \
 	  GDS_MERGED_FILE=$(abspath $(REV2_CASE_DIR))/elsewhere.gds do-gds-merged > $(REV2_CASE_DIR)/elsewhere.log 2>&1 \
 	  || { tail -20 $(REV2_CASE_DIR)/elsewhere.log; exit 1; }
 	@$(GDS_PYTHON) eco/check_gds_vias.py --def $(REV2_FINAL_DEF) --gds $(REV2_CASE_DIR)/elsewhere.gds \
