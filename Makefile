@@ -406,6 +406,7 @@ runs/routed_layout.png: $(FINAL_DEF) flow/layout_image.tcl
 
 include flow/views.mk
 include eco/eco.mk
+include eco/layout.mk
 include tools/eco.mk
 
 # Whole sign-off, then the project's own checks
@@ -440,12 +441,16 @@ function-checks:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(NUM_CORES)
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
+# Lock, design and bench checks of revision 2, on the patched copy of a clean checkout
+eco-function-checks: eco-source
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench --out $(BUILD)/function_rev2 -j $(NUM_CORES)
+
 # Continuous integration
 # Each step runs in order and a failed step does not stop the later ones, so that one run shows every
 # failure. The last line counts the steps that passed and failed.
-CI_STEPS := function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
+CI_STEPS := function-checks eco-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
   spares-placed spares-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case
-.PHONY: ci function-checks
+.PHONY: ci function-checks eco-function-checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

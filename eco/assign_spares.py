@@ -37,6 +37,8 @@ def main():
     parser.add_argument('--mapped', required=True, help='patch mapped onto the spare gates')
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--flip-flop', default='DFFHQNx1_ASAP7_75t_L')
+    parser.add_argument('--layers', nargs='+', default=['M1', 'M2', 'M3', 'M4'],
+                        help='take only spares whose tie nets are routed on these layers')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     arguments = parser.parse_args()
@@ -63,6 +65,9 @@ def main():
             continue
         outputs = [pin for pin, (direction, _) in library[master]['pins'].items() if direction == 'output']
         if any(pin in pins and layout.loads.get(pins[pin]) for pin in outputs):
+            continue
+        ties = [net for pin, net in pins.items() if pin != 'CLK']
+        if any(not layout.layers.get(net, set()) <= set(arguments.layers) for net in ties):
             continue
         free.setdefault(master, []).append(name)
     total_free = {master: len(names) for master, names in free.items()}

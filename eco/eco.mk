@@ -42,6 +42,12 @@ SPARE_GATES := $(foreach kind,$(SPARE_KINDS),$(kind)_ASAP7_75t_$(SPARE_VT))
 SPARE_FLIP_FLOP := DFFHQNx1_ASAP7_75t_$(SPARE_VT)
 SPARE_LIB_FILES := $(filter %_$(SPARE_VT)VT_SS_nldm_211120.lib.gz %_$(SPARE_VT)VT_SS_nldm_220122.lib.gz %_$(SPARE_VT)VT_SS_nldm_220123.lib,$(SLOW_CELL_LIBS))
 REV2_PATCH := $(REV2_DIR)/patch
+
+# Layers of the nets that the patch may read
+# The patch reads only nets routed on M1 to M4 in release 1.1, because the router routes a touched net anew
+# and its old wiring on any higher layer would change with it. Register outputs that the patch needs carry
+# M4 wire, so M4 is the lowest top that finds a patch.
+REV2_CUT_LAYERS := M1 M2 M3 M4
 REV2_EDITS := $(REV2_DIR)/edits.tcl
 RELEASE_DEF := $(FINAL_DEF)
 
@@ -49,10 +55,10 @@ RELEASE_DEF := $(FINAL_DEF)
 
 # Find the patch between the release layout and the resynthesized netlist
 eco-patch: $(REV2_PATCH)/patch.v
-$(REV2_PATCH)/patch.v: $(REV2_SYNTH_NETLIST) $(RELEASE_DEF) eco/find_patch.py
+$(REV2_PATCH)/patch.v: $(REV2_SYNTH_NETLIST) $(RELEASE_DEF) eco/find_patch.py eco/eco.mk
 	rm -rf $(REV2_PATCH) && mkdir -p $(REV2_PATCH)
 	$(PYTHON) eco/find_patch.py --layout $(RELEASE_DEF) --netlist $(REV2_SYNTH_NETLIST) \
-	  --liberty $(CHECK_LIB_FILES) --ignore-port 'scan_out*' --out $(REV2_PATCH)/patch \
+	  --liberty $(CHECK_LIB_FILES) --ignore-port 'scan_out*' --layers $(REV2_CUT_LAYERS) --out $(REV2_PATCH)/patch \
 	  2>&1 | tee $(REV2_PATCH)/find_patch.log
 
 # Give the spare gates a Liberty of their own, one unit of area a cell
@@ -61,9 +67,10 @@ $(REV2_PATCH)/spares.lib: $(REV2_PATCH)/patch.v eco/spare_library.py
 
 # Take every mapped gate and new flip-flop from the nearest free spare of its kind
 eco-edits: $(REV2_EDITS)
-$(REV2_EDITS): $(REV2_PATCH)/mapped.v eco/assign_spares.py
+$(REV2_EDITS): $(REV2_PATCH)/mapped.v eco/assign_spares.py eco/eco.mk
 	$(PYTHON) eco/assign_spares.py --layout $(RELEASE_DEF) --patch $(REV2_PATCH)/patch --mapped $(REV2_PATCH)/mapped.v \
-	  --liberty $(CHECK_LIB_FILES) --flip-flop $(SPARE_FLIP_FLOP) --edits $@ --report $(REV2_DIR)/spares_used.rpt \
+	  --liberty $(CHECK_LIB_FILES) --flip-flop $(SPARE_FLIP_FLOP) --layers $(REV2_CUT_LAYERS) --edits $@ \
+	  --report $(REV2_DIR)/spares_used.rpt \
 	  2>&1 | tee $(REV2_PATCH)/assign_spares.log
 
 # Apply the edits to the layout's netlist and compare every register with the new netlist

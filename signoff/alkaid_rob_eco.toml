@@ -130,8 +130,9 @@ reason = "the register port takes byte addresses of 32-bit registers, so bits 1 
 [frozen]
 start = "build/final/alkaid_rob.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
-reason = "register map revision 2 is wired from the spare cells of release 1.1 on the lower metal layers"
+# held layers: the change is wired on M1 to M4 and their vias (doc/plan.rst, Register map revision 2)
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "register map revision 2 is wired from the spare cells of release 1.1 on M1 to M4, and M5 to M9 stay as released"
 
 [[goal]]
 figure = "cells_added"
