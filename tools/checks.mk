@@ -7,6 +7,7 @@ CHECK_THREADS := 4
 STITCH_LOG = $(FLOW_LOGS)/3_3_place_gp.log
 XCHECK_NETLIST = $(PLACED_NETLIST)
 SCAN_NETLIST = $(PLACED_NETLIST)
+XCHECK_BENCH = tests/xcheck_tb.sv
 
 # Functional simulation without the models' specify blocks
 # The state cells get a 10 ps output delay from scripts/cell_models in their place.
@@ -20,7 +21,7 @@ $(CHECK_CELLS): scripts/cell_models
 
 # Check the placed netlist for unknown controls after reset
 xcheck: $(XCHECK_NETLIST) $(CHECK_CELLS)
-	$(PYTHON) scripts/xcheck --netlist $(XCHECK_NETLIST) --bench tests/xcheck_tb.sv --cells $(CHECK_CELLS) \
+	$(PYTHON) scripts/xcheck --netlist $(XCHECK_NETLIST) --bench $(XCHECK_BENCH) --cells $(CHECK_CELLS) \
 	  --models $(CHECK_MODELS) --simulator "$(CHECK_SIMULATOR) --top xcheck_tb" --log $(CHECKS_DIR)/xcheck.log
 
 # Shift a pattern through every chain of the placed netlist
