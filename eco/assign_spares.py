@@ -180,18 +180,47 @@ def main():
     with open(arguments.edits, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
 
+    # Name the registers that each node feeds within the patch
+    readers = {}
+    for name, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            if library[master]['pins'][pin][0] != 'output':
+                readers.setdefault(net, []).append(name)
+    feeds = {}
+
+    def fed_by(name):
+        if name in feeds:
+            return feeds[name]
+        feeds[name] = set()
+        if name in registers:
+            result = {name}
+        else:
+            result = set()
+            master, pins = gates[name]
+            for pin, net in pins.items():
+                if library[master]['pins'][pin][0] != 'output':
+                    continue
+                if net in patch['outputs']:
+                    result.add(patch['outputs'][net][0])
+                for reader in readers.get(net, []):
+                    result |= fed_by(reader)
+        feeds[name] = result
+        return result
+
     # Report the spares taken and left
     used = {}
     for name, spare in chosen.items():
         used.setdefault(nodes[name], []).append(spare)
     with open(arguments.report, 'w') as handle:
-        handle.write('# Spares taken by register map revision 2: node, kind, spare, cluster, x, y, distance to its target in um\n')
+        handle.write('# Spares taken by register map revision 2: node, kind, spare, cluster, x, y, distance to its target '
+                     'in um, registers it feeds\n')
         for name in sorted(chosen, key=lambda name: chosen[name]):
             spare = chosen[name]
             x, y = place(spare)
             distance = ((x - position[name][0]) ** 2 + (y - position[name][1]) ** 2) ** 0.5
             cluster = SPARE_NAME.match(spare).group(1)
-            handle.write(f'{name} {nodes[name]} {spare} {cluster} {x:.3f} {y:.3f} {distance:.1f}\n')
+            targets = ','.join(sorted(fed_by(name)))
+            handle.write(f'{name} {nodes[name]} {spare} {cluster} {x:.3f} {y:.3f} {distance:.1f} {targets}\n')
         handle.write('# Kind, used, left\n')
         for master in sorted(total_free):
             handle.write(f'{master} {len(used.get(master, []))} {total_free[master] - len(used.get(master, []))}\n')

@@ -3,7 +3,7 @@
 REV2_DIR := $(BUILD)/rev2
 REV2_SRC := $(REV2_DIR)/src
 REV2_PATCHES := $(sort $(wildcard eco/*.patch))
-REV2_RTL_FILES = $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
+REV2_RTL_FILES := $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
 REV2_SYNTH_NETLIST := $(REV2_DIR)/synth/$(DESIGN_NAME).v
 
 .PHONY: eco-source eco-synth
@@ -15,6 +15,7 @@ eco-source: $(REV2_SRC)/design.json
 $(REV2_SRC)/design.json: $(STAMPS)/rev2_source.sha
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
 	cp -r rtl tb $(REV2_SRC)/
+	mkdir -p $(REV2_SRC)/tests && cp tests/xcheck_tb.sv $(REV2_SRC)/tests/
 	cp design.json $(REV2_SRC)/design.json
 	for patch in $(REV2_PATCHES); do \
 	  echo "eco: applying $$patch"; \
@@ -23,7 +24,7 @@ $(REV2_SRC)/design.json: $(STAMPS)/rev2_source.sha
 	sed -i -e 's#"rtl/#"$(REV2_SRC)/rtl/#' -e 's#"tb/#"$(REV2_SRC)/tb/#' $@
 
 $(STAMPS)/rev2_source.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tb/*) design.json $(REV2_PATCHES) eco/eco.mk)
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) tests/xcheck_tb.sv design.json $(REV2_PATCHES) eco/eco.mk)
 
 # Synthesize the patched RTL with the release's own synthesis settings
 # The inner make builds the same file through the release's synthesis rule.
@@ -121,8 +122,8 @@ REV2_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift port-
 REV2_CHECK_SETTINGS = -o $(REV2_DEF) -o $(REV2_GDS) FINAL_DIR=$(REV2_FINAL) FINAL_DEF=$(REV2_DEF) FINAL_GDS=$(REV2_GDS) \
   FLOW_RESULTS=$(REV2_RESULTS) VIEWS_DIR=$(REV2_DIR)/views CASE_DIR=$(REV2_DIR)/cases \
   XCHECK_NETLIST=$(REV2_NETLIST) SCAN_NETLIST=$(REV2_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log \
-  CHECKS_DIR=$(REV2_DIR)/checks PORT_SLACK_DIR=$(REV2_DIR)/port_slack SPARE_ARGS=--allow-used
-rev2-checks: $(REV2_RESULTS)/6_final.odb
+  XCHECK_BENCH=$(REV2_SRC)/tests/xcheck_tb.sv CHECKS_DIR=$(REV2_DIR)/checks PORT_SLACK_DIR=$(REV2_DIR)/port_slack SPARE_ARGS=--allow-used
+rev2-checks: $(REV2_RESULTS)/6_final.odb $(REV2_SRC)/design.json
 	status=0; \
 	for check in $(REV2_CHECKS); do \
 	  echo "rev2-checks: $$check"; \
