@@ -517,6 +517,18 @@ inserted. During shift you must drive both clocks at 100 MHz from one source, in
 for the whole shift. In functional mode ``scan_en`` must be held at 0, as a constant, because no path from it
 is timed, and ``scan_out`` has no meaning. Change ``scan_en`` only while both clocks are stopped.
 
+Scan in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (register map revision 2) keeps the chains, their order and the scan chain description of
+release 1.1, and adds nine flip-flops from the spares that are on no chain: ``FIRST_ERROR.index`` (3) and the
+index at each lane's event stage (3 each). Scan can neither load nor observe them. The gates that feed them
+(the lane index inverters and the hold multiplexers of ``FIRST_ERROR.index``) and the paths from them to
+``read_data`` bits 9 to 11 are therefore tested only through a functional sequence that raises an error and
+reads ``FIRST_ERROR``, not by scan patterns. The other 13 gates of the change lie between scan flip-flops and
+are tested by scan as any other logic is. A pattern generator must treat the nine flip-flops as non-scan
+state of unknown value after a shift.
+
 Scan chain description
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -542,6 +554,13 @@ Registers
 The register map, the access handshake and the outcome of concurrent accesses are in the interface
 specification, sections Register access, Registers and Concurrent events. Every instance returns the same
 ``ID``, so your register decoder must give each instance its own address range.
+
+Release 1.2 carries register map revision 2 (interface specification, Register map revision 2), and
+``ID`` reads 0x524F4202 there. ``CONTROL.ingress_enable`` resets to 0 in it, so your bring-up code must write
+1 to it after every core reset before the cores send, during the clearing or after it. Release 1.2 is made
+from release 1.1 by a change of M1 to M4 and their vias alone (plan, Register map revision 2), so its
+outline, pins, LEF abstract and base layers are those of release 1.1, and its views are built by
+``make rev2-checks`` under build/rev2/views.
 
 Hand-off views
 --------------

@@ -791,6 +791,91 @@ builder stops on a kept sink. A fix that uses one finds it clocked. The spare fl
 flip-flops and stand in no chain, so a register added by a fix is not scanned. ``make spares`` lists every
 spare with its place and checks the count, the ties, the open outputs, the clock and the 55 um reach.
 
+Register map revision 2
+-----------------------
+
+Revision 2 of the register map (doc/interface.rst) is made on the routed layout of release 1.1 by a change
+of the metal layers alone, so that the four copies keep the base layers of release 1.1. rtl/, tb/ and the
+flow scripts of release 1.1 stay as they are, and ``make`` still builds and signs off release 1.1. The RTL,
+bench and reference model changes are patches in eco/, which ``make eco-source`` applies to a copy under
+build/rev2/src.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the release's own settings (49,518 cells, 15,845 registers, 9 more than
+release 1.1). ``eco/find_patch.py`` then simulates the routed netlist of release 1.1 and the new netlist from
+the same random values on every register output, SRAM output and input port, and compares every register
+input, SRAM input, clock-gate enable and output port by name. Six registers differ (``ID`` in
+``read_data`` bits 0 and 1, ``FIRST_ERROR.index`` in ``read_data`` bits 9 to 11, and the reset value of
+``CONTROL.ingress_enable``) and nine are new (``FIRST_ERROR.index`` and the index at each lane's event
+stage).
+
+A changed register keeps its old input and gets an exclusive OR with the difference of the two functions,
+where up to three existing nets give that difference as a product. The difference and the nets are
+computed over every assignment of the leaves that the two functions read (15 to 20 leaves here), so a
+match is exact. ``ID`` takes the decode of address 0 and the access strobe, ``FIRST_ERROR.index`` the
+decode of address 3, the strobe and the new register, and ``ingress_enable`` the synchronized core reset.
+A new register's input cone is copied from the new netlist down to nets that the layout already has.
+
+The patch reads only nets that release 1.1 routes on M1 to M4, and the spares whose tie nets stay there.
+It is mapped onto the spare gates alone with one unit of area a cell, and each gate and flip-flop takes
+the nearest free spare of its kind to the mean place of what it connects to.
+
+.. list-table:: Spares taken by revision 2 (build/rev2/spares_used.rpt)
+   :header-rows: 1
+
+   * - Registers fed
+     - Spares
+     - Clusters
+   * - ``ID`` (``read_data`` bits 0 and 1)
+     - 2 ``XNOR2x1``, 1 ``NAND2x1``
+     - 24, 25
+   * - ``FIRST_ERROR.index`` read back (``read_data`` bits 9 to 11)
+     - 3 ``XOR2x1``, 3 ``NOR2x1``, 1 ``NAND2x1``, 1 ``INVx2``
+     - 18, 19, 24, 25
+   * - ``CONTROL.ingress_enable`` reset value
+     - 1 ``XOR2x1``
+     - 24
+   * - ``FIRST_ERROR.index`` (3 flip-flops with hold muxes)
+     - 3 ``DFFHQNx1``, 4 ``NOR2x1``, 3 ``OAI21x1``, 2 ``AOI21x1``, 1 ``AO21x1``, 1 ``NAND2x1``, 4 ``INVx2``
+     - 19, 24, 25
+   * - lane event index (3 flip-flops a lane)
+     - 6 ``DFFHQNx1``, 6 ``INVx2``
+     - 13, 14, 18, 19, 25
+
+In all the change takes 33 gates and 9 flip-flops from six clusters: 11 ``INVx2``, 7 ``NOR2x1``, 3
+``NAND2x1``, 3 ``OAI21x1``, 2 ``AOI21x1``, 1 ``AO21x1``, 4 ``XOR2x1``, 2 ``XNOR2x1`` and 9 ``DFFHQNx1``.
+The new flip-flops sit on the ungated core_clk leaves of their clusters, so a register that holds its value
+gets a hold multiplexer from the gates, and the clock tree keeps its sinks. They are not scan flip-flops and
+join no chain.
+
+Layers
+~~~~~~
+
+The router routes every touched net anew, and a net whose old wiring is kept while it gains a pin is routed
+anew too as soon as its wiring lies above the router's top layer. The touched nets are therefore routed in
+a session of their own, with every other net held as special wiring, and spliced into the layout. They
+route clean with M3 as the top layer. The register outputs that the patch reads carry M4 wire in release 1.1,
+which goes with their old wiring, so the change alters M1 to M4 and the vias V1 to V3, and M4 and V3 only
+by removal. M5 to M9 and V4 to V9 are those of release 1.1: M6 and M7 carry the clock trunks and the
+reserved M7 tracks, M8 and M9 the supplies.
+
+A change rewires at most one new net for each gate and flip-flop it takes, the layout nets that it reads,
+the old inputs of the registers it changes, and four tie nets for each cluster it uses. For revision 2 that
+is 33 + 9 + 21 + 6 + 4 x 6 = 93 nets, the ceiling of its sign-off configuration.
+
+What is left
+~~~~~~~~~~~~
+
+The six clusters near the register block and the lanes keep 114 of their 156 gates and flip-flops. Clusters
+24 and 25, next to the register block, have no exclusive OR gate left and 1 of their 4 flip-flops, and
+clusters 18 and 19 have no exclusive OR gate left either. A second change of this size in the register block
+would take its exclusive OR gates from clusters 26, 12 and 20, 55 to 65 um from the block, about 30 to 45 ps
+of wire at SS, and most of its flip-flops from clusters 18, 26 and 12. Over the whole core 738 of
+the 780 gates and flip-flops stay free. A change that needs many exclusive OR gates or flip-flops in one
+place would be served better by two of each in every cluster.
+
 Power grid
 ----------
 
