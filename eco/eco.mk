@@ -118,12 +118,13 @@ $(REV2_NETLIST): $(REV2_RESULTS)/6_final.odb
 # Run the release's own checks on the revision 2 layout
 # Each check is the release's target, pointed at the revision 2 layout, its database and its views. The
 # chains are those of release 1.1, so the scan checks read the release's stitch log.
-REV2_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift port-slack check-scan-stil views-check
+REV2_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil
 REV2_CHECK_SETTINGS = -o $(REV2_DEF) -o $(REV2_GDS) FINAL_DIR=$(REV2_FINAL) FINAL_DEF=$(REV2_DEF) FINAL_GDS=$(REV2_GDS) \
   FLOW_RESULTS=$(REV2_RESULTS) VIEWS_DIR=$(REV2_DIR)/views CASE_DIR=$(REV2_DIR)/cases \
   XCHECK_NETLIST=$(REV2_NETLIST) SCAN_NETLIST=$(REV2_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log \
   XCHECK_BENCH=$(REV2_SRC)/tests/xcheck_tb.sv CHECKS_DIR=$(REV2_DIR)/checks PORT_SLACK_DIR=$(REV2_DIR)/port_slack SPARE_ARGS=--allow-used
 rev2-checks: $(REV2_RESULTS)/6_final.odb $(REV2_SRC)/design.json
+	$(MAKE) --no-print-directory views $(REV2_CHECK_SETTINGS)
 	status=0; \
 	for check in $(REV2_CHECKS); do \
 	  echo "rev2-checks: $$check"; \

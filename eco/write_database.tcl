@@ -8,6 +8,11 @@ foreach file $::env(CHECK_LIB_FILES) {
 }
 read_def $::env(REV2_DEF_IN)
 
+# Make the reserved M7 tracks again
+# The release keeps them as obstructions in its database, which the DEF does not carry, and the views'
+# abstract leaves them open.
+source [file join [file dirname [info script]] .. flow yield_rules.tcl]
+
 # Write the database and the netlist without physical cells
 write_db $::env(REV2_DB)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(REV2_NETLIST)
