@@ -59,3 +59,69 @@ sim-fourstate: $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 	@mkdir -p $(SIM_DIR)/poppy
 	@echo "bench runs in the four-state simulator"
 	$(call sim_runs,poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(SIM_TOP) $(SIM_RTL) $(SIM_BENCH),$(SIM_DIR)/poppy)
+
+# Register map revision 2 on the patched copy
+# eco-source patches rtl/ and tb/ into the copy, and the copy's design file marks a fresh patch. The runs are
+# those of release 1.1 and the revision's own.
+ECO_SIM_DIR = $(BUILD)/eco/sim
+ECO_SIM_SOURCE := $(BUILD)/eco/src
+ECO_SIM_RTL = $(patsubst rtl/%,$(ECO_SIM_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.v))) $(sort $(wildcard models/*.v)) \
+  $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+ECO_SIM_BENCH = $(ECO_SIM_SOURCE)/tb/rob_model.sv $(ECO_SIM_SOURCE)/tb/alkaid_rob_tb.sv
+ECO_SIM_RUNS := $(SIM_RUNS) test=ingress test=first_error
+
+.PHONY: eco-sim eco-sim-verilator eco-sim-fourstate
+
+eco-sim: eco-sim-verilator eco-sim-fourstate
+
+eco-sim-verilator eco-sim-fourstate: SIM_RUNS := $(ECO_SIM_RUNS)
+
+$(ECO_SIM_DIR)/verilator/$(SIM_TOP): $(ECO_SIM_SOURCE)/design.json $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v tools/sim.mk
+	rm -rf $(ECO_SIM_DIR)/verilator && mkdir -p $(ECO_SIM_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_THREADS) --top-module $(SIM_TOP) \
+	  --Mdir $(ECO_SIM_DIR)/verilator -o $(SIM_TOP) $(ECO_SIM_RTL) $(ECO_SIM_BENCH) > $(ECO_SIM_DIR)/verilator/build.log 2>&1 \
+	  || { tail -20 $(ECO_SIM_DIR)/verilator/build.log; exit 1; }
+
+eco-sim-verilator: eco-source $(ECO_SIM_DIR)/verilator/$(SIM_TOP)
+	@echo "revision 2 bench runs in Verilator"
+	$(call sim_runs,$(ECO_SIM_DIR)/verilator/$(SIM_TOP),$(ECO_SIM_DIR)/verilator)
+
+eco-sim-fourstate: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	@mkdir -p $(ECO_SIM_DIR)/poppy
+	@echo "revision 2 bench runs in the four-state simulator"
+	$(call sim_runs,poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(SIM_TOP) $(ECO_SIM_RTL) $(ECO_SIM_BENCH),$(ECO_SIM_DIR)/poppy)
+
+# Revision 2 bench against broken copies of the patched RTL
+# Each patch goes onto a scratch copy of the patched sources, and at least one run in the four-state simulator
+# must fail on it. The first error of each failing run is shown.
+ECO_CASE_DIR = $(BUILD)/eco/sim_cases
+ECO_CASES := eco_index_lane1 eco_control_reset_one eco_id_unchanged
+
+.PHONY: eco-sim-cases
+
+eco-sim-cases: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	@missed=0; \
+	for case in $(ECO_CASES); do \
+	  work=$(ECO_CASE_DIR)/$$case; \
+	  rm -rf $$work && mkdir -p $$work/logs; \
+	  cp -r $(ECO_SIM_SOURCE)/rtl $(ECO_SIM_SOURCE)/tb $$work/; \
+	  patch -s -d $$work -p1 < tests/cases/$$case.patch || exit 1; \
+	  echo "eco-sim-cases: $$case"; \
+	  failures=0; \
+	  for run in $(ECO_SIM_RUNS); do \
+	    args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS)"; \
+	    poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(SIM_TOP) \
+	      $(patsubst $(ECO_SIM_SOURCE)/%,$$work/%,$(ECO_SIM_RTL) $(ECO_SIM_BENCH)) $$args > $$work/logs/$$run.log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $$work/logs/$$run.log | grep -v '^\s*$$' | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	      printf '  %-40s pass\n' "$$run"; \
+	    else \
+	      failures=$$((failures + 1)); \
+	      printf '  %-40s FAIL  %s\n' "$$run" "$$(grep -m1 '^ERROR' $$work/logs/$$run.log)"; \
+	    fi; \
+	  done; \
+	  if [ $$failures -eq 0 ]; then echo "eco-sim-cases: $$case passed every run"; missed=1; \
+	  else echo "eco-sim-cases: $$case failed $$failures runs, as it must"; fi; \
+	done; \
+	exit $$missed
