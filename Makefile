@@ -417,12 +417,27 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case \
   check-gds-case model-compare-case
+# Release 1.1 first, then revision 2 on its layout: sign-off, the edit and layout checks, the proof and
+# the release's own checks on the revision 2 layout.
+REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
+REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case rev2-equivalence rev2-checks
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
-	rm -rf $(SIGNOFF_DIR)
+	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
+	    if grep -q "^$$check\b" signoff/pending 2>/dev/null; then \
+	      echo "signoff: $$check missed, listed in signoff/pending"; \
+	    else \
+	      echo "signoff: $$check failed"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory eco-source eco-layout rev2-database || exit 1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --out $(REV2_SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for check in $(REV2_OWN_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $$check; then \
 	    if grep -q "^$$check\b" signoff/pending 2>/dev/null; then \
 	      echo "signoff: $$check missed, listed in signoff/pending"; \
 	    else \

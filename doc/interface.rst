@@ -429,8 +429,11 @@ write can be made during the clearing or after it, and ``in<N>_ready`` rises at 
   from the sixth. The first fragment can be taken at the seventh edge. A request that meets the
   synchronizer's setup window takes one edge more.
 
-In both cases ``in<N>_ready`` is high before ``csr_ack`` rises for the write, which is at the fourth
-``reg_clk`` edge after the one that took the request, so you can send as soon as the write is acknowledged.
+``csr_ack`` rises for the write at the fourth ``reg_clk`` edge after the one that took the request. Where the
+write sets the time, that is for a write after the clearing or late in it (taken 116 or more ``core_clk``
+edges after ``core_rst_n`` rises), ``in<N>_ready`` is high before ``csr_ack`` rises, so you can send as soon
+as the write is acknowledged. For a write earlier in the clearing, ``csr_ack`` comes first and
+``in<N>_ready`` rises with the end of the clearing.
 A port whose FIFO is full stays low until it has room, as always. Writing 0 closes the ports two cycles after
 the write is performed, as in revision 1.
 

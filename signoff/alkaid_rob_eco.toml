@@ -150,6 +150,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# one net for each of the 33 gates and 9 flip-flops, the 21 layout nets read, the 6 old register inputs and
+# 4 tie nets in each of the 6 clusters used (doc/plan.rst, Register map revision 2)
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 93
