@@ -7,6 +7,7 @@ MUTANT_PROOF_JOB_LIBS = [$(subst $(space),$(comma) ,$(foreach lib,$(CHECK_LIB_FI
 COUNTER_RTL := rtl/rob_csr.v rtl/rob_clock_gate.v
 LANE_RTL := rtl/rob_lane_merge.v rtl/rob_lane.v rtl/rob_sram_rf.v
 LANE_MODELS := models/fakeregfile_128x64.v
+LANE_CONTEXT = tests/lane_context.v
 
 .PHONY: mutant-proofs mutant-proof-counter mutant-proof-counter-case mutant-proof-lane mutant-proof-lane-case
 .PHONY: mutant-proof-lane-equivalence
@@ -82,10 +83,10 @@ define lane_proof
 	cp $(LANE_RTL) $(1)/rtl/
 	patch -s -p2 -d $(1)/rtl < $(2)
 	yosys -q -l $(1)/miter.log -p " \
-	  read_verilog -sv tests/lane_context.v $(LANE_RTL) $(LANE_MODELS); \
+	  read_verilog -sv $(LANE_CONTEXT) $(LANE_RTL) $(LANE_MODELS); \
 	  hierarchy -top rob_lane_context; proc; flatten; memory -nomap; opt_clean; \
 	  rename rob_lane_context unchanged; design -stash unchanged; \
-	  read_verilog -sv tests/lane_context.v $(addprefix $(1)/rtl/,$(notdir $(LANE_RTL))) $(LANE_MODELS); \
+	  read_verilog -sv $(LANE_CONTEXT) $(addprefix $(1)/rtl/,$(notdir $(LANE_RTL))) $(LANE_MODELS); \
 	  hierarchy -top rob_lane_context; proc; flatten; memory -nomap; opt_clean; \
 	  rename rob_lane_context patched; design -stash patched; \
 	  design -copy-from unchanged -as unchanged unchanged; design -copy-from patched -as patched patched; \
@@ -118,11 +119,11 @@ mutant-proof-lane-equivalence:
 	patch -s -p2 -d $(MUTANT_LANE_CHECK_DIR)/rtl < tests/cases/mutant_lane_second_load.patch
 	gatesyn ref --top rob_lane_context $(MUTANT_PROOF_LIBS) \
 	  --findings $(MUTANT_LANE_CHECK_DIR)/in/unchanged.findings -o $(MUTANT_LANE_CHECK_DIR)/in/unchanged.v \
-	  tests/lane_context.v $(LANE_RTL) > $(MUTANT_LANE_CHECK_DIR)/ref.log 2>&1 \
+	  $(LANE_CONTEXT) $(LANE_RTL) > $(MUTANT_LANE_CHECK_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(MUTANT_LANE_CHECK_DIR)/ref.log; exit 1; }
 	gatesyn --top rob_lane_context $(MUTANT_PROOF_LIBS) $(foreach pattern,$(SYNTH_DONT_USE),--dont-use '$(pattern)') \
 	  --period 1250 --same-polarity --registers keep --threads $(MUTANT_PROOF_THREADS) \
-	  --stages $(MUTANT_LANE_CHECK_DIR)/in/stages -o $(MUTANT_LANE_CHECK_DIR)/in/mutant.v tests/lane_context.v \
+	  --stages $(MUTANT_LANE_CHECK_DIR)/in/stages -o $(MUTANT_LANE_CHECK_DIR)/in/mutant.v $(LANE_CONTEXT) \
 	  $(addprefix $(MUTANT_LANE_CHECK_DIR)/rtl/,$(notdir $(LANE_RTL))) > $(MUTANT_LANE_CHECK_DIR)/synth.log 2>&1 \
 	  || { tail -5 $(MUTANT_LANE_CHECK_DIR)/synth.log; exit 1; }
 	{ echo "input_paths:"; \
