@@ -15,7 +15,7 @@ eco-source: $(REV2_SRC)/design.json
 $(REV2_SRC)/design.json: $(STAMPS)/rev2_source.sha
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
 	cp -r rtl tb $(REV2_SRC)/
-	mkdir -p $(REV2_SRC)/tests && cp tests/xcheck_tb.sv $(REV2_SRC)/tests/
+	mkdir -p $(REV2_SRC)/tests && cp tests/xcheck_tb.sv tests/lane_context.v $(REV2_SRC)/tests/
 	cp design.json $(REV2_SRC)/design.json
 	for patch in $(REV2_PATCHES); do \
 	  echo "eco: applying $$patch"; \
@@ -24,7 +24,7 @@ $(REV2_SRC)/design.json: $(STAMPS)/rev2_source.sha
 	sed -i -e 's#"rtl/#"$(REV2_SRC)/rtl/#' -e 's#"tb/#"$(REV2_SRC)/tb/#' $@
 
 $(STAMPS)/rev2_source.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tb/*) tests/xcheck_tb.sv design.json $(REV2_PATCHES) eco/eco.mk)
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*) tests/xcheck_tb.sv tests/lane_context.v design.json $(REV2_PATCHES) eco/eco.mk)
 
 # Synthesize the patched RTL with the release's own synthesis settings
 # The inner make builds the same file through the release's synthesis rule.
@@ -137,3 +137,11 @@ rev2-checks: $(REV2_RESULTS)/6_final.odb $(REV2_SRC)/design.json
 	  fi; \
 	done; \
 	exit $$status
+
+# Prove the two mutants that sign-off counts as survivors equivalent on the patched RTL too
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: $(REV2_SRC)/design.json
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_PROOF_DIR=$(abspath $(REV2_DIR))/mutant_proofs \
+	  COUNTER_RTL="$(REV2_SRC)/rtl/rob_csr.v $(REV2_SRC)/rtl/rob_clock_gate.v" \
+	  LANE_RTL="$(REV2_SRC)/rtl/rob_lane_merge.v $(REV2_SRC)/rtl/rob_lane.v $(REV2_SRC)/rtl/rob_sram_rf.v" \
+	  LANE_CONTEXT=$(REV2_SRC)/tests/lane_context.v
