@@ -145,3 +145,12 @@ eco-mutant-proofs: $(REV2_SRC)/design.json
 	  COUNTER_RTL="$(REV2_SRC)/rtl/rob_csr.v $(REV2_SRC)/rtl/rob_clock_gate.v" \
 	  LANE_RTL="$(REV2_SRC)/rtl/rob_lane_merge.v $(REV2_SRC)/rtl/rob_lane.v $(REV2_SRC)/rtl/rob_sram_rf.v" \
 	  LANE_CONTEXT=$(REV2_SRC)/tests/lane_context.v
+
+# Picture of the revision 2 layout, with the nets of the change in yellow
+.PHONY: rev2-picture
+rev2-picture: runs/rev2_layout.png
+runs/rev2_layout.png: $(REV2_DEF) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(REV2_DEF) IMAGE_FILE=$@ IMAGE_ROUTED=1 \
+	  IMAGE_NETS=$(REV2_DIR)/layout/touched_nets.txt \
+	  openroad -gui -exit -no_init flow/layout_image.tcl > $(REV2_FINAL)/layout_image.log 2>&1 \
+	  || { tail -20 $(REV2_FINAL)/layout_image.log; exit 1; }
