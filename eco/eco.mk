@@ -149,8 +149,8 @@ eco-mutant-proofs: $(REV2_SRC)/design.json
 # Picture of the revision 2 layout, with the nets of the change in yellow
 .PHONY: rev2-picture
 rev2-picture: runs/rev2_layout.png
-runs/rev2_layout.png: $(REV2_DEF) flow/layout_image.tcl
+runs/rev2_layout.png: $(REV2_DEF) flow/layout_image.tcl eco/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(REV2_DEF) IMAGE_FILE=$@ IMAGE_ROUTED=1 \
 	  IMAGE_NETS=$(REV2_DIR)/layout/touched_nets.txt \
-	  openroad -gui -exit -no_init flow/layout_image.tcl > $(REV2_FINAL)/layout_image.log 2>&1 \
+	  openroad -gui -exit -no_init eco/layout_image.tcl > $(REV2_FINAL)/layout_image.log 2>&1 \
 	  || { tail -20 $(REV2_FINAL)/layout_image.log; exit 1; }

@@ -80,23 +80,6 @@ if {![info exists ::env(IMAGE_ROUTED)]} {
     error "layout picture: found $trunks clock trunks, $macros SRAMs and $spares spare cells"
   }
 
-  # Highlight the nets of a metal-only change, read from a list whose first column names them
-  if {[info exists ::env(IMAGE_NETS)]} {
-    set changed 0
-    set list [open $::env(IMAGE_NETS)]
-    foreach line [split [read $list] "\n"] {
-      set name [lindex $line 0]
-      if {$name eq "" || [$block findNet $name] eq "NULL"} continue
-      gui::highlight_net $name 1
-      incr changed
-    }
-    close $list
-    puts "layout picture: $changed changed nets highlighted"
-    if {$changed == 0} {
-      error "layout picture: no net of $::env(IMAGE_NETS) found"
-    }
-  }
-
   # Draw the whole die
   # Without an area the offscreen GUI has no view to draw.
   set die [$block getDieArea]
