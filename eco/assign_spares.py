@@ -128,7 +128,7 @@ def main():
     # Pull each node to the mean of what it connects to
     for _ in range(20):
         for name in nodes:
-            values = list(anchors[name]) + [position[other] for other in links[name]]
+            values = list(anchors[name]) + [position[other] for other in sorted(links[name])]
             if values:
                 position[name] = (sum(x for x, _ in values) / len(values), sum(y for _, y in values) / len(values))
 

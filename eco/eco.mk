@@ -58,7 +58,7 @@ RELEASE_DEF := $(FINAL_DEF)
 eco-patch: $(REV2_PATCH)/patch.v
 $(REV2_PATCH)/patch.v: $(REV2_SYNTH_NETLIST) $(RELEASE_DEF) eco/find_patch.py eco/eco.mk
 	rm -rf $(REV2_PATCH) && mkdir -p $(REV2_PATCH)
-	$(PYTHON) eco/find_patch.py --layout $(RELEASE_DEF) --netlist $(REV2_SYNTH_NETLIST) \
+	PYTHONHASHSEED=0 $(PYTHON) eco/find_patch.py --layout $(RELEASE_DEF) --netlist $(REV2_SYNTH_NETLIST) \
 	  --liberty $(CHECK_LIB_FILES) --ignore-port 'scan_out*' --layers $(REV2_CUT_LAYERS) --out $(REV2_PATCH)/patch \
 	  2>&1 | tee $(REV2_PATCH)/find_patch.log
 
@@ -69,7 +69,7 @@ $(REV2_PATCH)/spares.lib: $(REV2_PATCH)/patch.v eco/spare_library.py
 # Take every mapped gate and new flip-flop from the nearest free spare of its kind
 eco-edits: $(REV2_EDITS)
 $(REV2_EDITS): $(REV2_PATCH)/mapped.v eco/assign_spares.py eco/eco.mk
-	$(PYTHON) eco/assign_spares.py --layout $(RELEASE_DEF) --patch $(REV2_PATCH)/patch --mapped $(REV2_PATCH)/mapped.v \
+	PYTHONHASHSEED=0 $(PYTHON) eco/assign_spares.py --layout $(RELEASE_DEF) --patch $(REV2_PATCH)/patch --mapped $(REV2_PATCH)/mapped.v \
 	  --liberty $(CHECK_LIB_FILES) --flip-flop $(SPARE_FLIP_FLOP) --layers $(REV2_CUT_LAYERS) --edits $@ \
 	  --report $(REV2_DIR)/spares_used.rpt \
 	  2>&1 | tee $(REV2_PATCH)/assign_spares.log

@@ -261,7 +261,7 @@ class Simulator:
 
     def functions_inputs(self, master, pin):
         function = self.library[master]['pins'][pin][1]
-        return set(re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function))
+        return sorted(set(re.findall(r'[A-Za-z_][A-Za-z0-9_]*', function)))
 
     def value(self, net, leaf_values):
         stack = [net]
