@@ -420,7 +420,7 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 # Release 1.1 first, then revision 2 on its layout: sign-off, the edit and layout checks, the proof and
 # the release's own checks on the revision 2 layout.
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
-REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-checks
+REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
 	status=0; \

@@ -154,3 +154,27 @@ runs/rev2_layout.png: $(REV2_DEF) flow/layout_image.tcl eco/layout_image.tcl
 	  IMAGE_NETS=$(REV2_DIR)/layout/touched_nets.txt \
 	  openroad -gui -exit -no_init eco/layout_image.tcl > $(REV2_FINAL)/layout_image.log 2>&1 \
 	  || { tail -20 $(REV2_FINAL)/layout_image.log; exit 1; }
+
+# Setup and hold into every changed and new register of revision 2, extracted, at SS and FF
+.PHONY: rev2-new-paths
+rev2-new-paths: $(REV2_RESULTS)/6_final.odb
+	CHECK_LIB_FILES="$(CHECK_LIB_FILES)" FAST_CHECK_LIB_FILES="$(FAST_CHECK_LIB_FILES)" REV2_DB=$< \
+	  REV2_SDC=$(FUNC_SDC) REV2_SPEF=$(REV2_RESULTS)/6_final.spef REV2_SPARES=$(REV2_DIR)/spares_used.rpt \
+	  REV2_PATCH_LOG=$(REV2_PATCH)/find_patch.log $(PNR) eco/report_new_paths.tcl > $(REV2_FINAL)/new_paths.log 2>&1 \
+	  || { tail -20 $(REV2_FINAL)/new_paths.log; exit 1; }
+	grep -h "^new paths: " $(REV2_FINAL)/new_paths.log
+
+# With 100 ps of hold uncertainty the report must fail on hold at FF
+.PHONY: rev2-new-paths-case
+rev2-new-paths-case: $(REV2_RESULTS)/6_final.odb
+	@mkdir -p $(REV2_DIR)/cases
+	@CHECK_LIB_FILES="$(CHECK_LIB_FILES)" FAST_CHECK_LIB_FILES="$(FAST_CHECK_LIB_FILES)" REV2_DB=$< \
+	  REV2_SDC=tests/cases/rev2_hold_uncertainty.sdc REV2_SPEF=$(REV2_RESULTS)/6_final.spef \
+	  REV2_SPARES=$(REV2_DIR)/spares_used.rpt REV2_PATCH_LOG=$(REV2_PATCH)/find_patch.log \
+	  $(PNR) eco/report_new_paths.tcl > $(REV2_DIR)/cases/new_paths.log 2>&1; status=$$?; \
+	grep -h "^new paths: " $(REV2_DIR)/cases/new_paths.log; \
+	if [ $$status -ne 0 ] && grep -q "new paths: FAIL: .*hold at fast" $(REV2_DIR)/cases/new_paths.log; then \
+	  echo "rev2-new-paths-case: the report failed on hold at FF, as it must"; \
+	else \
+	  echo "rev2-new-paths-case: the report did not fail on hold at FF"; exit 1; \
+	fi
