@@ -16,3 +16,20 @@ alkaid_rob,setup_slack_ns,0.134905
 alkaid_rob,synth_cells,49184
 alkaid_rob,timed_endpoints,66454
 alkaid_rob,wire_length_um,523623
+alkaid_rob_eco,bench_cycles,3116
+alkaid_rob_eco,bench_fragments_per_kcycle,2000
+alkaid_rob_eco,bench_idle_latency_cycles,10
+alkaid_rob_eco,bench_packets_per_kcycle,500
+alkaid_rob_eco,cell_area_um2,10108.9
+alkaid_rob_eco,core_area_um2,33264.3
+alkaid_rob_eco,die_area_um2,34875.1
+alkaid_rob_eco,excepted_endpoints,176
+alkaid_rob_eco,exceptions,10
+alkaid_rob_eco,hold_slack_ns,0.010826
+alkaid_rob_eco,max_delays_ns,1.25
+alkaid_rob_eco,period_ns,1.25
+alkaid_rob_eco,power_mw,118.86
+alkaid_rob_eco,setup_slack_ns,0.134021
+alkaid_rob_eco,synth_cells,49496
+alkaid_rob_eco,timed_endpoints,66472
+alkaid_rob_eco,wire_length_um,525362
