@@ -40,3 +40,5 @@ release-1.1,1bff69a,sign-off --release,134.9,0.0,10.8,0,0,10108.9,signoff run --
 eco-layout-01,d40b617,spare cell ECO,131.5,0.0,11.0,,0,,revision 2 edits on release 1.1 (slack from the flow stage report with extraction); 74 nets routed on M2 and M3 with 0 violations; untouched nets and supply wiring byte-identical; frozen kept 6 of 6 items and failed its layer items M1 to M5 because the table names the layers to hold; 1 min 46 s
 rev2-01,857dfe8,metal-only ECO,131.5,0.0,11.0,,0,10108.9,register map revision 2 on the release 1.1 layout (slack from the flow stage report with extraction); 33 spare gates and 9 spare flip-flops from 6 clusters; 77 nets routed anew on M2 and M3 with 0 violations; M4 and V3 changed only by removal; V4 to M9 held; frozen 18 of 18 with no cell added removed moved or resized; equivalence proved; every own check passed on the layout; 1 min 35 s for the layout step
 signoff-rev2-01,857dfe8,sign-off,134.0,0.0,10.8,0,0,10108.9,signoff run of signoff/alkaid_rob_eco.toml with --record on the layout of rev2-01; SIGNOFF PASS with 29 checks passed; record written; 44 min
+release-1.2,db0823a,sign-off --release,134.0,0.0,10.8,0,0,10108.9,signoff run of signoff/alkaid_rob_eco.toml with --release on the revision 2 layout in the working build; SIGNOFF PASS with 30 checks passed and the record compared; 44 min 23 s
+signoff-06,db0823a,sign-off,134.0,0.0,10.8,0,0,10108.9,make signoff from a clean clone with an empty HOME building and signing off both layouts; SIGNOFF PASS alkaid_rob (29 passed) and SIGNOFF PASS alkaid_rob_eco (30 passed) with both records compared; every own check passed on both layouts; 1 h 58 min 35 s
