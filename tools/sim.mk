@@ -63,8 +63,8 @@ sim-fourstate: $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 # Register map revision 2 on the patched copy
 # eco-source patches rtl/ and tb/ into the copy, and the copy's design file marks a fresh patch. The runs are
 # those of release 1.1 and the revision's own.
-ECO_SIM_DIR = $(BUILD)/eco/sim
-ECO_SIM_SOURCE := $(BUILD)/eco/src
+ECO_SIM_DIR = $(BUILD)/rev2/sim
+ECO_SIM_SOURCE := $(BUILD)/rev2/src
 ECO_SIM_RTL = $(patsubst rtl/%,$(ECO_SIM_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.v))) $(sort $(wildcard models/*.v)) \
   $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 ECO_SIM_BENCH = $(ECO_SIM_SOURCE)/tb/rob_model.sv $(ECO_SIM_SOURCE)/tb/alkaid_rob_tb.sv
@@ -94,7 +94,7 @@ eco-sim-fourstate: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 # Revision 2 bench against broken copies of the patched RTL
 # Each patch goes onto a scratch copy of the patched sources, and at least one run in the four-state simulator
 # must fail on it. The first error of each failing run is shown.
-ECO_CASE_DIR = $(BUILD)/eco/sim_cases
+ECO_CASE_DIR = $(BUILD)/rev2/sim_cases
 ECO_CASES := eco_index_lane1 eco_control_reset_one eco_id_unchanged
 
 .PHONY: eco-sim-cases
