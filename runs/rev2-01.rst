@@ -1,5 +1,5 @@
 rev2-01: register map revision 2 as a metal-only change on release 1.1
-=====================================================================
+======================================================================
 
 This run made register map revision 2 on the routed layout of release 1.1 with ``make eco-source eco-synth
 eco-patch eco-edits eco-layout rev2-database`` at commit 857dfe8, in the working build whose release 1.1

@@ -1,5 +1,5 @@
 signoff-06: make signoff of both layouts from a clean clone of the release 1.2 commit
-====================================================================================
+=====================================================================================
 
 ``make signoff NUM_CORES=8`` ran in a fresh clone of commit db0823a, with an empty build folder and an empty
 ``HOME`` (``env -i`` with ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` alone). It built release

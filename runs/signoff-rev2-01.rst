@@ -1,5 +1,5 @@
 signoff-rev2-01: sign-off of the revision 2 layout, with the record written
-==========================================================================
+===========================================================================
 
 ``signoff run signoff/alkaid_rob_eco.toml --out build/signoff_rev2 -j 4 --record`` ran on the layout of
 runs/rev2-01 (commit 857dfe8, working build) and took 44 minutes. It wrote the first record of the revision
