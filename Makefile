@@ -3,13 +3,39 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 DESIGN_NAME := alkaid_rob
-BUILD := build
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Speed grade
+# GRADE=900 builds the 900 MHz grade from the revision 2 sources that eco-source writes, with constraints, flow
+# settings and a build folder of its own. make grade-TARGET runs TARGET for it.
+GRADE ?= 800
+GRADE_SOURCE := build/rev2/src
+ifeq ($(GRADE),900)
+BUILD := build/g900
+SIGNOFF_NAME := alkaid_rob_900
+RTL_FILES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.v)))
+CONSTRAINTS_PREFIX := constraints/alkaid_rob_900
+FUNC_SDC := $(CONSTRAINTS_PREFIX)_func.sdc
+SHIFT_SDC := $(CONSTRAINTS_PREFIX)_shift.sdc
+FLOW_CONFIG := flow/config_900.mk
+PLACED_PICTURE := runs/grade900_placed_layout.png
+ROUTED_PICTURE := runs/grade900_layout.png
+CORE_PERIOD_PS := 1111
+else
+BUILD := build
+SIGNOFF_NAME := alkaid_rob
 RTL_FILES := $(sort $(wildcard rtl/*.v))
-FUNC_SDC := constraints/alkaid_rob_func.sdc
-SHIFT_SDC := constraints/alkaid_rob_shift.sdc
+CONSTRAINTS_PREFIX := constraints/alkaid_rob
+FUNC_SDC := $(CONSTRAINTS_PREFIX)_func.sdc
+SHIFT_SDC := $(CONSTRAINTS_PREFIX)_shift.sdc
+FLOW_CONFIG := flow/config.mk
+PLACED_PICTURE := runs/placed_layout.png
+ROUTED_PICTURE := runs/routed_layout.png
+CORE_PERIOD_PS := 1250
+endif
+export CORE_PERIOD_PS
 MACRO_LIB_FILES := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_LEF_FILES := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
@@ -45,14 +71,14 @@ FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 FAST_CHECK_LIB_FILES := $(FAST_CELL_LIBS) $(MACRO_LIB_FILES)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF_FILES)
-MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
-MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
-MIN_CLK_ROUTING_LAYER := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/config.mk)
+MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(FLOW_CONFIG))
+MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(FLOW_CONFIG))
+MIN_CLK_ROUTING_LAYER := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' $(FLOW_CONFIG))
 export DESIGN_NAME NUM_CORES CHECK_LIB_FILES FAST_CHECK_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES) $(FLOW_NETLIST_ARGS) DONT_USE_CELLS="$(DONT_USE)"
-ECO_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' $(FLOW_CONFIG))
 ECO_FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: all synth floorplan place equivalence early picture check-floorplan check-floorplan-case check-flow-cases clean FORCE
@@ -69,8 +95,8 @@ define stamp
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp: inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
-FLOOR_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/yield_rules.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/yield_rules.tcl flow/scan_stitch.tcl flow/detail_place_prepare.tcl flow/spare_cells.tcl
+FLOOR_SCRIPTS := $(FLOW_CONFIG) flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/yield_rules.tcl flow/pdn.tcl
+PLACE_SCRIPTS := $(FLOW_CONFIG) flow/yield_rules.tcl flow/scan_stitch.tcl flow/detail_place_prepare.tcl flow/spare_cells.tcl
 CHECK_SCRIPTS := flow/check_flow.tcl flow/report_place.tcl flow/write_views.tcl
 
 $(STAMPS)/synth.sha: FORCE
@@ -140,22 +166,22 @@ $(BUILD)/equivalence.pass: $(STAMPS)/equivalence.sha
 
 # Early sign-off on the placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out $(BUILD)/early -j $(NUM_CORES)
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED_DEF) --out $(BUILD)/early -j $(NUM_CORES)
 
 # Picture of the placed layout, committed under runs/
-picture: runs/placed_layout.png
-runs/placed_layout.png: $(PLACED_DEF) flow/layout_image.tcl
+picture: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(PLACED_DEF) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/layout_image.tcl > $(PLACE_DIR)/layout_image.log 2>&1
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan --def $(PLACED_DEF) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan --def $(PLACED_DEF) --config $(FLOW_CONFIG)
 
 # A slot SRAM turned to MX must fail the floorplan check
 check-floorplan-case:
 	@mkdir -p $(BUILD)
-	@$(PYTHON) scripts/check_floorplan --def tests/cases/macro_mx.def --config flow/config.mk \
+	@$(PYTHON) scripts/check_floorplan --def tests/cases/macro_mx.def --config $(FLOW_CONFIG) \
 	  --groups "macro placement" > $(BUILD)/check_floorplan_case.log; status=$$?; cat $(BUILD)/check_floorplan_case.log; \
 	if [ $$status -eq 1 ] && grep -q "u_slot_bank_0.u_sram_2.u_macro stands in MX" $(BUILD)/check_floorplan_case.log; then \
 	  echo "check-floorplan-case: the check failed on the macro in MX, as it must"; \
@@ -196,10 +222,10 @@ ECO_DIR := $(BUILD)/eco
 ECO_DEF := $(ECO_DIR)/$(DESIGN_NAME).def
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
-CTS_SCRIPTS := flow/config.mk flow/yield_rules.tcl flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_stitch.tcl flow/port_hold.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/yield_rules.tcl flow/route_prepare.tcl tools/clock_routing.tcl
-ECO_SCRIPTS := flow/config.mk flow/hold_eco.tcl flow/route_prepare.tcl flow/yield_rules.tcl tools/clock_routing.tcl
-FINAL_SCRIPTS := flow/config.mk flow/final_prepare.tcl
+CTS_SCRIPTS := $(FLOW_CONFIG) flow/yield_rules.tcl flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_stitch.tcl flow/port_hold.tcl
+ROUTE_SCRIPTS := $(FLOW_CONFIG) flow/yield_rules.tcl flow/route_prepare.tcl tools/clock_routing.tcl
+ECO_SCRIPTS := $(FLOW_CONFIG) flow/hold_eco.tcl flow/route_prepare.tcl flow/yield_rules.tcl tools/clock_routing.tcl
+FINAL_SCRIPTS := $(FLOW_CONFIG) flow/final_prepare.tcl
 STAGE_SCRIPTS := flow/report_stage.tcl flow/write_views.tcl scripts/clock_report.tcl
 
 # Global route is judged before detailed routing: no edge short of real tracks, and setup within 2% of the period
@@ -310,6 +336,18 @@ hold-report:
 	  || { tail -20 $(basename $(HOLD_REPORT)).log; exit 1; }
 	cat $(HOLD_REPORT)
 
+# Worst setup and hold paths of a stage at SS
+# PATHS_SPEF empty takes placement estimates.
+PATHS_DB ?= $(FLOW_RESULTS)/6_final.odb
+PATHS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+PATHS_REPORT ?= $(BUILD)/paths/paths.rpt
+.PHONY: paths
+paths:
+	@mkdir -p $(dir $(PATHS_REPORT))
+	STAGE_DB=$(PATHS_DB) STAGE_SDC=$(FUNC_SDC) STAGE_SPEF=$(PATHS_SPEF) REPORT_FILE=$(PATHS_REPORT) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) flow/report_paths.tcl > $(basename $(PATHS_REPORT)).log 2>&1 || { tail -20 $(basename $(PATHS_REPORT)).log; exit 1; }
+	sed -n '1,60p' $(PATHS_REPORT)
+
 # Yield rules on the routed layout
 check-yield: $(FINAL_DEF)
 	$(PYTHON) scripts/yield_report --def $(FINAL_DEF) --lef $(LEF_FILES) --report $(FINAL_DIR)/yield_rules.rpt
@@ -337,12 +375,12 @@ SPARE_REACH := 55
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_REPORT ?= $(dir $(SPARE_DEF))spares.rpt
 spares: $(SPARE_DEF)
-	$(PYTHON) scripts/spare_report --def $(SPARE_DEF) --lef $(LEF_FILES) --config flow/config.mk \
+	$(PYTHON) scripts/spare_report --def $(SPARE_DEF) --lef $(LEF_FILES) --config $(FLOW_CONFIG) \
 	  --reach $(SPARE_REACH) --report $(SPARE_REPORT) $(SPARE_ARGS)
 
 # The same on the placed layout, for CI
 spares-placed: $(PLACED_DEF)
-	$(PYTHON) scripts/spare_report --def $(PLACED_DEF) --lef $(LEF_FILES) --config flow/config.mk \
+	$(PYTHON) scripts/spare_report --def $(PLACED_DEF) --lef $(LEF_FILES) --config $(FLOW_CONFIG) \
 	  --reach $(SPARE_REACH) --report $(PLACE_DIR)/spares.rpt
 
 # A spare of the wrong threshold voltage and a missing spare must each be caught
@@ -351,7 +389,7 @@ spares-case: $(PLACED_DEF)
 	sed -f tests/cases/spares_broken.sed $(PLACED_DEF) > $(CASE_DIR)/spares_broken.def
 	@test "$$(diff $(PLACED_DEF) $(CASE_DIR)/spares_broken.def | grep -c '^<')" = 2 \
 	  || { echo "spares-case: the edit did not change exactly two lines of the DEF"; exit 1; }
-	@$(PYTHON) scripts/spare_report --def $(CASE_DIR)/spares_broken.def --lef $(LEF_FILES) --config flow/config.mk \
+	@$(PYTHON) scripts/spare_report --def $(CASE_DIR)/spares_broken.def --lef $(LEF_FILES) --config $(FLOW_CONFIG) \
 	  --reach $(SPARE_REACH) --report $(CASE_DIR)/spares.rpt > $(CASE_DIR)/spares.log 2>&1; status=$$?; cat $(CASE_DIR)/spares.log; \
 	if [ $$status -eq 1 ] && grep -q "spare_0_nand2x1_0 is NAND2x1_ASAP7_75t_R, not of threshold L" $(CASE_DIR)/spares.log \
 	  && grep -q "cluster 1 holds 0 xor2x1, the settings give 1" $(CASE_DIR)/spares.log \
@@ -398,13 +436,14 @@ check-slvt-case:
 	fi
 
 # Picture of the routed layout, committed under runs/
-routed-picture: runs/routed_layout.png
-runs/routed_layout.png: $(FINAL_DEF) flow/layout_image.tcl
+routed-picture: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_ROUTED=1 \
 	  openroad -gui -exit -no_init flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/layout_image.log; exit 1; }
 
 include flow/views.mk
+include flow/abstract.mk
 include eco/eco.mk
 include eco/layout.mk
 include tools/eco.mk
@@ -421,6 +460,7 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 # the release's own checks on the revision 2 layout.
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
 REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
+ifneq ($(GRADE),900)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
 	status=0; \
@@ -445,7 +485,9 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	    fi; \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
+endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(FLOOR_DIR) $(PLACE_DIR) $(STAMPS) $(BUILD)/equivalence $(BUILD)/equivalence.pass $(BUILD)/early $(CASE_DIR)
@@ -453,7 +495,7 @@ clean:
 
 # Bench, coverage and mutants through sign-off's function checks
 function-checks:
-	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(NUM_CORES)
+	signoff run signoff/$(SIGNOFF_NAME).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(NUM_CORES)
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # Lock, design and bench checks of revision 2, on the patched copy of a clean checkout
@@ -475,3 +517,45 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# 900 MHz speed grade
+# The grade's targets run in a make of their own with GRADE=900, after eco-source has written the revision 2
+# sources. Its own checks are those of release 1.1, with the revision 2 reset bench, and the comparison of
+# its abstract with release 1.1's.
+ifeq ($(GRADE),900)
+.PHONY: design
+XCHECK_BENCH = $(GRADE_SOURCE)/tests/xcheck_tb.sv
+GRADE_DESIGN := $(BUILD)/design.json
+GRADE_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
+  check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
+  check-abstract check-abstract-case
+
+# Design file of the grade: revision 2's with the core_clk period and the flow entries of the grade
+design: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(GRADE_SOURCE)/design.json scripts/grade_design $(FLOW_CONFIG) FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_design --design $< --clock core_clk=$(CORE_PERIOD_PS) --flow-config $(FLOW_CONFIG) \
+	  --sdc $(FUNC_SDC) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+early function-checks: $(GRADE_DESIGN)
+
+signoff: $(GRADE_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
+	rm -rf $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
+	    if grep -q "^grade-$$check\b" signoff/pending 2>/dev/null; then \
+	      echo "signoff: grade $$check missed, listed in signoff/pending"; \
+	    else \
+	      echo "signoff: grade $$check failed"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status
+else
+.PHONY: design
+grade-%: eco-source
+	$(MAKE) --no-print-directory GRADE=900 $*
+endif

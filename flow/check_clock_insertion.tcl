@@ -13,7 +13,7 @@ puts "read-back: reading the views"
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_spef $::env(VIEW_SPEF)
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]

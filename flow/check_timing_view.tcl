@@ -61,7 +61,7 @@ read_verilog $top
 link_design $::env(DESIGN_NAME)_top
 puts "read-back: views read"
 
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock core_clk [get_ports in0_valid]
@@ -71,7 +71,7 @@ set_output_delay 0 -clock reg_clk [get_ports csr_ack]
 set_load 4 [all_outputs]
 
 # Each input's check comes out as its required time, and each output's arc as its arrival.
-foreach {port period} {in0_valid 1250 csr_req 5000 out_valid 1250 csr_ack 5000} {
+foreach {port period} [list in0_valid $::env(CORE_PERIOD_PS) csr_req 5000 out_valid $::env(CORE_PERIOD_PS) csr_ack 5000] {
   set direction [get_property [get_ports $port] direction]
   foreach side {max min} {
     set through [expr {$direction eq "input" ? "-from" : "-to"}]

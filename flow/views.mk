@@ -54,7 +54,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef
 
 # Constraints of the timing models
 # The models are written without set_driving_cell, which would be counted into every arc.
-$(VIEWS_LOGS)/$(DESIGN_NAME)_%_model.sdc: constraints/$(DESIGN_NAME)_%.sdc
+$(VIEWS_LOGS)/$(DESIGN_NAME)_%_model.sdc: $(CONSTRAINTS_PREFIX)_%.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^\s*set_driving_cell" $< > $@
 
@@ -81,7 +81,7 @@ $(VIEWS_SHIFT_LIBERTY): $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: $(VIEWS_DIR)/$(
 	mv $@.new $@
 
 # Constraints of each mode
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef $(FINAL_DEF) \
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(CONSTRAINTS_PREFIX)_%.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef $(FINAL_DEF) \
   flow/write_constraints_view.tcl
 	$(call views_run,flow/write_constraints_view.tcl,$(VIEWS_LOGS)/write_constraints_view_$*.log,VIEW_DB=$(VIEWS_DB) \
 	  VIEW_LIB_FILES="$(CHECK_LIB_FILES)" VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef VIEW_MODE_SDC=$< VIEW_SDC=$@.new)
@@ -152,7 +152,7 @@ check-lef-pins-case: $(VIEWS_LEF) $(FINAL_DEF)
 # GDS read-back against the abstract and the routed DEF
 # The fakeram7 and fakeregfile cells of the kit have no layout, so the merge allows them empty.
 GDS_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
-GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' flow/config.mk)
+GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(FLOW_CONFIG))
 CHECK_GDS = $(GDS_PYTHON) scripts/check_gds --lef $(VIEWS_LEF) --def $(FINAL_DEF) \
   --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --macro-lef $(MACRO_LEF_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)'
 
@@ -188,7 +188,7 @@ compare_liberty = $(VIEWS_DIR)/$(DESIGN_NAME)_$(if $(filter shift,$(1)),shift_)$
 define compare_side
 	@mkdir -p $(dir $(5))
 	@echo "model-compare: $(2) mode at $(3), $(1) run"
-	@COMPARE_RUN=$(1) COMPARE_MODE=$(2) COMPARE_MODE_SDC=constraints/$(DESIGN_NAME)_$(2).sdc \
+	@COMPARE_RUN=$(1) COMPARE_MODE=$(2) COMPARE_MODE_SDC=$(CONSTRAINTS_PREFIX)_$(2).sdc \
 	  COMPARE_CASE_SCRIPT=flow/shift_case.tcl COMPARE_RAMP=$(COMPARE_RAMP) VIEW_LIB_FILES="$(VIEWS_CELL_LIBS_$(3))" \
 	  VIEW_LIBERTY=$(4) VIEW_NETLIST=$(VIEWS_NETLIST) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(3).spef \
 	  COMPARE_TOP=$(dir $(5))top.v COMPARE_SDC=$(5:.slack=.sdc) COMPARE_REFERENCE=$(dir $(5))model_$(2)_$(3).slack \
@@ -202,7 +202,7 @@ define compare_side
 endef
 
 define compare_rules
-$(COMPARE_DIR)/model_$(1)_$(2).slack: $(call compare_liberty,$(1),$(2)) $(VIEWS_NETLIST) constraints/$(DESIGN_NAME)_$(1).sdc \
+$(COMPARE_DIR)/model_$(1)_$(2).slack: $(call compare_liberty,$(1),$(2)) $(VIEWS_NETLIST) $(CONSTRAINTS_PREFIX)_$(1).sdc \
   $(COMPARE_SCRIPTS)
 	$$(call compare_side,model,$(1),$(2),$(call compare_liberty,$(1),$(2)),$$@,$(COMPARE_DIR)/model_$(1)_$(2).log)
 

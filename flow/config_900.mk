@@ -1,0 +1,94 @@
+# Alkaid-ROB 900 MHz grade, flow settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = alkaid_rob
+export DESIGN_NICKNAME = alkaid_rob
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAMES = fakeram7_256x34 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/alkaid_rob_900_func.sdc
+
+# Floorplan
+# The core is 3900 sites by 585 rows (210.6 x 157.95 um, 4:3), inside a margin of 8 rows on every side.
+# It gives 50% utilization to the synthesized cells with scan and the macros (runs/synth-01).
+export DIE_AREA = 0 0 214.92 162.27
+export CORE_AREA = 2.16 2.16 212.76 160.11
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO = 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid and yield rules
+export PRE_PDN_TCL = $(FLOW_DIR)/yield_rules.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/yield_rules.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_prepare.tcl
+export SCAN_CHAINS = 8
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# Spare cells
+# Each cluster serves one 20-gate change near it, and the 6 by 5 grid keeps a cluster within reach of every
+# row (doc/plan.rst, Spare cells). They are placed after global placement and timing repair, so that no
+# optimization sees them before they are kept.
+export SPARE_CLUSTER = INVx2 4 BUFx2 2 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 AO21x1 2 AOI22x1 2 AO22x1 2 \
+  XOR2x1 1 XNOR2x1 1 DFFHQNx1 2
+export SPARE_VT = L
+export SPARE_TIE_FANOUT = 16
+export SPARE_CLUSTER_ROWS = 4
+export SPARE_COLUMNS = 6
+export SPARE_ROWS = 5
+export SPARE_SEARCH = 40
+export SPARE_CLEARANCE = 2
+export SPARE_PIN_CLEARANCE = 4
+
+# Clock tree
+# Clock buffers are LVT. Nets above the leaf buffers route on M6 and M7 only.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
+export TIMING_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+# Hold is repaired on estimates at a 10 ps margin, which covers the estimates' error at most endpoints of
+# every class (runs/hold-02), and once more on the extracted routed layout by the hold ECO.
+export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_MARGIN = 8
+# Input ports that miss hold get delay cells once, on the port net, ahead of their fanout.
+export PORT_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export PORT_HOLD_TARGET = 15
+export PORT_SETUP_FLOOR = 200
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
