@@ -444,6 +444,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/layout_image.tcl
 
 include flow/views.mk
 include flow/abstract.mk
+include flow/spares_near.mk
 include eco/eco.mk
 include eco/layout.mk
 include tools/eco.mk

@@ -791,6 +791,15 @@ builder stops on a kept sink. A fix that uses one finds it clocked. The spare fl
 flip-flops and stand in no chain, so a register added by a fix is not scanned. ``make spares`` lists every
 spare with its place and checks the count, the ties, the open outputs, the clock and the 55 um reach.
 
+A grade can give the clusters nearest one block more cells. ``SPARE_NEAR_BLOCK`` names the block's instance,
+``SPARE_NEAR_CLUSTERS`` the number of clusters, and ``SPARE_NEAR_EXTRA`` the cells that each of them gains, in
+the form of ``SPARE_CLUSTER``. The near clusters are those whose grid cells have their centres nearest the
+mean place of the block's cells, measured along the axes. A grid cell is used rather than the cluster's own
+place, because a wider cluster can move itself and its neighbours. A near cluster is made wider, so it keeps
+its four rows, and the placement stops when its cells would need a fifth. ``make spares`` finds the block's
+mean place again on the layout, lists the near clusters with their distances and checks their counts. The
+settings are unset for release 1.1, whose layout they leave unchanged.
+
 Register map revision 2
 -----------------------
 
@@ -875,6 +884,24 @@ would take its exclusive OR gates from clusters 26, 12 and 20, 55 to 65 um from 
 of wire at SS, and most of its flip-flops from clusters 18, 26 and 12. Over the whole core 738 of
 the 780 gates and flip-flops stay free. A change that needs many exclusive OR gates or flip-flops in one
 place would be served better by two of each in every cluster.
+
+A grade that is laid out afresh can keep such a change next to the register block with the following
+settings, which give the four clusters nearest ``u_csr`` two ``XOR2x1``, two ``XNOR2x1`` and four
+``DFFHQNx1`` each.
+
+.. code-block:: make
+
+   export SPARE_NEAR_BLOCK = u_csr
+   export SPARE_NEAR_CLUSTERS = 4
+   export SPARE_NEAR_EXTRA = XOR2x1 1 XNOR2x1 1 DFFHQNx1 2
+
+On the placement of release 1.1 these are clusters 24, 25, 18 and 19, the clusters that revision 2 drew on
+for the register block. Their grid cells stand 20 to 54 um from the block's mean place, and the next, of
+cluster 26, 57 um. Together they hold 8 exclusive OR gates, 8 exclusive NOR gates and 16 flip-flops, so a
+second change of revision 2's size (4 ``XOR2x1``, 2 ``XNOR2x1`` and 9 ``DFFHQNx1``) finds all of them
+there. A near cluster then needs 81 sites by 4 rows instead of 65, and its 64 tied inputs still take 4 tie
+cells. ``make spares-near-case`` adds the spares with these settings to the resized placement of release
+1.1, checks them, and takes one extra gate out of cluster 24, which the report must catch.
 
 Power grid
 ----------

@@ -40,27 +40,88 @@ proc padded_width {master site_width} {
   }
   expr {[$master getWidth] + ($signals >= 5 ? 2 * $site_width : 0)}
 }
-set padded_sites 0
-foreach entry $cluster {
-  lassign $entry function master count
-  incr padded_sites [expr {[padded_width $master $site_width] / $site_width * $count}]
-}
-set inputs 0
-foreach entry $cluster {
-  lassign $entry function master count
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
-      incr inputs $count
+proc cluster_size {cluster tie_master site_width} {
+  set padded_sites 0
+  set inputs 0
+  foreach entry $cluster {
+    lassign $entry function master count
+    incr padded_sites [expr {[padded_width $master $site_width] / $site_width * $count}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+        incr inputs $count
+      }
     }
   }
+  set ties [expr {($inputs + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT)}]
+  incr padded_sites [expr {$ties * [$tie_master getWidth] / $site_width}]
+  set rows $::env(SPARE_CLUSTER_ROWS)
+  list $inputs $ties [expr {($padded_sites + $rows - 1) / $rows + 8}]
 }
-set ties [expr {($inputs + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT)}]
-incr padded_sites [expr {$ties * [$tie_master getWidth] / $site_width}]
+lassign [cluster_size $cluster $tie_master $site_width] inputs ties cluster_sites
 set cluster_rows $::env(SPARE_CLUSTER_ROWS)
-set cluster_sites [expr {($padded_sites + $cluster_rows - 1) / $cluster_rows + 8}]
 set cluster_width [expr {$cluster_sites * $site_width}]
 set cluster_height [expr {$cluster_rows * $row_height}]
 puts "spare cells: a cluster holds $inputs tied inputs on $ties tie cells, $cluster_sites sites by $cluster_rows rows"
+
+# Read the extra cells near the named block
+# SPARE_NEAR_EXTRA adds its cells to the SPARE_NEAR_CLUSTERS clusters nearest the mean place of
+# SPARE_NEAR_BLOCK's cells. Every cluster is alike while SPARE_NEAR_BLOCK is empty or unset.
+set near_block ""
+if {[info exists ::env(SPARE_NEAR_BLOCK)]} {
+  set near_block [string trim $::env(SPARE_NEAR_BLOCK)]
+}
+set near_cluster $cluster
+set near_width $cluster_width
+set near_ties $ties
+if {$near_block ne ""} {
+  foreach key {SPARE_NEAR_CLUSTERS SPARE_NEAR_EXTRA} {
+    if {![info exists ::env($key)] || [string trim $::env($key)] eq ""} {
+      error "spare cells: SPARE_NEAR_BLOCK is set, but $key is not"
+    }
+  }
+  set near_count $::env(SPARE_NEAR_CLUSTERS)
+  if {![string is integer -strict $near_count] || $near_count < 1
+      || $near_count > $::env(SPARE_COLUMNS) * $::env(SPARE_ROWS)} {
+    error "spare cells: SPARE_NEAR_CLUSTERS is $near_count, not a count of clusters"
+  }
+  foreach {function count} $::env(SPARE_NEAR_EXTRA) {
+    set master [$db findMaster ${function}_ASAP7_75t_$::env(SPARE_VT)]
+    if {$master eq "NULL"} {
+      error "spare cells: no master for $function"
+    }
+    set position [lsearch -index 0 $near_cluster [string tolower $function]]
+    if {$position < 0} {
+      lappend near_cluster [list [string tolower $function] $master $count]
+    } else {
+      lset near_cluster $position 2 [expr {[lindex $near_cluster $position 2] + $count}]
+    }
+  }
+  lassign [cluster_size $near_cluster $tie_master $site_width] near_inputs near_ties near_sites
+  set near_width [expr {$near_sites * $site_width}]
+  puts "spare cells: a cluster near $near_block holds $near_inputs tied inputs on $near_ties tie cells,\
+    $near_sites sites by $cluster_rows rows"
+
+  # Find the mean place of the block
+  set block_x 0.0
+  set block_y 0.0
+  set block_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $near_block. $name] != 0 && [string first $near_block/ $name] != 0} continue
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set block_x [expr {$block_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set block_y [expr {$block_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr block_cells
+  }
+  if {$block_cells == 0} {
+    error "spare cells: $near_block has no placed cells"
+  }
+  set block_x [expr {$block_x / $block_cells}]
+  set block_y [expr {$block_y / $block_cells}]
+  puts [format "spare cells: %s has %d placed cells around %.2f %.2f um" $near_block $block_cells \
+    [expr {$block_x / $dbu}] [expr {$block_y / $dbu}]]
+}
 
 # Collect the keep-outs
 # Every macro with its halo stays free of spares, and so does every cluster once placed, with SPARE_CLEARANCE
@@ -117,10 +178,35 @@ set grid_rows $::env(SPARE_ROWS)
 set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $grid_rows}]
 set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+
+# Choose the clusters nearest the block
+# Each cluster is judged by the centre of its grid cell, and distances run along the axes. Its placed centre
+# would change as the near clusters widen and move their neighbours.
+set near {}
+if {$near_block ne ""} {
+  set distances {}
+  for {set j 0} {$j < $grid_rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set x [expr {[$core xMin] + ($i + 0.5) * $pitch_x}]
+      set y [expr {[$core yMin] + ($j + 0.5) * $pitch_y}]
+      lappend distances [list [expr {$j * $columns + $i}] [expr {abs($x - $block_x) + abs($y - $block_y)}]]
+    }
+  }
+  set distances [lsort -real -index 1 $distances]
+  set near [lmap entry [lrange $distances 0 $near_count-1] {lindex $entry 0}]
+  foreach entry [lrange $distances 0 $near_count] {
+    lassign $entry index distance
+    puts [format "spare cells: grid cell of cluster %d stands %.2f um from %s%s" $index [expr {$distance / $dbu}] \
+      $near_block [expr {$index in $near ? ", extra cells" : ""}]]
+  }
+}
+
+# Place each cluster
 set places {}
 for {set j 0} {$j < $grid_rows} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
-    set target_x [expr {[$core xMin] + ($i + 0.5) * $pitch_x - $cluster_width / 2.0}]
+    set width [expr {($j * $columns + $i) in $near ? $near_width : $cluster_width}]
+    set target_x [expr {[$core xMin] + ($i + 0.5) * $pitch_x - $width / 2.0}]
     set target_y [expr {[$core yMin] + ($j + 0.5) * $pitch_y - $cluster_height / 2.0}]
     set best {}
     set step [expr {2 * $site_width}]
@@ -131,8 +217,8 @@ for {set j 0} {$j < $grid_rows} {incr j} {
       for {set offset 0} {$offset <= $search} {incr offset $step} {
         set found 0
         foreach x [list [expr {$centre_x + $offset}] [expr {$centre_x - $offset}]] {
-          if {$x < [$core xMin] || $x + $cluster_width > [$core xMax]} continue
-          if {![cluster_fits $x $y $cluster_width $cluster_height $keep_outs]} continue
+          if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+          if {![cluster_fits $x $y $width $cluster_height $keep_outs]} continue
           set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
           if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $x $y]
@@ -147,9 +233,9 @@ for {set j 0} {$j < $grid_rows} {incr j} {
       error "spare cells: no free place within $::env(SPARE_SEARCH) um of grid cell $i $j"
     }
     lassign $best distance x y
-    lappend places [list $x $y]
+    lappend places [list $x $y $width]
     lappend keep_outs [list [expr {$x - $clearance}] [expr {$y - $clearance}] \
-      [expr {$x + $cluster_width + $clearance}] [expr {$y + $cluster_height + $clearance}]]
+      [expr {$x + $width + $clearance}] [expr {$y + $cluster_height + $clearance}]]
   }
 }
 
@@ -166,14 +252,20 @@ if {$clock_net eq "NULL"} {
 set index 0
 set created 0
 foreach place $places {
-  lassign $place x0 y0
+  lassign $place x0 y0 width
+  set members $cluster
+  set member_ties $ties
+  if {$index in $near} {
+    set members $near_cluster
+    set member_ties $near_ties
+  }
   set x $x0
   set y $y0
   set line 0
   set cells {}
   set tie_nets {}
   set tie_loads 0
-  for {set t 0} {$t < $ties} {incr t} {
+  for {set t 0} {$t < $member_ties} {incr t} {
     set tie [odb::dbInst_create $block $tie_master spare_${index}_tie_$t]
     set net [odb::dbNet_create $block spare_${index}_low_$t]
     [$tie findITerm L] connect $net
@@ -182,7 +274,7 @@ foreach place $places {
     lappend cells $tie
     incr created
   }
-  foreach entry $cluster {
+  foreach entry $members {
     lassign $entry function master count
     for {set n 0} {$n < $count} {incr n} {
       set inst [odb::dbInst_create $block $master spare_${index}_${function}_$n]
@@ -210,15 +302,18 @@ foreach place $places {
 
   # Lay the cells out in rows at the cluster's place
   foreach inst $cells {
-    set width [padded_width [$inst getMaster] $site_width]
-    if {$x + $width > $x0 + $cluster_width} {
+    set cell_width [padded_width [$inst getMaster] $site_width]
+    if {$x + $cell_width > $x0 + $width} {
       set x $x0
       incr y $row_height
     }
-    set pad [expr {($width - [[$inst getMaster] getWidth]) / 2}]
+    set pad [expr {($cell_width - [[$inst getMaster] getWidth]) / 2}]
     $inst setLocation [expr {$x + $pad}] $y
     $inst setPlacementStatus PLACED
-    incr x $width
+    incr x $cell_width
+  }
+  if {$y >= $y0 + $cluster_height} {
+    error "spare cells: cluster $index does not fit in $cluster_rows rows"
   }
   incr index
 }
