@@ -437,6 +437,33 @@ as the write is acknowledged. For a write earlier in the clearing, ``csr_ack`` c
 A port whose FIFO is full stays low until it has room, as always. Writing 0 closes the ports two cycles after
 the write is performed, as in revision 1.
 
+At the 900 MHz speed grade ``core_clk`` runs at 1.111 ns and ``reg_clk`` stays at 5 ns. A ``reg_clk`` cycle
+then holds 4.5 ``core_clk`` cycles, and the edges of both clocks align at every second ``reg_clk`` edge. The
+``reg_clk`` edge that takes the request therefore either coincides with a ``core_clk`` edge or falls half a
+``core_clk`` cycle between two. Counted from that ``reg_clk`` edge, the edges are the same in both phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the 900 MHz speed grade
+     - Edge after the one that took the request
+   * - the write is performed
+     - fourth ``core_clk`` edge
+   * - ``in<N>_ready`` is high
+     - from the sixth ``core_clk`` edge, or from the end of the clearing if that is later
+   * - the first fragment can be taken
+     - seventh ``core_clk`` edge
+   * - ``csr_ack`` rises
+     - fourth ``reg_clk`` edge
+
+A request that meets the synchronizer's setup window takes one ``core_clk`` edge more, as at four times the
+frequency. Four ``reg_clk`` cycles span 18 ``core_clk`` cycles at this grade, so ``in<N>_ready`` is high by
+the time ``csr_ack`` rises for a write taken at or after the 114th ``core_clk`` edge after ``core_rst_n``
+rises, two edges earlier than at four times the frequency. In the aligned phase, a write taken exactly at
+the 114th edge raises ``in<N>_ready`` and ``csr_ack`` at the same edge. For a write taken earlier,
+``csr_ack`` comes first and ``in<N>_ready`` rises with the end of the 132-cycle clearing. The ingress timing
+testbench checks these edges, and those at four times the frequency, in simulation.
+
 Errors in revision 2
 ~~~~~~~~~~~~~~~~~~~~
 
