@@ -125,3 +125,36 @@ eco-sim-cases: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 	  else echo "eco-sim-cases: $$case failed $$failures runs, as it must"; fi; \
 	done; \
 	exit $$missed
+
+# Ingress opening edges of revision 2 at the release's and the grade's clock ratios
+# The bench measures the core_clk and reg_clk edges of a CONTROL write against doc/interface.rst, at 1.25 ns
+# (four core_clk cycles a reg_clk cycle) and at 1.111 ns (4.5). A copy with a third synchronizer stage must
+# fail at both.
+READY_TIMING_PERIODS := 1.25 1.111
+READY_TIMING_DIR = $(BUILD)/rev2/ready_timing
+READY_TIMING_SIM = poppy sim --timescale 1ns/1ps --threads 2 --top ready_timing_tb
+.PHONY: ready-timing ready-timing-case
+
+ready-timing: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	@mkdir -p $(READY_TIMING_DIR)
+	@for period in $(READY_TIMING_PERIODS); do \
+	  $(READY_TIMING_SIM) $(ECO_SIM_RTL) tests/ready_timing_tb.sv +period_ns=$$period > $(READY_TIMING_DIR)/period_$$period.log 2>&1; \
+	  status=$$?; last=$$(grep "^READY TIMING" $(READY_TIMING_DIR)/period_$$period.log | tail -1); \
+	  echo "ready-timing: core_clk $$period ns: $$last"; \
+	  if [ $$status -ne 0 ] || [ "$${last#READY TIMING PASS}" = "$$last" ]; then exit 1; fi; \
+	done
+
+ready-timing-case: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	rm -rf $(READY_TIMING_DIR)_case && mkdir -p $(READY_TIMING_DIR)_case
+	cp -r $(ECO_SIM_SOURCE)/rtl $(READY_TIMING_DIR)_case/
+	patch -s -d $(READY_TIMING_DIR)_case -p1 < tests/cases/ready_timing_extra_stage.patch
+	@for period in $(READY_TIMING_PERIODS); do \
+	  $(READY_TIMING_SIM) $(patsubst $(ECO_SIM_SOURCE)/%,$(READY_TIMING_DIR)_case/%,$(ECO_SIM_RTL)) tests/ready_timing_tb.sv \
+	    +period_ns=$$period > $(READY_TIMING_DIR)_case/period_$$period.log 2>&1; \
+	  status=$$?; last=$$(grep "^READY TIMING" $(READY_TIMING_DIR)_case/period_$$period.log | tail -1); \
+	  echo "ready-timing-case: core_clk $$period ns with a third synchronizer stage: $$last"; \
+	  if [ $$status -ne 1 ] || [ "$${last#READY TIMING FAIL}" = "$$last" ]; then \
+	    echo "ready-timing-case: the bench did not fail the extra stage at $$period ns"; exit 1; \
+	  fi; \
+	done
+	@echo "ready-timing-case: the bench failed the extra synchronizer stage at both periods, as it must"
