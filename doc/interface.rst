@@ -429,10 +429,10 @@ write can be made during the clearing or after it, and ``in<N>_ready`` rises at 
   from the sixth. The first fragment can be taken at the seventh edge. A request that meets the
   synchronizer's setup window takes one edge more.
 
-``csr_ack`` rises for the write at the fourth ``reg_clk`` edge after the one that took the request. Where the
-write sets the time, that is for a write after the clearing or late in it (taken 116 or more ``core_clk``
-edges after ``core_rst_n`` rises), ``in<N>_ready`` is high before ``csr_ack`` rises, so you can send as soon
-as the write is acknowledged. For a write earlier in the clearing, ``csr_ack`` comes first and
+``csr_ack`` rises for the write at the fourth ``reg_clk`` edge after the one that took the request. For a
+write taken 116 or more ``core_clk`` edges after ``core_rst_n`` rises, ``in<N>_ready`` is high no later than
+``csr_ack`` rises (at the 116th edge both rise at the same edge), so you can send as soon as the write is
+acknowledged. For a write earlier in the clearing, ``csr_ack`` comes first and
 ``in<N>_ready`` rises with the end of the clearing.
 A port whose FIFO is full stays low until it has room, as always. Writing 0 closes the ports two cycles after
 the write is performed, as in revision 1.
@@ -461,8 +461,8 @@ frequency. Four ``reg_clk`` cycles span 18 ``core_clk`` cycles at this grade, so
 the time ``csr_ack`` rises for a write taken at or after the 114th ``core_clk`` edge after ``core_rst_n``
 rises, two edges earlier than at four times the frequency. In the aligned phase, a write taken exactly at
 the 114th edge raises ``in<N>_ready`` and ``csr_ack`` at the same edge. For a write taken earlier,
-``csr_ack`` comes first and ``in<N>_ready`` rises with the end of the 132-cycle clearing. The ingress timing
-testbench checks these edges, and those at four times the frequency, in simulation.
+``csr_ack`` comes first and ``in<N>_ready`` rises with the end of the 132-cycle clearing. ``make ready-timing``
+checks these edges, and those at four times the frequency, in simulation.
 
 Errors in revision 2
 ~~~~~~~~~~~~~~~~~~~~
