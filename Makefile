@@ -507,7 +507,8 @@ eco-function-checks: eco-source
 # Each step runs in order and a failed step does not stop the later ones, so that one run shows every
 # failure. The last line counts the steps that passed and failed.
 CI_STEPS := function-checks eco-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
-  spares-placed spares-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case
+  spares-placed spares-case spares-near-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case \
+  ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan
 .PHONY: ci function-checks eco-function-checks
 ci:
 	@passed=0; failed=0; \
