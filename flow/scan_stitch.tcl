@@ -190,10 +190,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
+# Buffer the scan inputs at their pins
+# With SCAN_IN_BUFFER_CELL set, each scan_in port drives one buffer placed at the pin, so that the port's
+# load is a single cell input and the wire to the first flip-flop is timed inside the block's own views.
+# The buffer is kept from repair, and a second stitch finds it and only moves the chain behind it.
+set scan_in_nets {}
+set scan_in_cell [expr {[info exists ::env(SCAN_IN_BUFFER_CELL)] ? $::env(SCAN_IN_BUFFER_CELL) : ""}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in_cell eq ""} {
+    lappend scan_in_nets [$bterm getNet]
+    continue
+  }
+  set buffer [$block findInst scan_in_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    set master [$db findMaster $scan_in_cell]
+    if {$master eq "NULL"} {
+      error "scan chains: SCAN_IN_BUFFER_CELL $scan_in_cell is not in the libraries"
+    }
+    set buffer [odb::dbInst_create $block $master scan_in_buffer_$chain]
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_buffer_${chain}_out]
+
+    # Place it inside the core edge nearest the pin
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+  lappend scan_in_nets [[$buffer findITerm Y] getNet]
+  puts "scan chains: scan_in\[$chain\] drives [[$buffer getMaster] getName] [$buffer getName] at [$buffer getLocation]"
+}
+
 # Stitch: scan_in, SI, QN to the next SI or D, and the last QN to scan_out
 set scan_buffer [$db findMaster $::env(SCAN_BUFFER_CELL)]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [lindex $scan_in_nets $chain]
   set flops 0
   foreach inst [lindex $chains $chain] {
     set input [expr {[is_scan_flop $inst] ? "SI" : "D"}]
