@@ -48,6 +48,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_prepare.tcl
 export SCAN_CHAINS = 8
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+# Each scan_in pin drives one buffer at the pin, so that the pin's load is a single cell input and the long wire
+# to the first flip-flop is timed inside the block and its timing models.
+export SCAN_IN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # Spare cells
 # Each cluster serves one 20-gate change near it, and the 6 by 5 grid keeps a cluster within reach of every
