@@ -72,7 +72,7 @@ class Netlist:
                     found.append((owner, pin, inversions))
                 elif re.match(r"(BUF|HB)", master) and pin == "A":
                     queue.append((self.pins[owner]["Y"], inversions))
-                elif master.startswith("INV") and pin == "A":
+                elif re.match(r"(CK)?INV", master) and pin == "A":
                     queue.append((self.pins[owner]["Y"], inversions + 1))
         return found
 
