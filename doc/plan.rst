@@ -885,23 +885,179 @@ of wire at SS, and most of its flip-flops from clusters 18, 26 and 12. Over the 
 the 780 gates and flip-flops stay free. A change that needs many exclusive OR gates or flip-flops in one
 place would be served better by two of each in every cluster.
 
-A grade that is laid out afresh can keep such a change next to the register block with the following
-settings, which give the four clusters nearest ``u_csr`` two ``XOR2x1``, two ``XNOR2x1`` and four
-``DFFHQNx1`` each.
+The 900 MHz speed grade, which is laid out afresh, keeps such a change next to the register block (900
+MHz speed grade, Settings). ``make spares-near-case`` adds the spares with the grade's near-block settings
+to the resized placement of release 1.1, checks them, and takes one extra gate out of cluster 24, which the
+report must catch.
 
-.. code-block:: make
+900 MHz speed grade
+-------------------
 
-   export SPARE_NEAR_BLOCK = u_csr
-   export SPARE_NEAR_CLUSTERS = 4
-   export SPARE_NEAR_EXTRA = XOR2x1 1 XNOR2x1 1 DFFHQNx1 2
+The 900 MHz speed grade is the engine of register map revision 2 with ``core_clk`` at 900 MHz (1111 ps), in
+the outline and with the pins of release 1.1, so that the chip can place either grade in the same spot. It is
+a layout of its own with its own base layers. ``make grade-TARGET`` runs a target of this Makefile for the
+grade (``GRADE=900``). It synthesizes the revision 2 sources that ``make eco-source`` writes, with the
+constraints ``constraints/alkaid_rob_900_func.sdc`` and ``constraints/alkaid_rob_900_shift.sdc``, the flow
+settings ``flow/config_900.mk`` and the build folder build/g900. Its sign-off configuration is
+``signoff/alkaid_rob_900.toml``. Releases 1.1 and 1.2 keep their files, and their layouts are unchanged.
 
-On the placement of release 1.1 these are clusters 24, 25, 18 and 19, the clusters that revision 2 drew on
-for the register block. Their grid cells stand 20 to 54 um from the block's mean place, and the next, of
-cluster 26, 57 um. Together they hold 8 exclusive OR gates, 8 exclusive NOR gates and 16 flip-flops, so a
-second change of revision 2's size (4 ``XOR2x1``, 2 ``XNOR2x1`` and 9 ``DFFHQNx1``) finds all of them
-there. A near cluster then needs 81 sites by 4 rows instead of 65, and its 64 tied inputs still take 4 tie
-cells. ``make spares-near-case`` adds the spares with these settings to the resized placement of release
-1.1, checks them, and takes one extra gate out of cluster 24, which the report must catch.
+The floorplan, pins, macro places, power grid and clock tree come from the same scripts as release 1.1's.
+The die, the core, the rows and every pin are therefore release 1.1's, and two checks hold the grade to them:
+sign-off's frozen check against release 1.1's DEF (ports, pins, pin order and outline) and ``make
+grade-check-abstract``, which compares the grade's LEF abstract and DEF with release 1.1's and fails on a
+moved pin (``make grade-check-abstract-case``).
+
+Budgets
+~~~~~~~
+
+The core fabric and the traffic manager keep their wire delays, so the port budgets stay the same absolute
+times and the block keeps what is left of the shorter period. The bound on the crossings and on the
+asynchronous inputs is one ``core_clk`` period, 1111 ps.
+
+.. list-table:: Budgets at SS
+   :header-rows: 1
+
+   * - Path
+     - 800 MHz
+     - 900 MHz
+     - Derivation at 900 MHz
+   * - flip-flop to flip-flop, ``core_clk``
+     - 1,210 ps
+     - 1,071 ps
+     - 1,111 ps less 40 ps of uncertainty, before the 5% derates
+   * - SRAM output to flip-flop (slot reads)
+     - 970 ps
+     - 831 ps (estimate)
+     - 1,071 ps less 240 ps of SRAM clock to output
+   * - SRAM output to SRAM input (context and group updates)
+     - 920 ps
+     - 781 ps (estimate)
+     - 1,071 ps less 240 ps and 50 ps of SRAM setup
+   * - ingress input to FIFO, and flip-flop to ``in<N>_ready``
+     - 560 ps
+     - 421 ps
+     - 1,111 ps less 650 ps of port delay and 40 ps
+   * - ``out_ready`` to flip-flop, and flip-flop to ``out_valid`` and ``out_desc``
+     - 760 ps
+     - 621 ps
+     - 1,111 ps less 450 ps of port delay and 40 ps
+   * - register port, ``reg_clk``
+     - 2,850 ps
+     - 2,850 ps
+     - unchanged
+   * - ``scan_in`` and ``scan_out`` in functional mode
+     - 625 ps
+     - 555 ps
+     - half the ``core_clk`` period each way, as in release 1.1
+
+Every ``core_clk`` budget shrinks by the same 139 ps. Release 1.1's worst paths at 1250 ps show which paths
+that takes below zero. The table gives the worst setup slack of each budget class on release 1.1's routed
+layout (``make paths``, extracted, at SS) and that slack less 139 ps.
+
+.. list-table:: Release 1.1's worst paths at 1250 ps, and at 1111 ps without a change
+   :header-rows: 1
+
+   * - Budget class
+     - Release 1.1
+     - Less 139 ps
+   * - ingress input to FIFO register (``in13_valid`` into ``u_fifo_13.count``, behind a hold buffer on the port net)
+     - +131.8 ps
+     - -7.2 ps
+   * - group update into ``u_order.u_group_0.u_macro/wdata_in``
+     - +151.6 ps (+131.5 ps into ``wdata_in[16]`` at the flow's final report of runs/signoff-04)
+     - +12.6 ps (-7.5 ps)
+   * - context update into its SRAM
+     - +163.1 ps
+     - +24.1 ps
+   * - register to ``in<N>_ready``
+     - +174.3 ps
+     - +35.3 ps
+   * - register to ``out_valid`` and ``out_desc``
+     - +204.7 ps
+     - +65.7 ps
+   * - release byte count into the output buffer
+     - +228.0 ps
+     - +89.0 ps
+   * - ``out_ready`` to register
+     - +282.4 ps
+     - +143.4 ps
+   * - slot SRAM read to register
+     - +702.5 ps
+     - +563.5 ps
+
+Two classes fall short without a change, the ingress paths into the FIFO counts by about 7 ps and the
+one-cycle group update by up to 8 ps, and the context update keeps only 24 ps. The others keep 35 ps or
+more. Both short paths are a few gates of logic behind a port or an SRAM, and the release met them with 0.9%
+SLVT cells, at a setup repair margin of 10 ps and with synthesis aimed at 1250 ps. A shortfall of under
+10 ps on a few dozen endpoints is within what synthesis at the shorter period and the flow's repair recover
+by sizing and by LVT and SLVT cells, so the grade's first run kept every setting of the release and was
+judged by its paths (runs/grade-01).
+
+Settings
+~~~~~~~~
+
+Only what the period and the grade's two base-layer changes call for differs from release 1.1. The grade's
+first run kept every setting of the release, and its worst paths decided whether one had to move
+(runs/grade-01). It met the period with 39.3 ps of setup at SS at the flow's final report, with the ingress
+counts 43.9 ps and the group update 72.1 ps in hand, at the release's hold margins and with 0.9% SLVT
+cells. No setting was then changed for timing.
+
+.. list-table:: Flow settings of the grade against release 1.1
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.1
+     - Grade
+     - Why
+   * - synthesis and repair target
+     - 1250 ps
+     - 1111 ps
+     - the period, from the grade's constraints. Synthesis maps and sizes the short classes for it, which took
+       the ingress counts from 7 ps short to 44 ps in hand in grade-01
+   * - setup repair margin (``SETUP_SLACK_MARGIN``)
+     - 10 ps
+     - 10 ps
+     - the repair ends every path at least 10 ps past zero, and the flow's slack was within 4 ps of sign-off's
+       on release 1.1. A larger margin would only spend area and SLVT cells on paths that meet
+   * - threshold voltages (``ASAP7_USE_VT``)
+     - LVT, RVT, SLVT
+     - LVT, RVT, SLVT
+     - every flavour stays open to synthesis and repair. Both runs used 0.9% SLVT cells, far under the
+       specification's 28%, so no flavour needs a limit and none needs pushing
+   * - placement density (``PLACE_DENSITY``)
+     - 0.55
+     - 0.55
+     - the outline is fixed, so the density only sets how far the placer spreads the cells. Global routing
+       left no edge short of tracks in either run, and a denser placement would shorten wires that do not
+       limit the period
+   * - hold repair (``HOLD_SLACK_MARGIN``, ``ECO_HOLD_MARGIN``, port delay cells)
+     - 10 ps, 8 ps, ``HB2xp67`` on input ports
+     - the same
+     - hold does not depend on the period. The margins cover the estimates' error as in release 1.1
+       (runs/hold-02), and the routed grade keeps 10.2 ps at FF
+   * - clock tree (``-max_skew``, buffers, layers)
+     - 50 ps, LVT ``BUFx4`` to ``BUFx24``, M6 and M7
+     - the same
+     - the targets of 350 ps insertion and 80 ps skew do not depend on the period. The grade's tree has
+       258.6 ps and 27.2 ps
+   * - ``scan_in`` buffer (``SCAN_IN_BUFFER_CELL``)
+     - none
+     - ``BUFx2_ASAP7_75t_L`` at each pin
+     - release 1.1's timing models read up to 14.3 ps more hold slack at ``scan_in[2]`` than flat timing,
+       because the pin carried the long wire to the first flip-flop as a lumped load. With a buffer at each
+       pin the pin's load is one cell input, and the wire is timed inside the block and its models
+   * - spares near the register block (``SPARE_NEAR_*``)
+     - none
+     - the three clusters nearest ``u_csr`` hold two of each exclusive OR and four flip-flops
+     - revision 2 emptied the exclusive OR gates and most flip-flops near the register block (What is left,
+       above). The grade's clusters 25, 24 and 19 hold 6 ``XOR2x1``, 6 ``XNOR2x1`` and 12 ``DFFHQNx1``, so a
+       second change of revision 2's size (4, 2 and 9 of them) finds them next to the block. A fourth,
+       cluster 26, stands between the north pins and the SRAM field, where a wider cluster does not fit
+       (runs/grade-02)
+
+The die, core, rows, pins, macro places, power grid, clock layers and the yield rules are release 1.1's.
+Revision 2's nine new flip-flops are synthesized with the rest, swapped for scan flip-flops and stitched, so
+the grade has full scan in eight balanced chains of 15,839 flip-flops.
 
 Power grid
 ----------

@@ -66,10 +66,10 @@ export SPARE_ROWS = 5
 export SPARE_SEARCH = 40
 export SPARE_CLEARANCE = 2
 export SPARE_PIN_CLEARANCE = 4
-# The four clusters nearest the register block hold two of each exclusive OR and four flip-flops, so that a
+# The three clusters nearest the register block hold two of each exclusive OR and four flip-flops, so that a
 # second change of revision 2's size finds them there (doc/plan.rst, 900 MHz speed grade).
 export SPARE_NEAR_BLOCK = u_csr
-export SPARE_NEAR_CLUSTERS = 4
+export SPARE_NEAR_CLUSTERS = 3
 export SPARE_NEAR_EXTRA = XOR2x1 1 XNOR2x1 1 DFFHQNx1 2
 
 # Clock tree

@@ -219,6 +219,7 @@ model-compare: $(foreach run,$(COMPARE_RUNS),$(COMPARE_DIR)/model_$(run).slack $
 	  tclsh flow/report_model_compare.tcl
 
 # A model with the late clock-to-output arc of out_valid 10 ps short must fail the comparison on that arc
+# The fault reads 10 ps less the model's own pessimism on that arc, under half a picosecond.
 model-compare-case: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(COMPARE_DIR)/netlist_func_ss.slack
 	@mkdir -p $(CASE_DIR)/compare
 	tclsh tests/cases/model_optimistic.tcl $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(CASE_DIR)/model_optimistic.lib
@@ -228,7 +229,7 @@ model-compare-case: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(COMPARE_DIR)/netlist_fu
 	  COMPARE_RAMP=$(COMPARE_RAMP) tclsh flow/report_model_compare.tcl > $(CASE_DIR)/model_compare.log 2>&1; status=$$?; \
 	grep "^FAIL\|^  func_ss" $(CASE_DIR)/model_compare.log; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL: 1 faults" $(CASE_DIR)/model_compare.log \
-	  && grep -q "^  func_ss: out_valid setup is 1[0-9]\.[0-9]* ps optimistic" $(CASE_DIR)/model_compare.log; then \
+	  && grep -q "^  func_ss: out_valid setup is \(9\|1[0-9]\)\.[0-9]* ps optimistic" $(CASE_DIR)/model_compare.log; then \
 	  echo "model-compare-case: the comparison failed on the shortened out_valid arc alone, as it must"; \
 	else \
 	  echo "model-compare-case: the comparison did not fail on exactly the shortened arc"; exit 1; \
