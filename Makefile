@@ -458,13 +458,19 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case \
   check-gds-case model-compare-case
 # Release 1.1 first, then revision 2 on its layout: sign-off, the edit and layout checks, the proof and
-# the release's own checks on the revision 2 layout.
+# the release's own checks on the revision 2 layout. The 900 MHz grade shares nothing with them but the
+# revision 2 sources and release 1.1's views, so it builds and signs off in a make of its own beside them,
+# and its log follows at the end.
+GRADE_SIGNOFF_LOG := $(BUILD)/grade_signoff.log
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
 REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
 ifneq ($(GRADE),900)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
+	$(MAKE) --no-print-directory eco-source
 	status=0; \
+	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
+	echo "signoff: the 900 MHz grade builds and signs off beside release 1.1, log $(GRADE_SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
@@ -486,7 +492,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	    fi; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	wait $$grade || status=1; \
+	cat $(GRADE_SIGNOFF_LOG); \
 	exit $$status
 endif
 
