@@ -16,6 +16,23 @@ alkaid_rob,setup_slack_ns,0.134905
 alkaid_rob,synth_cells,49184
 alkaid_rob,timed_endpoints,66454
 alkaid_rob,wire_length_um,523623
+alkaid_rob_900,bench_cycles,3112
+alkaid_rob_900,bench_fragments_per_kcycle,2000
+alkaid_rob_900,bench_idle_latency_cycles,10
+alkaid_rob_900,bench_packets_per_kcycle,500
+alkaid_rob_900,cell_area_um2,10122.7
+alkaid_rob_900,core_area_um2,33264.3
+alkaid_rob_900,die_area_um2,34875.1
+alkaid_rob_900,excepted_endpoints,176
+alkaid_rob_900,exceptions,10
+alkaid_rob_900,hold_slack_ns,0.010273
+alkaid_rob_900,max_delays_ns,1.111
+alkaid_rob_900,period_ns,1.111
+alkaid_rob_900,power_mw,133.403
+alkaid_rob_900,setup_slack_ns,0.079984
+alkaid_rob_900,synth_cells,49156
+alkaid_rob_900,timed_endpoints,66490
+alkaid_rob_900,wire_length_um,513374
 alkaid_rob_eco,bench_cycles,3116
 alkaid_rob_eco,bench_fragments_per_kcycle,2000
 alkaid_rob_eco,bench_idle_latency_cycles,10
