@@ -684,6 +684,98 @@ and which were not compared with the netlist. The model writer leaves out path e
 ``-through`` or ``-to``, which are the bounds on the crossings between the two clocks, so a model may be too
 tight there.
 
+900 MHz speed grade
+-------------------
+
+The 900 MHz speed grade runs register map revision 2 with ``core_clk`` at 900 MHz. It has the die, core,
+rows and every pin of release 1.1 (name, layer, shape and place), so you place it in the same spot and
+route to it as to release 1.1 or 1.2. Sign-off's frozen check holds its ports, pins, pin order and outline
+to release 1.1's DEF, and ``make grade-check-abstract`` compares its LEF abstract and DEF with release
+1.1's (runs/grade-03). Its hand-off views come from ``make grade-views`` in build/g900/views, with the same
+file names and the same cell name ``alkaid_rob``, so a chip library holds the views of one grade. Its inside
+is a layout of its own, so the metal-only changes of release 1.2 do not apply to it, and it has base layers
+of its own.
+
+.. list-table:: What differs between the grades, sign-off of runs/grade-03 against runs/signoff-06
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 and 1.2
+     - 900 MHz grade
+   * - ``core_clk`` period
+     - 1,250 ps
+     - 1,111 ps
+   * - port delays of the ingress, egress and register ports
+     - 650, 450 and 2,000 ps
+     - the same
+   * - bound on the crossings and on ``core_rst_n`` and ``reg_rst_n``
+     - 1,250 ps
+     - 1,111 ps
+   * - ``scan_in`` and ``scan_out`` in functional mode
+     - 625 ps each way
+     - 555 ps each way
+   * - register map
+     - revision 1 (1.1), revision 2 (1.2)
+     - revision 2
+   * - setup at SS, hold at FF (sign-off)
+     - +134.0 ps, +10.8 ps (1.2)
+     - +80.0 ps, +10.3 ps
+   * - mean ``core_clk`` arrival at the registers, SS (sign-off)
+     - 254.1 ps
+     - 244.7 ps
+   * - ``core_clk`` insertion and skew at SS over flip-flops and macros (``scripts/clock_report.tcl``)
+     - 278.5 ps and 33.9 ps
+     - 271.5 ps and 31.4 ps
+   * - workload power, of which SRAMs, and leakage at TT (estimate)
+     - 118.9 mW, 102.2 mW, 2.86 mW
+     - 133.4 mW, 114.7 mW, 2.86 mW
+   * - static drop per rail (estimate)
+     - 1.55%, with 1.5 and 2.5 mW a macro
+     - 1.74%, with 1.69 and 2.82 mW a macro
+   * - SLVT share of the cells
+     - 0.9%
+     - 1.0%
+   * - flip-flops on the scan chains
+     - 15,830 (the nine of revision 2 on none)
+     - 15,839, every flip-flop but the reset synchronizers'
+   * - spare cells
+     - 900 in 30 clusters
+     - 912 in 30 clusters, the three nearest ``u_csr`` with two ``XOR2x1``, two ``XNOR2x1`` and four
+       ``DFFHQNx1`` each
+
+The power figures come from sign-off's workload run at each grade's period, and the SRAMs' share adds the
+specification's full-load figures of each grade to their Liberty power. The workload moves the same
+fragments per cycle at both grades, so the power grows with the clock. Leakage is the same because the
+grades use the same cells and almost no SLVT.
+
+Timing models
+~~~~~~~~~~~~~
+
+The grade's models are written and compared with its routed netlist exactly as release 1.1's
+(``make grade-views``, ``make grade-views-check``, ``make grade-model-compare``). Balance your clocks to
+the grade's mean arrival above, not to release 1.1's. Each ``scan_in`` pin drives one ``BUFx2_ASAP7_75t_L``
+at the pin, so the pin is one cell input, and the wire to the chain's first flip-flop is inside the model.
+With a ``BUFx4_ASAP7_75t_R`` at each input, the model's hold at ``scan_in`` reads 0.16 to 0.37 ps less
+slack than flat timing at SS, and 0.09 to 0.23 ps less at FF (``make grade-model-compare`` on the layout of
+runs/grade-03), so the 15 ps of hold margin that release 1.1 asks for at ``scan_in`` is not needed with
+this grade.
+
+Scan
+~~~~
+
+Revision 2's nine flip-flops are scan flip-flops in this grade and stand in the chains with the rest. The
+eight chains hold 1,980 flip-flops each but chain 7, which holds 1,979 with the lockup latch ahead of its
+``reg_clk`` flip-flops. Chains 0 to 6 do not invert, and chain 7 does. The grade's own scan description is
+``build/g900/views/alkaid_rob_scan.stil``, and its order differs from release 1.1's.
+
+Registers
+~~~~~~~~~
+
+At 900 MHz a ``reg_clk`` cycle holds 4.5 ``core_clk`` cycles. The edges of an ingress opening write counted
+from the ``reg_clk`` edge that takes the request are those of release 1.2, and ``in<N>_ready`` is high no
+later than ``csr_ack`` for a write taken at or after the 114th ``core_clk`` edge after ``core_rst_n`` rises
+(doc/interface.rst, Opening the ingress ports).
+
 What was not run or checked
 ---------------------------
 

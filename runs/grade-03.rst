@@ -49,3 +49,33 @@ release byte count                    +87.8 ps      +90.9 ps      +127.4 ps
 
 The worst path is an ingress count, ``in11_valid`` into ``u_fifo_11.count[2]``, with 81.8 ps in hand at the
 flow's report.
+
+Sign-off
+--------
+
+``make grade-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 0fe66c8 (44 min for sign-off, then the
+own checks) wrote the grade's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: ... synth_cells=49156 cell_area_um2=10123 wire_length_um=5.1337e+05 power_mw=133.4 period_ns=1.111
+     setup_slack_ns=0.079984 hold_slack_ns=0.010273 timed_endpoints=66490 exceptions=10 ...
+   SIGNOFF OPEN alkaid_rob_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: antenna, rebuilt, levels, faults, record
+
+Slack passed 45 of 45 items in both modes at SS, TT and FF, with +80.0 ps of setup at SS and +10.3 ps of hold
+at FF (+27.2 ps at SS). The clocks (sign-off's mean arrival 244.7 ps at SS, skew 32.5 ps), electrical,
+exceptions, constraints, placement, routing, grid, drop (1.74%, 12.2 mV), power (133.4 mW, of which
+114.7 mW is the SRAMs', and 2.86 mW of leakage), DRC, LVS, equivalence (6 of 6), structure, crossings,
+frozen (ports, pins, pin order and outline equal to release 1.1's) and goals all passed. What is open is
+run ``test=errors`` alone: the bench, coverage and mutant checks stop on it, and the gate-level check failed
+it on both netlists while passing the other 22 items (tb/pending).
+
+Every own check passed on this layout: the floorplan check, yield rules (0, 0 and 0, and 99 trunk nets
+with a shape below M6 more than 0.064 um from their pins), clock report (271.5 ps and 31.4 ps), SLVT share
+(1.0%), spare report (912 cells, reach 53.9 um), four-state reset check with revision 2's reset bench (650
+samples, none unknown), scan shift through all eight chains (15,839 flip-flops), port slack in both modes
+at SS and FF and its case, the scan description and its case, the views' read-back and the model comparison
+(no arc more than 5 ps optimistic; ``scan_in`` hold with a driven input 0.16 to 0.37 ps pessimistic at SS),
+the pin, GDS and model cases, and the abstract comparison with release 1.1 (1,608 pins and 2,771 rows equal)
+and its case.
