@@ -44,4 +44,4 @@ release-1.2,db0823a,sign-off --release,134.0,0.0,10.8,0,0,10108.9,signoff run of
 signoff-06,db0823a,sign-off,134.0,0.0,10.8,0,0,10108.9,make signoff from a clean clone with an empty HOME building and signing off both layouts; SIGNOFF PASS alkaid_rob (29 passed) and SIGNOFF PASS alkaid_rob_eco (30 passed) with both records compared; every own check passed on both layouts; 1 h 58 min 35 s
 grade-01,759bf33,routed (900 MHz grade),39.3,0.0,10.8,0,0,10314.8,revision 2 at 1111 ps with release 1.1's flow settings; flow's final report with extraction; global place +62.7 ps; clock tree +14.3 ps; SLVT 0.9%; clock 258.7/23.7 ps
 grade-02,8d21494,routed (900 MHz grade),79.4,0.0,10.2,0,0,10286.3,scan_in buffers and four near spare clusters; flow's final report; sign-off +83.4 ps setup and +10.2 ps hold; spare reach 58.7 um over 55 and two own-check faults fixed after
-grade-03,0fe66c8,routed (900 MHz grade),76.4,0.0,10.4,0,0,10122.7,three near spare clusters; flow's final report +76.4 ps; sign-off with --record +80.0 ps setup and +10.3 ps hold; SIGNOFF OPEN (25 passed; bench coverage mutants gatesim open on run test=errors); every own check passed
+grade-03,0fe66c8,routed (900 MHz grade),76.4,0.0,10.4,0,0,10322.6,three near spare clusters; flow's final report +76.4 ps; sign-off with --record +80.0 ps setup and +10.3 ps hold; SIGNOFF OPEN (25 passed; bench coverage mutants gatesim open on run test=errors); every own check passed
