@@ -1059,6 +1059,47 @@ The die, core, rows, pins, macro places, power grid, clock layers and the yield 
 Revision 2's nine new flip-flops are synthesized with the rest, swapped for scan flip-flops and stitched, so
 the grade has full scan in eight balanced chains of 15,839 flip-flops.
 
+Results
+~~~~~~~
+
+.. list-table:: The grade's sign-off layout (runs/grade-03) against release 1.1 (runs/signoff-05)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 1250 ps
+     - Grade at 1111 ps
+   * - setup at SS, sign-off
+     - +134.9 ps
+     - +80.0 ps
+   * - hold at SS and FF, sign-off
+     - +27.9 ps and +10.8 ps
+     - +27.2 ps and +10.3 ps
+   * - worst ingress count, worst group update (``make paths``)
+     - +131.8 ps and +151.6 ps
+     - +81.8 ps and +106.0 ps
+   * - ``core_clk`` insertion and skew at SS
+     - 278.5 ps and 33.9 ps
+     - 271.5 ps and 31.4 ps
+   * - clock gate input to gated flip-flop (plan's budget 120 ps)
+     - 54.5 to 107.0 ps
+     - 59.3 to 124.2 ps
+   * - SLVT share
+     - 0.9%
+     - 1.0%
+   * - workload power and leakage at TT (estimate)
+     - 118.9 mW and 2.86 mW
+     - 133.4 mW and 2.86 mW
+   * - static drop per rail (estimate)
+     - 1.55%
+     - 1.74%
+
+The grade meets the period with the release's repair margins, and its setup margin at SS, 80 ps, is what
+the 139 ps shorter period leaves of the release's 135 ps once synthesis and repair at the new target have
+recovered most of it. The workload power grows with the clock, 12% more for 12.5% more cycles a second,
+and the leakage stays that of release 1.1 because the cells and their threshold voltages are nearly the same.
+The second part of the tree, from a clock gate's input to its flip-flops, takes up to 124.2 ps, 4.2 ps over
+the plan's own split, while the total and the skew stay well inside the specification's 350 ps and 80 ps.
+
 Power grid
 ----------
 
