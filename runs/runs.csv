@@ -45,3 +45,4 @@ signoff-06,db0823a,sign-off,134.0,0.0,10.8,0,0,10108.9,make signoff from a clean
 grade-01,759bf33,routed (900 MHz grade),39.3,0.0,10.8,0,0,10314.8,revision 2 at 1111 ps with release 1.1's flow settings; flow's final report with extraction; global place +62.7 ps; clock tree +14.3 ps; SLVT 0.9%; clock 258.7/23.7 ps
 grade-02,8d21494,routed (900 MHz grade),79.4,0.0,10.2,0,0,10286.3,scan_in buffers and four near spare clusters; flow's final report; sign-off +83.4 ps setup and +10.2 ps hold; spare reach 58.7 um over 55 and two own-check faults fixed after
 grade-03,0fe66c8,routed (900 MHz grade),76.4,0.0,10.4,0,0,10322.6,three near spare clusters; flow's final report +76.4 ps; sign-off with --record +80.0 ps setup and +10.3 ps hold; SIGNOFF OPEN (25 passed; bench coverage mutants gatesim open on run test=errors); every own check passed
+release-1.3,201eda1,sign-off --release,80.0,0.0,10.3,0,0,10122.7,signoff run of signoff/alkaid_rob_900.toml with --release on the grade-03 layout in the working build; SIGNOFF FAIL with 26 passed and bench coverage mutants gatesim failed on run test=errors (open in tb/pending); record compared; 47 min 13 s
