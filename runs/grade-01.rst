@@ -18,21 +18,21 @@ the period with room, with 1.7% SLVT cells.
 Stages
 ------
 
-==================================  ==============  ==============  ==============  ==============
-Figure                              global place    clock tree      global route    final
-==================================  ==============  ==============  ==============  ==============
-parasitics                          estimated       estimated       estimated       extracted
-setup WNS at SS                     +62.7 ps        +14.3 ps        +27.4 ps        +39.3 ps
-setup TNS at SS                     0               0               0               0
-hold WNS at SS                      +20.2 ps        +27.6 ps        +27.6 ps        +27.4 ps
-hold WNS at FF                                      +10.1 ps        +10.3 ps        +10.8 ps
-core_clk insertion / skew at SS                     266.3 / 24.3 ps                 258.7 / 23.7 ps
-cells                               55,514          59,708          60,510          60,733
-SLVT share                          1.7%            1.2%            0.9%            0.9%
-utilization                         52.6%           53.9%           54.1%           54.1%
-edges short of tracks                                               0
-router violations                                                                   0
-==================================  ==============  ==============  ==============  ==============
+===============================  ============  ===============  ============  ===============
+Figure                           global place  clock tree       global route  final
+===============================  ============  ===============  ============  ===============
+parasitics                       estimated     estimated        estimated     extracted
+setup WNS at SS                  +62.7 ps      +14.3 ps         +27.4 ps      +39.3 ps
+setup TNS at SS                  0             0                0             0
+hold WNS at SS                   +20.2 ps      +27.6 ps         +27.6 ps      +27.4 ps
+hold WNS at FF                                 +10.1 ps         +10.3 ps      +10.8 ps
+core_clk insertion / skew at SS                266.3 / 24.3 ps                258.7 / 23.7 ps
+cells                            55,514        59,708           60,510        60,733
+SLVT share                       1.7%          1.2%             0.9%          0.9%
+utilization                      52.6%         53.9%            54.1%         54.1%
+edges short of tracks                                           0
+router violations                                                             0
+===============================  ============  ===============  ============  ===============
 
 Global routing left 14 gcell edges over the router's derated capacity and none short of tracks, so the
 run went on to detailed routing, which ended with no violation. The hold ECO on the extracted layout read
@@ -45,19 +45,19 @@ Worst paths
 ``make grade-paths`` (``flow/report_paths.tcl``) on the final layout with its extracted parasitics, against
 the same report on release 1.1 at 1250 ps:
 
-====================================  ============  ================  ============
-Budget class (setup at SS)            release 1.1   release 1.1       grade-01
-                                      at 1250 ps    less 139 ps       at 1111 ps
-====================================  ============  ================  ============
-ingress input to FIFO register        +131.8 ps     -7.2 ps           +43.9 ps
-register to ``in<N>_ready``           +174.3 ps     +35.3 ps          +85.8 ps
-``out_ready`` to register             +282.4 ps     +143.4 ps         +180.1 ps
-register to ``out_valid``, ``out_desc``  +204.7 ps   +65.7 ps          +141.1 ps
-slot SRAM read to register            +702.5 ps     +563.5 ps         +488.9 ps
-context update into its SRAM          +163.1 ps     +24.1 ps          +135.8 ps
-group update into its SRAM            +151.6 ps     +12.6 ps          +72.1 ps
-release byte count                    +228.0 ps     +89.0 ps          +87.8 ps
-====================================  ============  ================  ============
+=======================================  ===========  ===========  ==========
+Budget class (setup at SS)               release 1.1  release 1.1  grade-01
+                                         at 1250 ps   less 139 ps  at 1111 ps
+=======================================  ===========  ===========  ==========
+ingress input to FIFO register           +131.8 ps    -7.2 ps      +43.9 ps
+register to ``in<N>_ready``              +174.3 ps    +35.3 ps     +85.8 ps
+``out_ready`` to register                +282.4 ps    +143.4 ps    +180.1 ps
+register to ``out_valid``, ``out_desc``  +204.7 ps    +65.7 ps     +141.1 ps
+slot SRAM read to register               +702.5 ps    +563.5 ps    +488.9 ps
+context update into its SRAM             +163.1 ps    +24.1 ps     +135.8 ps
+group update into its SRAM               +151.6 ps    +12.6 ps     +72.1 ps
+release byte count                       +228.0 ps    +89.0 ps     +87.8 ps
+=======================================  ===========  ===========  ==========
 
 The worst path runs from ``in12_valid`` through the port buffer, the FIFO's push and pop decode and the
 count update into ``u_fifo_12.count[2]``: 299 ps of logic and wire after the 650 ps of input delay, with

@@ -20,39 +20,39 @@ and the clusters whose grid cells are nearest it are 25, 24, 19 and 26 (16.2, 21
 with cluster 18 next at 52.9 um. The four hold 2 ``XOR2x1``, 2 ``XNOR2x1`` and 4 ``DFFHQNx1`` each, in 81
 sites by 4 rows, and the spares count 916 cells in 30 clusters.
 
-==================================  ==============  ==============  ==============  ==============
-Figure                              placed          clock tree      global route    final
-==================================  ==============  ==============  ==============  ==============
-parasitics                          estimated       estimated       estimated       extracted
-setup WNS at SS                     +78.6 ps        +72.6 ps        +75.2 ps        +79.4 ps
-setup TNS at SS                     0               0               0               0
-hold WNS at SS                      +27.8 ps        +22.0 ps        +27.4 ps        +26.7 ps
-hold WNS at FF                                      +5.0 ps         +10.1 ps        +10.2 ps
-core_clk insertion / skew at SS                     269.2 / 26.2 ps                 258.6 / 27.2 ps
-cells                               56,502          58,936          59,627          60,009
-SLVT share                          1.7%            0.9%            0.9%            0.9%
-utilization                         52.9%           53.9%           54.0%           54.0%
-edges short of tracks                                               0
-router violations                                                                   0
-==================================  ==============  ==============  ==============  ==============
+===============================  =========  ===============  ============  ===============
+Figure                           placed     clock tree       global route  final
+===============================  =========  ===============  ============  ===============
+parasitics                       estimated  estimated        estimated     extracted
+setup WNS at SS                  +78.6 ps   +72.6 ps         +75.2 ps      +79.4 ps
+setup TNS at SS                  0          0                0             0
+hold WNS at SS                   +27.8 ps   +22.0 ps         +27.4 ps      +26.7 ps
+hold WNS at FF                              +5.0 ps          +10.1 ps      +10.2 ps
+core_clk insertion / skew at SS             269.2 / 26.2 ps                258.6 / 27.2 ps
+cells                            56,502     58,936           59,627        60,009
+SLVT share                       1.7%       0.9%             0.9%          0.9%
+utilization                      52.9%      53.9%            54.0%         54.0%
+edges short of tracks                                        0
+router violations                                                          0
+===============================  =========  ===============  ============  ===============
 
 The hold ECO read +5.7 ps at FF on the extracted routed layout before its repair and added or changed 402
 cells. Setup came out 40 ps better than grade-01's, from the same settings but another placement: the spares'
 wider clusters and the eight buffers moved the placer's start, and the clock tree's repair then had less to
 do (+72.6 ps against +14.3 ps after the tree).
 
-====================================  ============  ============
-Budget class (setup at SS)            grade-01      grade-02
-====================================  ============  ============
-ingress input to FIFO register        +43.9 ps      +78.1 ps
-register to ``in<N>_ready``           +85.8 ps      +109.9 ps
-``out_ready`` to register             +180.1 ps     +119.6 ps
+=======================================  =========  =========
+Budget class (setup at SS)               grade-01   grade-02
+=======================================  =========  =========
+ingress input to FIFO register           +43.9 ps   +78.1 ps
+register to ``in<N>_ready``              +85.8 ps   +109.9 ps
+``out_ready`` to register                +180.1 ps  +119.6 ps
 register to ``out_valid``, ``out_desc``  +141.1 ps  +137.7 ps
-slot SRAM read to register            +488.9 ps     +580.5 ps
-context update into its SRAM          +135.8 ps     +133.2 ps
-group update into its SRAM            +72.1 ps      +100.9 ps
-release byte count                    +87.8 ps      +90.9 ps
-====================================  ============  ============
+slot SRAM read to register               +488.9 ps  +580.5 ps
+context update into its SRAM             +135.8 ps  +133.2 ps
+group update into its SRAM               +72.1 ps   +100.9 ps
+release byte count                       +87.8 ps   +90.9 ps
+=======================================  =========  =========
 
 The worst path is again an ingress count, ``in0_valid`` into ``u_fifo_0.count[2]``, with 78.1 ps in hand.
 

@@ -1,5 +1,5 @@
 grade-03: three near clusters, the grade's sign-off layout
-=========================================================
+==========================================================
 
 This run rebuilt the 900 MHz grade from the floorplan on (``make grade-model-compare-case``, which rebuilt
 the layout because the flow settings had changed, at the settings of commit 0fe66c8) with
@@ -14,38 +14,38 @@ The register block's cells have their mean place at 39.7, 145.7 um. Clusters 25,
 next at 51.5 um, keeps the release's mix. ``make grade-spares``: 912 cells in 30 clusters, every standard
 cell within 53.9 um of a cluster (limit 55 um), PASS.
 
-==================================  ==============  ==============  ==============  ==============
-Figure                              placed          clock tree      global route    final
-==================================  ==============  ==============  ==============  ==============
-parasitics                          estimated       estimated       estimated       extracted
-setup WNS at SS                     +78.2 ps        +48.2 ps        +70.4 ps        +76.4 ps
-setup TNS at SS                     0               0               0               0
-hold WNS at SS                      +27.4 ps        +22.4 ps        +26.9 ps        +27.2 ps
-hold WNS at FF                                      +10.2 ps        +10.2 ps        +10.4 ps
-core_clk insertion / skew at SS                     277.4 / 29.8 ps                 271.5 / 31.4 ps
-cells                               56,498          59,475          60,253          60,601
-SLVT share                          1.7%            0.9%            1.0%            1.0%
-utilization                         52.9%           53.9%           54.1%           54.1%
-edges short of tracks                                               0
-router violations                                                                   0
-==================================  ==============  ==============  ==============  ==============
+===============================  =========  ===============  ============  ===============
+Figure                           placed     clock tree       global route  final
+===============================  =========  ===============  ============  ===============
+parasitics                       estimated  estimated        estimated     extracted
+setup WNS at SS                  +78.2 ps   +48.2 ps         +70.4 ps      +76.4 ps
+setup TNS at SS                  0          0                0             0
+hold WNS at SS                   +27.4 ps   +22.4 ps         +26.9 ps      +27.2 ps
+hold WNS at FF                              +10.2 ps         +10.2 ps      +10.4 ps
+core_clk insertion / skew at SS             277.4 / 29.8 ps                271.5 / 31.4 ps
+cells                            56,498     59,475           60,253        60,601
+SLVT share                       1.7%       0.9%             1.0%          1.0%
+utilization                      52.9%      53.9%            54.1%         54.1%
+edges short of tracks                                        0
+router violations                                                          0
+===============================  =========  ===============  ============  ===============
 
 Global routing left 28 gcell edges over the router's derated capacity and none short of tracks. The hold
 ECO read +9.1 ps at FF before its repair and added or changed 373 cells. The eight ``scan_in`` buffers
 stand on the row under their pins, from 61.65 to 78.12 um along the north edge.
 
-====================================  ============  ============  ============
-Budget class (setup at SS)            grade-01      grade-02      grade-03
-====================================  ============  ============  ============
-ingress input to FIFO register        +43.9 ps      +78.1 ps      +81.8 ps
-register to ``in<N>_ready``           +85.8 ps      +109.9 ps     +120.8 ps
-``out_ready`` to register             +180.1 ps     +119.6 ps     +188.5 ps
-register to ``out_valid``, ``out_desc``  +141.1 ps  +137.7 ps     +146.1 ps
-slot SRAM read to register            +488.9 ps     +580.5 ps     +483.8 ps
-context update into its SRAM          +135.8 ps     +133.2 ps     +101.9 ps
-group update into its SRAM            +72.1 ps      +100.9 ps     +106.0 ps
-release byte count                    +87.8 ps      +90.9 ps      +127.4 ps
-====================================  ============  ============  ============
+=======================================  =========  =========  =========
+Budget class (setup at SS)               grade-01   grade-02   grade-03
+=======================================  =========  =========  =========
+ingress input to FIFO register           +43.9 ps   +78.1 ps   +81.8 ps
+register to ``in<N>_ready``              +85.8 ps   +109.9 ps  +120.8 ps
+``out_ready`` to register                +180.1 ps  +119.6 ps  +188.5 ps
+register to ``out_valid``, ``out_desc``  +141.1 ps  +137.7 ps  +146.1 ps
+slot SRAM read to register               +488.9 ps  +580.5 ps  +483.8 ps
+context update into its SRAM             +135.8 ps  +133.2 ps  +101.9 ps
+group update into its SRAM               +72.1 ps   +100.9 ps  +106.0 ps
+release byte count                       +87.8 ps   +90.9 ps   +127.4 ps
+=======================================  =========  =========  =========
 
 The worst path is an ingress count, ``in11_valid`` into ``u_fifo_11.count[2]``, with 81.8 ps in hand at the
 flow's report.
