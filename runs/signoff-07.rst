@@ -78,7 +78,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` in a fresh clone with an empty ``HOME`` and a copy of the locked files beside it gave "22 passed,
-0 failed" in 18 minutes 24 seconds on commit 43abc06, with three sign-off runs sharing the machine, and in
-13 minutes 20 seconds on commit 1f2c404 on a quieter machine. Both ran the grade's synthesis through
+0 failed" in 14 minutes 34 seconds on commit 080e9d5, after this run. It gave the same in 18 minutes 24
+seconds on commit 43abc06, with three sign-off runs sharing the machine, and in 13 minutes 20 seconds on
+commit 1f2c404. Both ran the grade's synthesis through
 global placement with the flow checks, its equivalence proof, its early sign-off on the placed DEF and its
 floorplan check, and the ingress opening bench with its case. No step was left out.
