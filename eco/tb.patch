@@ -1,13 +1,16 @@
 --- a/tb/alkaid_rob_tb.sv
 +++ b/tb/alkaid_rob_tb.sv
-@@ -190,6 +190,21 @@
+@@ -201,6 +201,30 @@
    int        first_take_count;
    bit        count_first_takes;
  
 +  // Ingress enable tracking
 +  // ready_from is the first core_clk edge at which in_ready may be high, or -1 while the ports are closed, and
-+  // close_edge the edge from which a write of 0 closes them.
++  // close_edge the edge from which a write of 0 closes them. core_exact is set with core_clk at four times reg_clk
++  // or faster, where the core_clk edges counted from the one that takes a write hold at any phase of reg_clk.
++  // clock_exact is set at four times alone, where csr_ack's reg_clk edges, which follow the ratio, are judged too.
 +  bit        clock_exact;
++  bit        core_exact;
 +  longint    ready_from;
 +  longint    close_edge;
 +  bit        waiting_open;
@@ -19,10 +22,28 @@
 +  longint    all_ready_last;
 +  longint    first_take_edge;
 +
++  // Time of the last reg_clk rising edge, in ps
++  longint    reg_rise_ps;
++
++  always @(posedge reg_clk)
++    reg_rise_ps = time_ps();
++
    // Clocks
    initial begin
      core_clk = 0;
-@@ -427,6 +442,32 @@
+@@ -228,6 +252,11 @@
+     return longint'($realtime * 1000.0);
+   endfunction
+ 
++  // Core_clk edge count that the first reg_clk rising edge after a time reads, in edge_count's numbering
++  function automatic longint reg_rise_core_edge(longint after_ps);
++    return core_edge_after(reg_rise_ps + ((after_ps - reg_rise_ps) / REG_PERIOD_PS + 1) * REG_PERIOD_PS) - 1;
++  endfunction
++
+   // Number of the first core_clk rising edge after a time, in edge_count's numbering
+   // Called between core_clk edges, it extends them at the measured period. A core_clk edge at the very time
+   // would make the crossing a race in simulation, so the bench stops there.
+@@ -461,6 +490,32 @@
          fail("in_ready high while CONTROL.ingress_enable is 0");
      end
  
@@ -43,7 +64,7 @@
 +    if (waiting_open && core_rst_n === 1'b1 && any_ready) begin
 +      waiting_open = 0;
 +      open_edges = edge_count - release_edge;
-+      if (clock_exact && edge_count != ready_from)
++      if (core_exact && edge_count != ready_from)
 +        fail($sformatf("in_ready rose at edge %0d, expected edge %0d (%0d after core_rst_n rose, write taken at %0d)",
 +                       edge_count, ready_from, ready_from - release_edge, take_core_edge));
 +    end
@@ -55,7 +76,7 @@
      // Check the end of initialization
      if (waiting_init && core_rst_n === 1'b1 && any_ready) begin
        waiting_init = 0;
-@@ -435,15 +476,11 @@
+@@ -469,15 +524,11 @@
        $display("in_ready rose %0d edges after core_rst_n was released", init_edges);
        if (!all_ready)
          fail("in_ready did not rise on every port together after initialization");
@@ -73,7 +94,7 @@
  
      // Output port
      if (judge_core && core_rst_n === 1'b1) begin
-@@ -504,6 +541,8 @@
+@@ -538,6 +589,8 @@
          last_progress = cycle;
          if (count_first_takes)
            first_take_count++;
@@ -82,19 +103,20 @@
          if (measure_latency)
            last_take[sequence_key(fragment_group(fragment), fragment_seq(fragment))] = edge_count + 1;
        end
-@@ -613,6 +652,25 @@
+@@ -648,6 +701,26 @@
      wait_cycles(settle);
    endtask
  
 +  // Follow a CONTROL write from the core_clk edge count at the reg_clk edge that took it
-+  // With core_clk at four times reg_clk the write is performed at the fourth core_clk edge after that edge, and
-+  // in_ready follows two edges later. At other periods only the bounds are judged.
++  // With core_clk at four times reg_clk or faster the write is performed at the fourth core_clk edge after that
++  // edge, whatever the phase of reg_clk, and in_ready follows two edges later. At other periods only the bounds
++  // are judged.
 +  function automatic void control_write_taken(bit enable, longint taken);
 +    longint from;
 +    if (enable) begin
 +      close_edge = -1;
 +      if (ready_from < 0) begin
-+        from = clock_exact ? taken + 6 : taken + 3;
++        from = core_exact ? taken + 6 : taken + 3;
 +        if (from < release_edge + 132)
 +          from = release_edge + 132;
 +        ready_from = from;
@@ -102,24 +124,25 @@
 +      end
 +    end
 +    else if (ready_from >= 0 && close_edge < 0)
-+      close_edge = clock_exact ? taken + 6 : taken + 9;
++      close_edge = core_exact ? taken + 6 : taken + 9;
 +  endfunction
 +
    // Register access, four-phase
    task automatic csr_access(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] rdata);
      int waited;
-@@ -626,11 +684,23 @@
+@@ -661,11 +734,24 @@
      csr_addr = address;
      csr_wdata = data;
      csr_req = 1;
 +
 +    // Note the edges that take the request, in both clocks
++    // A core_clk edge in the 10 ps after the reg_clk edge already samples the request, so it is not counted.
 +    @(posedge reg_clk);
 +    #0.01;
-+    take_core_edge = edge_count;
++    take_core_edge = core_rise_ps > reg_rise_ps ? edge_count - 1 : edge_count;
 +    take_reg_edge = reg_edge;
 +    if (write && {address[11:2], 2'b00} == ADDR_CONTROL && core_rst_n === 1'b1)
-+      control_write_taken(data[0], edge_count);
++      control_write_taken(data[0], take_core_edge);
      waited = 0;
      do begin
        @(negedge reg_clk);
@@ -132,7 +155,7 @@
      rdata = csr_rdata;
      if (csr_ack !== 1'b1)
        fail($sformatf("no csr_ack for the access to 0x%03h", address));
-@@ -689,6 +759,9 @@
+@@ -724,6 +810,9 @@
        fail("csr_ack still high just after core_rst_n fell");
      model.reset();
      reset_sender();
@@ -142,7 +165,7 @@
      if (port_judged)
        $display("register port: the reset rule is no longer judged, because a core reset came");
      port_judged = 0;
-@@ -710,6 +783,11 @@
+@@ -745,6 +834,11 @@
        @(posedge core_clk);
    endtask
  
@@ -154,7 +177,7 @@
    task automatic assert_reg_reset();
      @(posedge reg_clk);
      #1.07;
-@@ -1261,7 +1339,7 @@
+@@ -1296,7 +1390,7 @@
      send_in_order(9, f);
      wait_idle(30);
      expect_outcomes(3, 4, 0, "above the last index and a second last flag");
@@ -163,7 +186,7 @@
      check_registers("above the last index");
  
      // A last fragment below a taken index (5, then 2 with last, then 0 and 1) must not complete
-@@ -1295,7 +1373,7 @@
+@@ -1330,7 +1424,7 @@
      send_in_order(6, f);
      wait_idle(30);
      expect_outcomes(2, 0, 2, "open packet with another group or sequence");
@@ -172,10 +195,10 @@
      csr_expect(ADDR_STATUS, 32'h102, "STATUS after a late fragment");
      check_registers("open packet with another group or sequence");
  
-@@ -1494,10 +1572,10 @@
- 
-     $display("errors: concurrency sweep %0d", kind);
+@@ -1540,10 +1634,10 @@
      first_after = -1;
+     lead_low = -1;
+     lead_high = -1;
 -    f = '{fragment_of(176, 0, 0, 111, 0), fragment_of(178, 0, 0, 111, 1)};
 +    f = '{fragment_of(176, 6, 0, 111, 0), fragment_of(178, 3, 0, 111, 1)};
      send_in_order(0, f);
@@ -185,16 +208,16 @@
      wait_idle(30);
      previous = 0;
      seen[0] = 0;
-@@ -1514,7 +1592,7 @@
+@@ -1577,7 +1671,7 @@
          end
          begin
-           repeat (k) @(posedge core_clk);
+           repeat (k + lead - SWEEP_LEAD) @(posedge core_clk);
 -          push_fragment(0, fragment_of(handle, 0, 0, 111, handle == 176 ? 0 : 1));
 +          push_fragment(0, fragment_of(handle, handle == 176 ? 6 : 3, 0, 111, handle == 176 ? 0 : 1));
          end
        join
-       wait_idle(30);
-@@ -1537,8 +1615,9 @@
+       if (taken_edge + 1 != sample_edge)
+@@ -1603,8 +1697,9 @@
          default: begin
            csr_read(ADDR_FIRST_ERROR, data);
            outcome = data[31];
@@ -206,7 +229,7 @@
            model.first_error = data;
          end
        endcase
-@@ -1633,7 +1712,7 @@
+@@ -1701,7 +1796,7 @@
    task automatic test_core_reset();
      bit [31:0] data;
      bit [31:0] kept;
@@ -215,7 +238,7 @@
      bit [71:0] f [$];
  
      for (int h = 500; h < 512; h++)
-@@ -1674,6 +1753,7 @@
+@@ -1747,6 +1842,7 @@
      join
      if (data !== 0)
        fail($sformatf("read in flight across a core reset gave 0x%08h, expected the reset value 0", data));
@@ -223,7 +246,7 @@
      core_reset_after("first reset");
      check_registers("after the first core reset");
  
-@@ -1693,15 +1773,16 @@
+@@ -1768,15 +1864,16 @@
        end
      join
      model.write_register(ADDR_DUPLICATES, 32'h5A5A);
@@ -244,7 +267,7 @@
      core_reset_after("second reset");
      check_registers("after the second core reset");
  
-@@ -1730,6 +1811,7 @@
+@@ -1805,6 +1902,7 @@
      csr_req = 0;
      while (csr_ack !== 1'b0)
        @(negedge reg_clk);
@@ -252,7 +275,7 @@
      core_reset_after("third reset");
      check_registers("after the third core reset");
  
-@@ -1922,6 +2004,428 @@
+@@ -1997,6 +2095,433 @@
      check_registers("reg_reset");
    endtask
  
@@ -269,7 +292,7 @@
 +    do begin
 +      @(posedge reg_clk);
 +      #0.01;
-+    end while (edge_count + 4 < at);
++    end while (reg_rise_core_edge(time_ps()) < at);
 +    was_open = ready_from >= 0 && close_edge < 0;
 +    offered = queued_fragments() > 0;
 +    first_take_edge = -1;
@@ -281,7 +304,7 @@
 +      wait_cycles(8);
 +      $display("%s: write of 0 taken at edge %0d, in_ready last high at edge %0d", what, take_core_edge,
 +               all_ready_last);
-+      if (clock_exact && all_ready_last != take_core_edge + 5)
++      if (core_exact && all_ready_last != take_core_edge + 5)
 +        fail($sformatf("%s: in_ready last high at edge %0d, expected %0d", what, all_ready_last, take_core_edge + 5));
 +      return;
 +    end
@@ -299,7 +322,7 @@
 +    order = ack_all_ready ? "after" : "before";
 +    $display("%s: write taken at edge %0d (%0d after core_rst_n rose), in_ready high from edge %0d, first fragment taken at edge %0d, csr_ack rose %s in_ready",
 +             what, take_core_edge, take_core_edge - release_edge, rise, first_take_edge, order);
-+    if (clock_exact && offered && first_take_edge != rise + 1)
++    if (core_exact && offered && first_take_edge != rise + 1)
 +      fail($sformatf("%s: first fragment taken at edge %0d, expected %0d", what, first_take_edge, rise + 1));
 +    if (from >= release_edge + 132 && !ack_all_ready)
 +      fail($sformatf("%s: csr_ack rose before in_ready for a write taken after the clearing", what));
@@ -313,16 +336,15 @@
 +      presented[p] = 1;
 +  endtask
 +
-+  // Core reset, released so that a reg_clk edge falls just before core_clk edge `offset` after the release
-+  // With reg_clk at a quarter of core_clk, the release edge picks which edges of the clearing can take a write.
++  // Core reset, released so that a reg_clk edge falls just after core_clk edge `offset` after the release
++  // The release edge picks which edges of the clearing can take a write. The reg_clk edge is found from the times
++  // of both clocks' edges, so that the alignment holds at any phase of reg_clk against core_clk.
 +  task automatic core_reset_aligned(int offset);
-+    longint reg_phase;
 +    assert_core_reset();
 +    wait_cycles(12);
 +    @(posedge reg_clk);
 +    #0.01;
-+    reg_phase = edge_count % 4;
-+    while ((edge_count + 1 + offset) % 4 != reg_phase) begin
++    while (reg_rise_core_edge(core_rise_ps + (1 + offset) * core_period_ps) != edge_count + 1 + offset) begin
 +      @(posedge core_clk);
 +      #0.01;
 +    end
@@ -330,6 +352,8 @@
 +  endtask
 +
 +  // Writes to CONTROL around the end of the clearing
++  // core_reset_aligned and timed_control_write place each write from the times of both clocks' edges, and its
++  // edges count from the core_clk edge that takes it, so each lands on its edge at any phase of reg_clk.
 +  task automatic ingress_opening_sweep();
 +    int offset [10];
 +    offset = '{-100, -8, -3, -2, -1, 0, 1, 2, 3, 8};
@@ -339,9 +363,9 @@
 +      present_on_every_port(200, 80);
 +      target = release_edge + 126 + offset[i];
 +      timed_control_write(1, target, $sformatf("ingress: write %0d edges from the end of the clearing", offset[i]));
-+      if (clock_exact && take_core_edge != target)
++      if (core_exact && take_core_edge != target)
 +        fail($sformatf("ingress: write meant for edge %0d was taken at edge %0d", target, take_core_edge));
-+      if (clock_exact && ready_from != release_edge + 132 + (offset[i] > 0 ? offset[i] : 0))
++      if (core_exact && ready_from != release_edge + 132 + (offset[i] > 0 ? offset[i] : 0))
 +        fail($sformatf("ingress: write %0d edges from the end of the clearing gives edge %0d", offset[i],
 +                       ready_from - release_edge));
 +      core_reset_after($sformatf("ingress, write %0d edges from the end of the clearing", offset[i]));
@@ -552,6 +576,8 @@
 +  endtask
 +
 +  // Two errors, the lane 1 error taken `offset` edges after the lane 0 error
++  // Both errors count core_clk edges from each other, after FIRST_ERROR was cleared and read back, so the phase of
++  // reg_clk does not enter.
 +  // Lane 1's fragment goes to the lower port, so that a port order would pick it where the two meet.
 +  task automatic lane_pair(bit [71:0] lane0_error, bit [71:0] lane1_error, int offset, output bit [31:0] data);
 +    clear_first_error("lane pair");
@@ -605,6 +631,8 @@
 +  endtask
 +
 +  // A lane error against a late packet, with the lane error moved one edge at a time
++  // As in the lane sweep, the offset counts core_clk edges between the two fragments, after FIRST_ERROR was
++  // cleared and read back, so the phase of reg_clk does not enter.
 +  // The lane error wins up to the cycle in which the late packet is caught, and the late packet after it.
 +  task automatic late_packet_sweep();
 +    bit [31:0] lane_value;
@@ -681,11 +709,12 @@
    // Sequencer
    initial begin
      test_name = "workload";
-@@ -1971,6 +2475,17 @@
+@@ -2046,6 +2571,18 @@
      port_window = 0;
      port_closing = 0;
      port_judged = core_period > 1.2375 && core_period < 1.2625;
 +    clock_exact = port_judged;
++    core_exact = core_period < 1.2625;
 +    ready_from = -1;
 +    close_edge = -1;
 +    waiting_open = 0;
@@ -699,7 +728,7 @@
      if (!port_judged)
        $display("register port: the reset rule is not judged at a core_clk period of %.3f ns", core_period);
      waiting_init = 0;
-@@ -2006,6 +2521,8 @@
+@@ -2081,6 +2618,8 @@
        "random": max_cycles = 60000;
        "slots": max_cycles = 40000;
        "errors": max_cycles = 60000;
@@ -708,7 +737,7 @@
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -2020,8 +2537,15 @@
+@@ -2095,8 +2634,15 @@
      #1.9;
      reg_rst_n = 1;
      release_core_reset();
@@ -726,7 +755,7 @@
  
      case (test_name)
        "workload": test_workload();
-@@ -2033,6 +2557,8 @@
+@@ -2108,6 +2654,8 @@
        "errors": test_errors();
        "core_reset": test_core_reset();
        "reg_reset": test_reg_reset();

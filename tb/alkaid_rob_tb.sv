@@ -18,6 +18,13 @@ module alkaid_rob_tb;
   localparam int READY_HEAVY = 2;
   localparam int READY_LOW = 3;
 
+  // reg_clk: 5 ns, first rising edge at 0.313 ns unless +reg_start_ns moves it
+  localparam real REG_HALF_NS = 2.5;
+  localparam longint REG_PERIOD_PS = 5000;
+
+  // Concurrency sweeps: core_clk edges from offset 0 to the edge that first samples the write, as at 1.25 ns
+  localparam int SWEEP_LEAD = 39;
+
   // Run settings
   string test_name;
   string pressure;
@@ -171,6 +178,10 @@ module alkaid_rob_tb;
   // First offset of each concurrency sweep with the later outcome
   int        crossing [3];
 
+  // Time of the last core_clk rising edge and the period between the last two, in ps
+  longint    core_rise_ps;
+  longint    core_period_ps;
+
   // Register-port edge tracking
   longint    reg_edge;
   bit        reg_low_seen;
@@ -197,13 +208,36 @@ module alkaid_rob_tb;
   end
 
   initial begin
+    real start;
+    start = 0.313;
+    void'($value$plusargs("reg_start_ns=%f", start));
     reg_clk = 0;
-    #0.313;
-    forever #2.5 reg_clk = ~reg_clk;
+    #(start);
+    forever #(REG_HALF_NS) reg_clk = ~reg_clk;
   end
 
   always @(posedge core_clk)
     edge_count++;
+
+  always @(posedge core_clk) begin
+    core_period_ps = time_ps() - core_rise_ps;
+    core_rise_ps = time_ps();
+  end
+
+  function automatic longint time_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Number of the first core_clk rising edge after a time, in edge_count's numbering
+  // Called between core_clk edges, it extends them at the measured period. A core_clk edge at the very time
+  // would make the crossing a race in simulation, so the bench stops there.
+  function automatic longint core_edge_after(longint at_ps);
+    longint edges;
+    edges = (at_ps - core_rise_ps) / core_period_ps;
+    if (edges * core_period_ps == at_ps - core_rise_ps)
+      fail($sformatf("a core_clk edge falls at %0d ps with a reg_clk edge; choose another +reg_start_ns", at_ps));
+    return edge_count + edges + 1;
+  endfunction
 
   // Report a failure
   function automatic void fail(string message);
@@ -529,6 +563,7 @@ module alkaid_rob_tb;
   // The port is followed edge by edge, as the interface's register-port reset rule gives it, and csr_ack is
   // judged from each register reset until the first access taken after it has finished. The counts are exact
   // only with core_clk at four times reg_clk, so other periods leave the rule unjudged, as does any core reset.
+  // At four times every reg_clk edge falls at one phase of core_clk, so the judged counts do not move with it.
   always @(negedge reg_rst_n) begin
     reg_low_seen = 1;
     port_window = 1;
@@ -1434,6 +1469,8 @@ module alkaid_rob_tb;
   endtask
 
   // CONTROL.ingress_enable closes every port
+  // The core_clk edges after each CONTROL write count from the end of the access, which comes after csr_ack has
+  // risen and fallen, so the write has been performed whatever the phase of reg_clk against core_clk.
   task automatic errors_ingress_enable();
     $display("errors: CONTROL.ingress_enable");
     csr_write_register(ADDR_CONTROL, 0);
@@ -1482,6 +1519,11 @@ module alkaid_rob_tb;
   // Where the write and the event meet depends on the crossing, so the bench moves the event one cycle at a time,
   // from about 36 cycles before the request to 44 after it, and checks that each outcome is one that the
   // specification allows and that the outcomes change only once.
+  // Offset k places the event k - SWEEP_LEAD core_clk edges after the edge that first samples the write, the first
+  // core_clk edge after the reg_clk edge that takes csr_req. Counted from the reg_clk edge that starts the
+  // iteration instead, that edge moves by a cycle with the phase of reg_clk against core_clk, which is fixed only
+  // where core_clk runs a whole number of cycles a reg_clk cycle; every iteration and every ratio then shares
+  // one scale, whereas starting each iteration at one phase would serve only ratios whose phases repeat.
   task automatic sweep(int kind);
     bit [31:0] data;
     bit [31:0] written;
@@ -1491,9 +1533,13 @@ module alkaid_rob_tb;
     bit [71:0] f [$];
     int        handle;
     int        first_after;
+    longint    lead_low;
+    longint    lead_high;
 
     $display("errors: concurrency sweep %0d", kind);
     first_after = -1;
+    lead_low = -1;
+    lead_high = -1;
     f = '{fragment_of(176, 0, 0, 111, 0), fragment_of(178, 0, 0, 111, 1)};
     send_in_order(0, f);
     wait_idle(30);
@@ -1503,9 +1549,21 @@ module alkaid_rob_tb;
     seen[0] = 0;
     seen[1] = 0;
     for (int k = 0; k < 80; k++) begin
+      longint sample_edge;
+      longint taken_edge;
+      longint lead;
       handle = k % 2 == 0 ? 176 : 178;
       written = kind == 0 ? 32'h1000 * (k + 1) : kind == 1 ? 32'h1 : 32'h0;
       @(negedge reg_clk);
+
+      // csr_access raises csr_req on the ninth falling reg_clk edge from here, and the rising edge after it takes it
+      sample_edge = core_edge_after(time_ps() + 9 * REG_PERIOD_PS + REG_PERIOD_PS / 2);
+      lead = sample_edge - edge_count;
+      lead_low = lead_low < 0 || lead < lead_low ? lead : lead_low;
+      lead_high = lead > lead_high ? lead : lead_high;
+      if (lead < SWEEP_LEAD)
+        fail($sformatf("sweep %0d: the write is sampled %0d core_clk edges after the start, fewer than %0d", kind,
+                       lead, SWEEP_LEAD));
       fork
         begin
           bit [31:0] unused;
@@ -1513,10 +1571,18 @@ module alkaid_rob_tb;
           csr_access(1, kind == 0 ? ADDR_DUPLICATES : kind == 1 ? ADDR_STATUS : ADDR_FIRST_ERROR, written, unused);
         end
         begin
-          repeat (k) @(posedge core_clk);
+          @(posedge csr_req);
+          @(posedge reg_clk);
+          taken_edge = edge_count;
+        end
+        begin
+          repeat (k + lead - SWEEP_LEAD) @(posedge core_clk);
           push_fragment(0, fragment_of(handle, 0, 0, 111, handle == 176 ? 0 : 1));
         end
       join
+      if (taken_edge + 1 != sample_edge)
+        fail($sformatf("sweep %0d: the write was first sampled at core_clk edge %0d, the bench counted from %0d", kind,
+                       taken_edge + 1, sample_edge));
       wait_idle(30);
       case (kind)
         0: begin
@@ -1553,6 +1619,8 @@ module alkaid_rob_tb;
       previous = outcome;
     end
     $display("errors: sweep %0d ends with outcome %0d", kind, previous);
+    $display("errors: sweep %0d, the write first sampled %0d to %0d core_clk edges after an iteration's start", kind,
+             lead_low, lead_high);
     crossing[kind] = first_after;
     if (!seen[0] || !seen[1])
       fail($sformatf("sweep %0d did not cross the cycle of the write", kind));
@@ -1655,6 +1723,11 @@ module alkaid_rob_tb;
     csr_expect(ADDR_FIRST_ERROR, {1'b1, 5'd0, 2'd1, 1'b0, 7'd120, 7'd0, 9'd500}, "FIRST_ERROR before reset");
 
     // Reset with out_ready low and a read in flight
+    // The reset comes three falling reg_clk edges into the read, with csr_ack still low. At four core_clk cycles a
+    // reg_clk cycle the read's answer is then still in core_clk at any phase of reg_clk. At other ratios, and at
+    // some phases of 1.111 ns, the answer is already in the reg_clk synchronizer, and the register bridge completes
+    // the read with its data from before the reset, against the interface's Core reset section. That fault of the
+    // design is listed as open, and the case stays as it is.
     $display("core_reset: reset with out_ready low and a read in flight");
     out_ready_mode = READY_LOW;
     wait_cycles(300);
@@ -1678,6 +1751,8 @@ module alkaid_rob_tb;
     check_registers("after the first core reset");
 
     // Reset with a write in flight, and a read during the clearing
+    // The write is performed after the reset on either side of it, and the STATUS read is judged by where it falls
+    // against the clearing as the bench sees it, so neither outcome depends on the phase of reg_clk.
     $display("core_reset: reset with a write in flight");
     traffic_mode = TRAFFIC_RANDOM;
     wait_cycles(800);
