@@ -158,3 +158,86 @@ ready-timing-case: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 	  fi; \
 	done
 	@echo "ready-timing-case: the bench failed the extra synchronizer stage at both periods, as it must"
+
+# Concurrency sweeps of run test=errors at three clock ratios and several phases of reg_clk
+# Revision 2's run test=errors at core_clk 1.25, 1.111 and 1.0 ns (four, 4.5 and five core_clk cycles a reg_clk
+# cycle), at 1.111 ns with three start times of reg_clk, each printing the first offset with the later outcome
+# of its three sweeps. Every run must pass. A copy of the RTL whose counter write keeps the increment that meets it
+# must then fail the comparison of the sweeps at every ratio.
+ERRORS_RATIO_RUNS := 1.25:0.313 1.111:0.313 1.111:0.869 1.111:1.593 1.0:0.313
+ERRORS_RATIO_CASE := counter_write_keeps_increment
+ERRORS_RATIO_CASE_RUNS := 1.25:0.313 1.111:0.313 1.111:0.869 1.0:0.313
+ERRORS_RATIO_DIR = $(BUILD)/rev2/errors_ratios
+ERRORS_RATIO_SIM = poppy sim --timescale 1ns/1ps --threads 2 --top $(SIM_TOP)
+
+# One run: log file, verdict, crossings and the edges from an iteration's start to the write's sampling edge
+define errors_ratio_row
+	period=$${run%%:*}; start=$${run##*:}; log=$(1)/errors_$${period}_$${start}.log; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	  crossings=$$(grep -h 'first event after the write' $$log | sed 's/.*offset //' | tr '\n' ' '); \
+	  leads=$$(grep -h 'the write first sampled' $$log | sed 's/.*sampled \([0-9]* to [0-9]*\) .*/\1/' | sort -u | tr '\n' ' '); \
+	  printf '%-9s %-9s %-12s %-14s %-8s %s\n' "$$period" "$$start" "$${crossings:-none}" "$${leads:-none}" \
+	    "$$( [ "$$last" = "BENCH PASS" ] && echo pass || echo FAIL)" "$$(grep -m1 '^ERROR' $$log | cut -c1-110)"
+endef
+
+.PHONY: errors-ratios
+
+errors-ratios: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	rm -rf $(ERRORS_RATIO_DIR) && mkdir -p $(ERRORS_RATIO_DIR)/fixed $(ERRORS_RATIO_DIR)/case
+	cp -r $(ECO_SIM_SOURCE)/rtl $(ERRORS_RATIO_DIR)/case/
+	patch -s -d $(ERRORS_RATIO_DIR)/case -p1 < tests/cases/$(ERRORS_RATIO_CASE).patch
+	@for run in $(ERRORS_RATIO_RUNS); do \
+	  $(ERRORS_RATIO_SIM) $(ECO_SIM_RTL) $(ECO_SIM_BENCH) +test=errors +period_ns=$${run%%:*} +reg_start_ns=$${run##*:} \
+	    > $(ERRORS_RATIO_DIR)/fixed/errors_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	for run in $(ERRORS_RATIO_CASE_RUNS); do \
+	  $(ERRORS_RATIO_SIM) $(patsubst $(ECO_SIM_SOURCE)/%,$(ERRORS_RATIO_DIR)/case/%,$(filter $(ECO_SIM_SOURCE)/rtl/%,$(ECO_SIM_RTL))) \
+	    $(filter-out $(ECO_SIM_SOURCE)/rtl/%,$(ECO_SIM_RTL)) $(ECO_SIM_BENCH) +test=errors +period_ns=$${run%%:*} \
+	    +reg_start_ns=$${run##*:} > $(ERRORS_RATIO_DIR)/case/errors_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	wait
+	@status=0; \
+	echo "errors-ratios: revision 2, run test=errors; crossings of the counter write, STATUS clear and FIRST_ERROR clear"; \
+	printf '%-9s %-9s %-12s %-14s %-8s %s\n' "core_clk" "reg_clk" "crossings" "sampled at" "verdict" "first error"; \
+	for run in $(ERRORS_RATIO_RUNS); do \
+	  row=$$($(call errors_ratio_row,$(ERRORS_RATIO_DIR)/fixed)); echo "$$row"; \
+	  case "$$row" in *" pass "*) ;; *) status=1 ;; esac; \
+	done; \
+	echo "errors-ratios: the same with $(ERRORS_RATIO_CASE), which must fail the comparison of the sweeps"; \
+	for run in $(ERRORS_RATIO_CASE_RUNS); do \
+	  row=$$($(call errors_ratio_row,$(ERRORS_RATIO_DIR)/case)); echo "$$row"; \
+	  case "$$row" in *"same-cycle outcomes"*) ;; *) status=1; echo "errors-ratios: the case was not caught at $$run" ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "errors-ratios: pass"; else echo "errors-ratios: FAIL"; fi; \
+	exit $$status
+
+# Runs of revision 2 at 1.111 ns over thirteen start times of reg_clk
+# Each run is one that counts core_clk edges against reg_clk edges. Every run must pass; see the README for the
+# runs that do not yet.
+PHASE_SCAN_RUNS := errors core_reset reg_reset ingress first_error
+PHASE_SCAN_STARTS := 0.101 0.313 0.527 0.741 0.869 0.953 1.167 1.381 1.593 1.807 2.021 2.233 2.447
+PHASE_SCAN_DIR = $(BUILD)/rev2/phase_scan
+
+.PHONY: phase-scan
+
+phase-scan: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	rm -rf $(PHASE_SCAN_DIR) && mkdir -p $(PHASE_SCAN_DIR)
+	@for test in $(PHASE_SCAN_RUNS); do \
+	  for start in $(PHASE_SCAN_STARTS); do \
+	    poppy sim --timescale 1ns/1ps --threads 1 --top $(SIM_TOP) $(ECO_SIM_RTL) $(ECO_SIM_BENCH) +test=$$test \
+	      +period_ns=1.111 +reg_start_ns=$$start > $(PHASE_SCAN_DIR)/$${test}_$$start.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@status=0; \
+	for test in $(PHASE_SCAN_RUNS); do \
+	  failed=""; \
+	  for start in $(PHASE_SCAN_STARTS); do \
+	    last=$$(grep -v '^- ' $(PHASE_SCAN_DIR)/$${test}_$$start.log | grep -v '^\s*$$' | tail -1); \
+	    [ "$$last" = "BENCH PASS" ] || failed="$$failed $$start"; \
+	  done; \
+	  if [ -z "$$failed" ]; then echo "phase-scan: test=$$test passed at all $(words $(PHASE_SCAN_STARTS)) start times"; \
+	  else status=1; first=$${failed# }; first=$${first%% *}; echo "phase-scan: test=$$test FAILED at reg_clk start$$failed ns: \
+	    $$(grep -h -m1 '^ERROR' $(PHASE_SCAN_DIR)/$${test}_$$first.log | cut -c1-120)"; fi; \
+	done; \
+	exit $$status
