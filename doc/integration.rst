@@ -264,7 +264,7 @@ extraction, against the plan's budgets.
    :header: "Part", "Pins", "Budget", "Measured"
 
    port to clock gate inputs, 105 gates, 230 ps, 159.5 to 209.1 ps
-   gate clock input to gated flip-flop, "8,352 flip-flops", 120 ps, 54.5 to 107.0 ps
+   gate clock input to gated flip-flop, "8,352 flip-flops", 135 ps, 54.5 to 107.0 ps
    port to gated flip-flop, "8,352 flip-flops", 350 ps, 248.8 to 267.5 ps
    port to ungated flip-flop, "7,460 flip-flops", 350 ps, 245.7 to 265.4 ps
    port to SRAM clock pin, 22 macros, 350 ps, 244.6 to 278.5 ps
