@@ -384,6 +384,14 @@ Concurrent events
    * - several errors
      - ``FIRST_ERROR`` takes lane 0 (even handles) before lane 1, and either lane before a late packet
 
+A register write meets an event in the ``core_clk`` cycle in which the write is performed, which counts from
+the first ``core_clk`` edge after the ``reg_clk`` edge that takes the request. The outcomes above therefore
+hold at any ratio of the two clocks and at any phase of ``reg_clk`` against ``core_clk``, the 900 MHz speed
+grade's 4.5 ``core_clk`` cycles a ``reg_clk`` cycle included: the counter's outcome changes one cycle later
+than a status clear's, and a ``FIRST_ERROR`` clear's with the status clear's. ``make errors-ratios`` moves
+each event over the cycles of such a write at ``core_clk`` periods of 1.25, 1.111 and 1.0 ns, and at 1.111 ns
+with three phases of ``reg_clk``, in simulation of revision 2 (runs/bench-01).
+
 Register map revision 2
 -----------------------
 
