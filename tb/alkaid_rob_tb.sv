@@ -1,5 +1,16 @@
 // Alkaid-ROB top-level testbench
 
+// Simulation time in ps
+// In Verilator, $realtime within a task or an always block reads whole ns, so the bench takes $time from a
+// module whose time unit is 1 ps.
+`timescale 1ps/1ps
+
+module alkaid_rob_tb_time;
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
+endmodule
+
 `timescale 1ns/1ps
 
 module alkaid_rob_tb;
@@ -224,8 +235,10 @@ module alkaid_rob_tb;
     core_rise_ps = time_ps();
   end
 
+  alkaid_rob_tb_time u_time ();
+
   function automatic longint time_ps();
-    return longint'($realtime * 1000.0);
+    return u_time.now_ps();
   endfunction
 
   // Number of the first core_clk rising edge after a time, in edge_count's numbering
