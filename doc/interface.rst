@@ -530,6 +530,13 @@ may therefore take effect twice. ``csr_ack`` for it rises after the release. An 
 acknowledged keeps its read data, and ``csr_ack`` is high again after the release if ``csr_req`` is still
 high.
 
+Known fault, in every release: where the answer of an access has already reached the register port's
+``reg_clk`` synchronizer when the core reset is asserted, with ``csr_ack`` still low, the port ends the access
+with its result from before the reset instead of performing it again after the release, and ``csr_ack``
+rises after the release with that result. A read then returns the value from before the reset. By the same
+mechanism, which was not simulated for a write, a write would take effect once, before the reset, and be
+cleared by it. Read a register again after the clearing where its reset value matters (runs/bench-01).
+
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
