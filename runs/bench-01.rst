@@ -1,9 +1,10 @@
 bench-01: concurrency sweeps that compare at any clock ratio
 ============================================================
 
-Commits 9f099c9 (bench and revision 2 patch) and f2f444c (``make errors-ratios`` and ``make phase-scan``).
-The runs below are the four-state simulator's, on the revision 2 sources that ``make eco-source`` writes,
-unless a line says otherwise.
+Commits 9f099c9 (bench and revision 2 patch), f2f444c (``make errors-ratios`` and ``make phase-scan``) and
+47f69d5 (the bench's time from a 1 ps module, for Verilator). The runs below are the four-state simulator's,
+on the revision 2 sources that ``make eco-source`` writes, unless a line says otherwise; those that were run
+before 47f69d5 were run again after it and printed the same.
 
 Cause
 -----
@@ -30,11 +31,12 @@ the run fails if the predicted edge is not the next one, or if a ``core_clk`` ed
 that ``reg_clk`` edge. Counting from the sampling edge was chosen over starting each iteration at one phase,
 because a phase that repeats exists only where the ratio does, while the sampling edge exists at every ratio.
 A plusarg ``+reg_start_ns`` moves the first ``reg_clk`` edge (0.313 ns by default). Each sweep prints the
-range of edges from its iterations' starts to the sampling edge.
+range of edges from its iterations' starts to the sampling edge. The bench takes the time in ps from a small
+module whose time unit is 1 ps: in Verilator, ``$realtime`` within a task or an always block reads whole ns,
+which made the first version's prediction fail its own check there.
 
-Diff: the release 1.1 bench gains 78 lines and loses 3 (49 of the added lines are code, the rest comments).
-Revision 2's bench, rebuilt from the regenerated ``eco/tb.patch``, gains 118 lines and loses 21 against
-release 1.3's; the patch's part for the reference model is unchanged. The patch holds release 1.2's changes
+Diff: the release 1.1 bench gains 91 lines and loses 3 (56 of the added lines are code, the rest comments and blank lines). Revision 2's bench, rebuilt from the regenerated ``eco/tb.patch``,
+gains 131 lines and loses 21 against release 1.3's; the patch's part for the reference model is unchanged. The patch holds release 1.2's changes
 and, beyond them, only the phase changes to code that revision 2 alone has (below).
 
 .. list-table:: Other places that count ``core_clk`` edges against ``reg_clk`` edges
@@ -111,7 +113,9 @@ which a counter write keeps the increment that meets it. Every run fails the com
 
 At 1.25 ns every run of both benches prints what release 1.3's benches printed, line for line, apart from
 the new line of each sweep: the ten runs of release 1.1's bench on release 1.1's RTL and the twelve runs of
-revision 2's bench on revision 2's RTL were compared. All twelve runs of revision 2 passed at 1.111 ns with
+revision 2's bench on revision 2's RTL were compared. In Verilator, sign-off's bench check (``--only bench``)
+passed on release 1.1 at 1.25 ns (14 of 14 items) and on the 900 MHz grade at 1.111 ns (16 of 16), where run
+``test=errors`` crossed at 37, 36, 36 with the write sampled 43 to 44 edges after an iteration's start. All twelve runs of revision 2 passed at 1.111 ns with
 ``reg_clk`` from 0.313 and from 0.869 ns. At 1.0 ns eleven passed and ``test=core_reset`` failed, as it does
 with release 1.3's bench.
 
