@@ -1,6 +1,6 @@
 --- a/tb/alkaid_rob_tb.sv
 +++ b/tb/alkaid_rob_tb.sv
-@@ -212,6 +212,30 @@
+@@ -213,6 +213,30 @@
    int        first_take_count;
    bit        count_first_takes;
  
@@ -31,7 +31,7 @@
    // Clocks
    initial begin
      core_clk = 0;
-@@ -241,6 +265,11 @@
+@@ -242,6 +266,11 @@
      return u_time.now_ps();
    endfunction
  
@@ -43,7 +43,7 @@
    // Number of the first core_clk rising edge after a time, in edge_count's numbering
    // Called between core_clk edges, it extends them at the measured period. A core_clk edge at the very time
    // would make the crossing a race in simulation, so the bench stops there.
-@@ -474,6 +503,32 @@
+@@ -475,6 +504,32 @@
          fail("in_ready high while CONTROL.ingress_enable is 0");
      end
  
@@ -76,7 +76,7 @@
      // Check the end of initialization
      if (waiting_init && core_rst_n === 1'b1 && any_ready) begin
        waiting_init = 0;
-@@ -482,15 +537,11 @@
+@@ -483,15 +538,11 @@
        $display("in_ready rose %0d edges after core_rst_n was released", init_edges);
        if (!all_ready)
          fail("in_ready did not rise on every port together after initialization");
@@ -94,7 +94,7 @@
  
      // Output port
      if (judge_core && core_rst_n === 1'b1) begin
-@@ -551,6 +602,8 @@
+@@ -552,6 +603,8 @@
          last_progress = cycle;
          if (count_first_takes)
            first_take_count++;
@@ -103,7 +103,7 @@
          if (measure_latency)
            last_take[sequence_key(fragment_group(fragment), fragment_seq(fragment))] = edge_count + 1;
        end
-@@ -661,6 +714,26 @@
+@@ -665,6 +718,26 @@
      wait_cycles(settle);
    endtask
  
@@ -130,7 +130,7 @@
    // Register access, four-phase
    task automatic csr_access(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] rdata);
      int waited;
-@@ -674,11 +747,24 @@
+@@ -678,11 +751,24 @@
      csr_addr = address;
      csr_wdata = data;
      csr_req = 1;
@@ -155,7 +155,7 @@
      rdata = csr_rdata;
      if (csr_ack !== 1'b1)
        fail($sformatf("no csr_ack for the access to 0x%03h", address));
-@@ -737,6 +823,9 @@
+@@ -741,6 +827,9 @@
        fail("csr_ack still high just after core_rst_n fell");
      model.reset();
      reset_sender();
@@ -165,7 +165,7 @@
      if (port_judged)
        $display("register port: the reset rule is no longer judged, because a core reset came");
      port_judged = 0;
-@@ -758,6 +847,11 @@
+@@ -762,6 +851,11 @@
        @(posedge core_clk);
    endtask
  
@@ -177,7 +177,7 @@
    task automatic assert_reg_reset();
      @(posedge reg_clk);
      #1.07;
-@@ -1309,7 +1403,7 @@
+@@ -1313,7 +1407,7 @@
      send_in_order(9, f);
      wait_idle(30);
      expect_outcomes(3, 4, 0, "above the last index and a second last flag");
@@ -186,7 +186,7 @@
      check_registers("above the last index");
  
      // A last fragment below a taken index (5, then 2 with last, then 0 and 1) must not complete
-@@ -1343,7 +1437,7 @@
+@@ -1347,7 +1441,7 @@
      send_in_order(6, f);
      wait_idle(30);
      expect_outcomes(2, 0, 2, "open packet with another group or sequence");
@@ -195,7 +195,7 @@
      csr_expect(ADDR_STATUS, 32'h102, "STATUS after a late fragment");
      check_registers("open packet with another group or sequence");
  
-@@ -1553,10 +1647,10 @@
+@@ -1557,10 +1651,10 @@
      first_after = -1;
      lead_low = -1;
      lead_high = -1;
@@ -208,7 +208,7 @@
      wait_idle(30);
      previous = 0;
      seen[0] = 0;
-@@ -1590,7 +1684,7 @@
+@@ -1594,7 +1688,7 @@
          end
          begin
            repeat (k + lead - SWEEP_LEAD) @(posedge core_clk);
@@ -217,7 +217,7 @@
          end
        join
        if (taken_edge + 1 != sample_edge)
-@@ -1616,8 +1710,9 @@
+@@ -1620,8 +1714,9 @@
          default: begin
            csr_read(ADDR_FIRST_ERROR, data);
            outcome = data[31];
@@ -229,7 +229,7 @@
            model.first_error = data;
          end
        endcase
-@@ -1714,7 +1809,7 @@
+@@ -1718,7 +1813,7 @@
    task automatic test_core_reset();
      bit [31:0] data;
      bit [31:0] kept;
@@ -238,7 +238,7 @@
      bit [71:0] f [$];
  
      for (int h = 500; h < 512; h++)
-@@ -1760,6 +1855,7 @@
+@@ -1764,6 +1859,7 @@
      join
      if (data !== 0)
        fail($sformatf("read in flight across a core reset gave 0x%08h, expected the reset value 0", data));
@@ -246,7 +246,7 @@
      core_reset_after("first reset");
      check_registers("after the first core reset");
  
-@@ -1781,15 +1877,16 @@
+@@ -1785,15 +1881,16 @@
        end
      join
      model.write_register(ADDR_DUPLICATES, 32'h5A5A);
@@ -267,7 +267,7 @@
      core_reset_after("second reset");
      check_registers("after the second core reset");
  
-@@ -1818,6 +1915,7 @@
+@@ -1822,6 +1919,7 @@
      csr_req = 0;
      while (csr_ack !== 1'b0)
        @(negedge reg_clk);
@@ -275,7 +275,7 @@
      core_reset_after("third reset");
      check_registers("after the third core reset");
  
-@@ -2010,6 +2108,433 @@
+@@ -2014,6 +2112,433 @@
      check_registers("reg_reset");
    endtask
  
@@ -709,7 +709,7 @@
    // Sequencer
    initial begin
      test_name = "workload";
-@@ -2059,6 +2584,18 @@
+@@ -2063,6 +2588,18 @@
      port_window = 0;
      port_closing = 0;
      port_judged = core_period > 1.2375 && core_period < 1.2625;
@@ -725,10 +725,10 @@
 +    ack_all_ready = 0;
 +    all_ready_last = -1;
 +    first_take_edge = 0;
-     if (!port_judged)
-       $display("register port: the reset rule is not judged at a core_clk period of %.3f ns", core_period);
-     waiting_init = 0;
-@@ -2094,6 +2631,8 @@
+     port_fast = core_period <= 1.2375;
+     if (port_fast)
+       $display("register port: the reset rule is judged as a bound at a core_clk period of %.3f ns", core_period);
+@@ -2102,6 +2639,8 @@
        "random": max_cycles = 60000;
        "slots": max_cycles = 40000;
        "errors": max_cycles = 60000;
@@ -737,7 +737,7 @@
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -2108,8 +2647,15 @@
+@@ -2116,8 +2655,15 @@
      #1.9;
      reg_rst_n = 1;
      release_core_reset();
@@ -755,7 +755,7 @@
  
      case (test_name)
        "workload": test_workload();
-@@ -2121,6 +2667,8 @@
+@@ -2129,6 +2675,8 @@
        "errors": test_errors();
        "core_reset": test_core_reset();
        "reg_reset": test_reg_reset();

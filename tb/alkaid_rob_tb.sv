@@ -201,6 +201,7 @@ module alkaid_rob_tb;
   longint    port_taken;
   bit        port_discard;
   bit        port_judged;
+  bit        port_fast;
   bit        port_window;
   bit        port_closing;
 
@@ -575,8 +576,10 @@ module alkaid_rob_tb;
   // Register-port reset rule
   // The port is followed edge by edge, as the interface's register-port reset rule gives it, and csr_ack is
   // judged from each register reset until the first access taken after it has finished. The counts are exact
-  // only with core_clk at four times reg_clk, so other periods leave the rule unjudged, as does any core reset.
+  // only with core_clk at four times reg_clk, so slower clocks leave the rule unjudged, as does any core reset.
   // At four times every reg_clk edge falls at one phase of core_clk, so the judged counts do not move with it.
+  // A faster core_clk can take an edge off the round trip, as the rule says, and then the port is followed with
+  // the shorter counts and csr_ack is judged as a bound: it may not be high where they still give it low.
   always @(negedge reg_rst_n) begin
     reg_low_seen = 1;
     port_window = 1;
@@ -607,7 +610,7 @@ module alkaid_rob_tb;
     end
     else begin
       acknowledged = port_ack;
-      if (reg_edge == port_taken + 4 && !port_discard)
+      if (reg_edge == port_taken + (port_fast ? 3 : 4) && !port_discard)
         port_ack = 1;
       else if (csr_req !== 1'b1)
         port_ack = 0;
@@ -615,7 +618,7 @@ module alkaid_rob_tb;
         port_window = 0;
         port_closing = 0;
       end
-      if (csr_req === 1'b1 && !acknowledged && reg_edge >= port_taken + 7) begin
+      if (csr_req === 1'b1 && !acknowledged && reg_edge >= port_taken + (port_fast ? 6 : 7)) begin
         if (port_window && !port_closing && port_judged && port_taken >= 0)
           $display("register port: access after the reset taken at edge %0d, %0d edges after the old one",
                    reg_edge, reg_edge - port_taken);
@@ -632,7 +635,8 @@ module alkaid_rob_tb;
   always @(negedge reg_clk) begin
     bit expected;
     expected = port_ack && reg_rst_n === 1'b1 && reg_reset_left == 0 && !reg_low_seen;
-    if (judge_reg && port_judged && port_window && csr_ack !== expected)
+    if (judge_reg && port_judged && port_window &&
+        (port_fast ? csr_ack === 1'b1 && !expected : csr_ack !== expected))
       fail($sformatf("csr_ack is %b after reg_clk edge %0d, the reset rule gives %b (access taken at %0d)",
                      csr_ack, reg_edge, expected, port_taken));
   end
@@ -2059,8 +2063,12 @@ module alkaid_rob_tb;
     port_window = 0;
     port_closing = 0;
     port_judged = core_period > 1.2375 && core_period < 1.2625;
-    if (!port_judged)
+    port_fast = core_period <= 1.2375;
+    if (port_fast)
+      $display("register port: the reset rule is judged as a bound at a core_clk period of %.3f ns", core_period);
+    else if (!port_judged)
       $display("register port: the reset rule is not judged at a core_clk period of %.3f ns", core_period);
+    port_judged |= port_fast;
     waiting_init = 0;
     release_edge = 0;
     init_edges = 0;
