@@ -1,10 +1,11 @@
 bench-01: concurrency sweeps that compare at any clock ratio
 ============================================================
 
-Commits 9f099c9 (bench and revision 2 patch), f2f444c (``make errors-ratios`` and ``make phase-scan``) and
-47f69d5 (the bench's time from a 1 ps module, for Verilator). The runs below are the four-state simulator's,
-on the revision 2 sources that ``make eco-source`` writes, unless a line says otherwise; those that were run
-before 47f69d5 were run again after it and printed the same.
+Commits 9f099c9 (bench and revision 2 patch), f2f444c (``make errors-ratios`` and ``make phase-scan``),
+47f69d5 (the bench's time from a 1 ps module, for Verilator) and 03040ad (the register-port reset rule as a
+bound above four times). The runs below are the four-state simulator's, on the revision 2 sources that
+``make eco-source`` writes, unless a line says otherwise; those that were run before 03040ad were run again
+after it and printed the same.
 
 Cause
 -----
@@ -35,9 +36,10 @@ range of edges from its iterations' starts to the sampling edge. The bench takes
 module whose time unit is 1 ps: in Verilator, ``$realtime`` within a task or an always block reads whole ns,
 which made the first version's prediction fail its own check there.
 
-Diff: the release 1.1 bench gains 91 lines and loses 3 (56 of the added lines are code, the rest comments and blank lines). Revision 2's bench, rebuilt from the regenerated ``eco/tb.patch``,
-gains 131 lines and loses 21 against release 1.3's; the patch's part for the reference model is unchanged. The patch holds release 1.2's changes
-and, beyond them, only the phase changes to code that revision 2 alone has (below).
+Diff: the release 1.1 bench gains 104 lines and loses 8 (66 of the added lines are code, the rest comments
+and blank lines). Revision 2's bench, rebuilt from the regenerated ``eco/tb.patch``, gains 144 lines and
+loses 26 against release 1.3's; the patch's part for the reference model is unchanged. The patch holds
+release 1.2's changes and, beyond them, only the phase changes to code that revision 2 alone has (below).
 
 .. list-table:: Other places that count ``core_clk`` edges against ``reg_clk`` edges
    :header-rows: 1
@@ -63,8 +65,9 @@ and, beyond them, only the phase changes to code that revision 2 alone has (belo
    * - core reset with a read in flight
      - comment: its outcome does depend on the phase at other ratios than four; see the fault below
    * - register-port reset rule
-     - comment: judged at four ``core_clk`` cycles a ``reg_clk`` cycle alone, where every ``reg_clk`` edge
-       falls at one phase of ``core_clk``
+     - exact at four ``core_clk`` cycles a ``reg_clk`` cycle, where every ``reg_clk`` edge falls at one phase
+       of ``core_clk`` (comment). With a faster ``core_clk`` it was not judged; it is now judged as a bound
+       there (below)
 
 Crossings
 ---------
@@ -137,6 +140,22 @@ Phases
 Before the 10 ps correction above, ``test=ingress`` failed at two of the thirteen start times by one edge.
 At 1.25 ns, ``test=core_reset`` and ``test=ingress`` passed at all thirteen start times and
 ``test=reg_reset`` at the eleven tried.
+
+Register-port reset rule above four times
+-----------------------------------------
+
+The first sign-off of the grade with the fixed sweeps (``--release`` at commit 5880b74, SIGNOFF PASS with 30
+checks, not kept as the release's run) caught 27 of 30 mutants, one fewer than revision 2 at 1.25 ns. The
+third survivor inverts ``acknowledge_reg`` where the register bridge keeps a request through a register-port
+reset, so that the bridge drops an access still in flight and takes the next one early. At 1.25 ns run
+``test=reg_reset`` kills it through the register-port reset rule, which the bench judged at four
+``core_clk`` cycles a ``reg_clk`` cycle alone. The interface's Register-port reset section allows a faster
+``core_clk`` to take an edge off the round trip (the old access gone at edge 6, ``csr_ack`` at the third
+edge). With ``core_clk`` faster than four times, the bench now follows the port with those shorter counts
+and fails where ``csr_ack`` is high while they still give it low. With that mutant patched into a copy of
+revision 2, run ``test=reg_reset`` failed at all thirteen start times of ``reg_clk`` at 1.111 ns ("csr_ack is
+1 after reg_clk edge 764, the reset rule gives 0 (access taken at 763)" at 0.313 ns); the RTL passed at all
+thirteen and at 1.0 ns.
 
 Fault found: a read in flight across a core reset
 -------------------------------------------------
