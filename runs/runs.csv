@@ -49,3 +49,4 @@ release-1.3,201eda1,sign-off --release,80.0,0.0,10.3,0,0,10122.7,signoff run of 
 signoff-07,201eda1,sign-off,80.0,0.0,10.3,0,0,10122.7,make signoff from a clean clone with an empty HOME building and signing off three layouts; SIGNOFF PASS alkaid_rob (29 passed) and alkaid_rob_eco (30 passed); SIGNOFF OPEN alkaid_rob_900 (26 passed; bench coverage mutants gatesim open on run test=errors); every own check passed; 1.1 and revision 2 DEFs equal release 1.2's; 2 h 13 min 24 s
 bench-01,f2f444c,bench (revision 2),,,,,,,run test=errors with offsets counted from the core_clk edge that first samples the write; crossings 37 36 36 at 1.25 1.111 (reg_clk from 0.313 0.869 1.593 ns) and 1.0 ns; broken counter write fails at all three ratios (36 36 36); phase-scan: test=core_reset fails at 5 of 13 reg_clk phases at 1.111 ns (design fault under a core reset)
 release-1.3.1,03040ad,sign-off --release,80.0,0.0,10.3,0,0,10122.7,signoff run of signoff/alkaid_rob_900.toml with --release on the grade-03 layout in the working build; SIGNOFF PASS with 30 passed; mutants 28 of 30; record compared; 50 min 22 s
+signoff-08,03040ad,sign-off,80.0,0.0,10.3,0,0,10122.7,make signoff from a clean clone with an empty HOME building and signing off three layouts; SIGNOFF PASS alkaid_rob (29 passed) alkaid_rob_eco (30 passed) and alkaid_rob_900 (30 passed); mutants 28 of 30 on each; every own check passed; the three DEFs equal those of release 1.3; 1 h 54 min 53 s
