@@ -75,4 +75,6 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of commit 8548ea1 with an empty ``HOME`` and a copy of the locked files beside
 it gave "22 passed, 0 failed" in 16 minutes 12 seconds, with this run and the release run on the machine.
-Commit 8548ea1 differs from 03040ad only in a run record. No step was left out.
+Commit 8548ea1 differs from 03040ad only in a run record. After this run, the same gave "22 passed, 0
+failed" in 9 minutes 41 seconds on commit 2cdc91f, which adds this record and the README, with nothing else
+on the machine. No step was left out.
