@@ -447,6 +447,8 @@ include flow/abstract.mk
 include flow/spares_near.mk
 include eco/eco.mk
 include eco/layout.mk
+include eco/rev3.mk
+include eco/rev3_layout.mk
 include tools/eco.mk
 
 # Whole sign-off, then the project's own checks
@@ -462,12 +464,13 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 # revision 2 sources and release 1.1's views, so it builds and signs off in a make of its own beside them,
 # and its log follows at the end.
 GRADE_SIGNOFF_LOG := $(BUILD)/grade_signoff.log
+REV3_SIGNOFF_LOG := $(BUILD)/rev3_signoff.log
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
 REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
 ifneq ($(GRADE),900)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source rev3-source
 	status=0; \
 	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
 	echo "signoff: the 900 MHz grade builds and signs off beside release 1.1, log $(GRADE_SIGNOFF_LOG)"; \
@@ -482,6 +485,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	  fi; \
 	done; \
 	$(MAKE) --no-print-directory eco-source eco-layout rev2-database || exit 1; \
+	$(MAKE) --no-print-directory rev3-signoff > $(REV3_SIGNOFF_LOG) 2>&1 & rev3=$$!; \
+	echo "signoff: revision 3 builds and signs off beside revision 2, log $(REV3_SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --out $(REV2_SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(REV2_OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check; then \
@@ -492,6 +497,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	    fi; \
 	  fi; \
 	done; \
+	wait $$rev3 || status=1; \
+	cat $(REV3_SIGNOFF_LOG); \
 	wait $$grade || status=1; \
 	cat $(GRADE_SIGNOFF_LOG); \
 	exit $$status
@@ -510,13 +517,17 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 eco-function-checks: eco-source
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench --out $(BUILD)/function_rev2 -j $(NUM_CORES)
 
+# Lock, design and bench checks of revision 3, on the patched copy of a clean checkout
+rev3-function-checks: rev3-source
+	signoff run signoff/$(DESIGN_NAME)_rev3.toml --only lock,design,bench --out $(BUILD)/function_rev3 -j $(NUM_CORES)
+
 # Continuous integration
 # Each step runs in order and a failed step does not stop the later ones, so that one run shows every
 # failure. The last line counts the steps that passed and failed.
-CI_STEPS := function-checks eco-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
+CI_STEPS := function-checks eco-function-checks rev3-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
   spares-placed spares-case spares-near-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case \
   ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan
-.PHONY: ci function-checks eco-function-checks
+.PHONY: ci function-checks eco-function-checks rev3-function-checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -552,6 +563,8 @@ early function-checks: $(GRADE_DESIGN)
 signoff: $(GRADE_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR)
 	status=0; \
+	$(MAKE) --no-print-directory rev3-signoff > $(REV3_SIGNOFF_LOG) 2>&1 & rev3=$$!; \
+	echo "signoff: the grade's revision 3 builds and signs off beside it, log $(REV3_SIGNOFF_LOG)"; \
 	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(GRADE_OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
@@ -562,6 +575,8 @@ signoff: $(GRADE_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
 	    fi; \
 	  fi; \
 	done; \
+	wait $$rev3 || status=1; \
+	cat $(REV3_SIGNOFF_LOG); \
 	exit $$status
 else
 .PHONY: design

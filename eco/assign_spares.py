@@ -26,8 +26,11 @@ def read_mapped(path):
     return gates
 
 
+NET_PREFIX = 'eco_'
+
+
 def new_net_name(text):
-    return 'eco_' + re.sub(r'[^A-Za-z0-9]+', '_', text).strip('_')
+    return NET_PREFIX + re.sub(r'[^A-Za-z0-9]+', '_', text).strip('_')
 
 
 def main():
@@ -41,7 +44,12 @@ def main():
                         help='take only spares whose tie nets are routed on these layers')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--net-prefix', default='eco_', help='prefix of the new nets, other than that of an earlier change')
+    parser.add_argument('--avoid', nargs='*', default=[], help='spares whose pins the router cannot reach')
+    parser.add_argument('--change', default='register map revision 2 on the release 1.1 layout')
     arguments = parser.parse_args()
+    global NET_PREFIX
+    NET_PREFIX = arguments.net_prefix
 
     with open(arguments.patch + '.json') as handle:
         patch = json.load(handle)
@@ -68,6 +76,9 @@ def main():
             continue
         ties = [net for pin, net in pins.items() if pin != 'CLK']
         if any(not layout.layers.get(net, set()) <= set(arguments.layers) for net in ties):
+            continue
+        if name in arguments.avoid:
+            print(f'assign_spares: {name} left out')
             continue
         free.setdefault(master, []).append(name)
     total_free = {master: len(names) for master, names in free.items()}
@@ -146,7 +157,7 @@ def main():
 
     # Write the edits
     raw = lambda name: '{' + layout.raw.get(name, name) + '}'
-    lines = ['# Edits of register map revision 2 on the release 1.1 layout, written by eco/assign_spares.py']
+    lines = [f'# Edits of {arguments.change}, written by eco/assign_spares.py']
     net_names = {}
 
     def net_of(net):
@@ -212,7 +223,7 @@ def main():
     for name, spare in chosen.items():
         used.setdefault(nodes[name], []).append(spare)
     with open(arguments.report, 'w') as handle:
-        handle.write('# Spares taken by register map revision 2: node, kind, spare, cluster, x, y, distance to its target '
+        handle.write(f'# Spares taken by {arguments.change.split(" on ")[0]}: node, kind, spare, cluster, x, y, distance to its target '
                      'in um, registers it feeds\n')
         for name in sorted(chosen, key=lambda name: chosen[name]):
             spare = chosen[name]

@@ -214,6 +214,11 @@ def apply_edits(netlist, path, spares):
                 netlist.cells[name][1][fields[2]] = unescape(fields[3])
             else:
                 sys.exit(f'find_patch: unknown edit {fields[0]}')
+    name_spares(netlist, spares)
+
+
+# Give the spare flip-flops the names of the registers that they hold
+def name_spares(netlist, spares):
     with open(spares) as handle:
         for line in handle:
             fields = line.split()
@@ -374,7 +379,7 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--ignore-port', nargs='*', default=[])
     parser.add_argument('--edits', help='check an edit list instead: apply it and compare')
-    parser.add_argument('--spares', help='report of the spares taken, which names the new registers')
+    parser.add_argument('--spares', help='report of the spares taken, which names the new registers; without --edits, those of the layout')
     parser.add_argument('--layers', nargs='+', default=['M1', 'M2', 'M3', 'M4', 'M5'])
     parser.add_argument('--out', required=True, help='stem of the patch netlist and its description')
     arguments = parser.parse_args()
@@ -388,6 +393,8 @@ def main():
         del old.cells[name]
     if arguments.edits:
         apply_edits(old, arguments.edits, arguments.spares)
+    elif arguments.spares:
+        name_spares(old, arguments.spares)
     masters = {master for master, _ in old.cells.values()} | {master for master, _ in new.cells.values()}
     library = read_liberty(arguments.liberty, masters)
     old.index(library)

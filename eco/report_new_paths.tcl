@@ -1,4 +1,4 @@
-# Revision 2 paths into the changed and new registers
+# Paths into the changed and new registers of a metal-only change
 
 # Read the layout at the slow and fast corners with its extracted parasitics
 define_corners slow fast
@@ -27,7 +27,7 @@ foreach line [split [read $report] "\n"] {
 close $report
 set log [open $::env(REV2_PATCH_LOG)]
 foreach line [split [read $log] "\n"] {
-  if {[regexp {^find_patch: (\S+)/D = its layout function} $line -> name]} {
+  if {[regexp {^find_patch: (\S+)/D (= its layout function|has no difference|reads over)} $line -> name]} {
     lappend pins [get_pins [string map {[ \\[ ] \\]} $name]/D]
   }
 }
