@@ -23,3 +23,25 @@ rev2-equivalence-run: SYNTH_DIR = $(REV2_DIR)/synth
 rev2-equivalence-run: EQUIVALENCE_DIR = $(realpath $(BUILD))/rev2/equivalence/proof
 rev2-equivalence-run:
 	$(run_equivalence)
+
+# Map revision 3's patch onto the spare gates alone
+$(REV3_PATCH)/mapped.v: $(REV3_PATCH)/spares.lib
+	gatesyn --top eco_patch --lib $< --goal area -o $@ $(REV3_PATCH)/patch.v > $(REV3_PATCH)/map.log 2>&1 \
+	  || { tail -20 $(REV3_PATCH)/map.log; exit 1; }
+	grep -h "FLOW-040" $(REV3_PATCH)/map.log
+
+# Prove a revision 3 layout's netlist equal to revision 3's RTL
+# On revision 2's layout the nine spare flip-flops are named after their registers first, as above.
+.PHONY: rev3-equivalence rev3-equivalence-run
+rev3-equivalence: $(REV3_NETLIST) eco/name_spares.py
+	@mkdir -p $(REV3_DIR)/equivalence
+	$(if $(REV3_BASE_NAMES),$(PYTHON) eco/name_spares.py --netlist $(REV3_NETLIST) --spares $(REV3_BASE_NAMES) \
+	  --out $(REV3_DIR)/equivalence/named.v,cp $(REV3_NETLIST) $(REV3_DIR)/equivalence/named.v)
+	$(MAKE) --no-print-directory rev3-equivalence-run
+
+rev3-equivalence-run: RTL_FILES = $(REV3_RTL_FILES)
+rev3-equivalence-run: PLACED_NETLIST = $(REV3_DIR)/equivalence/named.v
+rev3-equivalence-run: SYNTH_DIR = $(REV3_DIR)/synth
+rev3-equivalence-run: EQUIVALENCE_DIR = $(realpath $(BUILD))/rev3/equivalence/proof
+rev3-equivalence-run:
+	$(run_equivalence)
