@@ -4,7 +4,7 @@ BUILD ?= build
 
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 8
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline bridge
 MODEL_PROGRAMS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 MODEL_PASSES := $(addsuffix .pass,$(MODEL_PROGRAMS))
 
@@ -47,4 +47,21 @@ model-case:
 	  echo "model-case: the model failed on the overtaking completion, as it must"; \
 	else \
 	  tail -5 $(MODEL_CASE)/messages.log; echo "model-case: the model did not catch the overtaking completion"; exit 1; \
+	fi
+
+# Revision 2's register port must fail the bridge model on a read answered from before a core reset
+MODEL_BRIDGE_REVISION2 := $(MODEL_BUILD)/bridge_revision2
+.PHONY: model-bridge-revision2
+model-bridge-revision2:
+	@rm -rf $(MODEL_BRIDGE_REVISION2) && mkdir -p $(MODEL_BRIDGE_REVISION2)/model
+	cp model/bridge.m $(MODEL_BRIDGE_REVISION2)/model/
+	patch -d $(MODEL_BRIDGE_REVISION2) -p1 < tests/cases/model_bridge_revision2.patch
+	rumur $(MODEL_BRIDGE_REVISION2)/model/bridge.m --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off --output $(MODEL_BRIDGE_REVISION2)/bridge.c
+	cc -O2 -mcx16 -o $(MODEL_BRIDGE_REVISION2)/bridge $(MODEL_BRIDGE_REVISION2)/bridge.c -lpthread
+	@status=0; timeout 300 $(MODEL_BRIDGE_REVISION2)/bridge > $(MODEL_BRIDGE_REVISION2)/bridge.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model-bridge-revision2: the model ran out of time"; exit 1; fi; \
+	if grep -q "read from before a core reset answered after its release" $(MODEL_BRIDGE_REVISION2)/bridge.log; then \
+	  echo "model-bridge-revision2: the model failed on the read answered from before the core reset, as it must"; \
+	else \
+	  tail -5 $(MODEL_BRIDGE_REVISION2)/bridge.log; echo "model-bridge-revision2: the model did not catch the read answered from before the core reset"; exit 1; \
 	fi
