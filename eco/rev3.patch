@@ -58,15 +58,3 @@
      $display("XCHECK %s: ID = %h", phase, data);
      wait_core(16);
  
---- a/design.json
-+++ b/design.json
-@@ -64,7 +64,8 @@
-       "+test=core_reset",
-       "+test=reg_reset",
-       "+test=ingress",
--      "+test=first_error"
-+      "+test=first_error",
-+      "+test=core_reset_sweep"
-     ]
-   },
-   "spec": "doc/plan.rst",
