@@ -434,9 +434,11 @@ def main():
         print('find_patch: added', '/'.join(point))
 
     # Signatures of every layout net that may take more loads
+    # An input port meets its buffer before any logic, so the patch reads the buffer's output instead.
     allowed = set(arguments.layers)
     candidates = [net for net in old.driver
-                  if old.layers.get(net, set()) <= allowed and not net.startswith(('core_clk', 'reg_clk'))]
+                  if old.layers.get(net, set()) <= allowed and not net.startswith(('core_clk', 'reg_clk'))
+                  and old.driver[net][0] != '']
     candidates.sort(key=lambda net: (len(old.loads.get(net, [])), net))
     matrix = np.stack([old_simulator.value(net, leaf_values) for net in candidates])
     by_signature = {}

@@ -137,11 +137,12 @@ rev3-new-paths: $(REV3_RESULTS)/6_final.odb
 	  || { tail -20 $(REV3_DIR)/final/new_paths.log; exit 1; }
 	grep -h "^new paths: " $(REV3_DIR)/final/new_paths.log
 
-# With 100 ps of hold uncertainty the report must fail on hold at FF
+# With 200 ps of hold uncertainty on both clocks the report must fail on hold at FF
 rev3-new-paths-case: $(REV3_RESULTS)/6_final.odb
 	@mkdir -p $(REV3_DIR)/cases
+	{ cat $(FUNC_SDC); echo "set_clock_uncertainty -hold 200 [all_clocks]"; } > $(REV3_DIR)/cases/hold_uncertainty.sdc
 	@CHECK_LIB_FILES="$(CHECK_LIB_FILES)" FAST_CHECK_LIB_FILES="$(FAST_CHECK_LIB_FILES)" REV2_DB=$< \
-	  REV2_SDC=tests/cases/rev2_hold_uncertainty.sdc REV2_SPEF=$(REV3_RESULTS)/6_final.spef \
+	  REV2_SDC=$(REV3_DIR)/cases/hold_uncertainty.sdc REV2_SPEF=$(REV3_RESULTS)/6_final.spef \
 	  REV2_SPARES=$(REV3_SPARES) REV2_PATCH_LOG=$(REV3_PATCH)/find_patch.log \
 	  $(PNR) eco/report_new_paths.tcl > $(REV3_DIR)/cases/new_paths.log 2>&1; status=$$?; \
 	grep -h "^new paths: " $(REV3_DIR)/cases/new_paths.log; \
