@@ -213,19 +213,19 @@ errors-ratios: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 
 # Runs of revision 2 at 1.111 ns over thirteen start times of reg_clk
 # Each run is one that counts core_clk edges against reg_clk edges. Every run must pass; see the README for the
-# runs that do not yet.
+# runs that do not yet. rev3-phase-scan makes the same runs on revision 3's sources.
 PHASE_SCAN_RUNS := errors core_reset reg_reset ingress first_error
 PHASE_SCAN_STARTS := 0.101 0.313 0.527 0.741 0.869 0.953 1.167 1.381 1.593 1.807 2.021 2.233 2.447
 PHASE_SCAN_DIR = $(BUILD)/rev2/phase_scan
+REV3_PHASE_SCAN_DIR = $(BUILD)/rev3/phase_scan
 
-.PHONY: phase-scan
-
-phase-scan: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
-	rm -rf $(PHASE_SCAN_DIR) && mkdir -p $(PHASE_SCAN_DIR)
+# One scan: log folder, sources, name in the report
+define phase_scan
+	rm -rf $(1) && mkdir -p $(1)
 	@for test in $(PHASE_SCAN_RUNS); do \
 	  for start in $(PHASE_SCAN_STARTS); do \
-	    poppy sim --timescale 1ns/1ps --threads 1 --top $(SIM_TOP) $(ECO_SIM_RTL) $(ECO_SIM_BENCH) +test=$$test \
-	      +period_ns=1.111 +reg_start_ns=$$start > $(PHASE_SCAN_DIR)/$${test}_$$start.log 2>&1 & \
+	    poppy sim --timescale 1ns/1ps --threads 1 --top $(SIM_TOP) $(2) +test=$$test \
+	      +period_ns=1.111 +reg_start_ns=$$start > $(1)/$${test}_$$start.log 2>&1 & \
 	  done; \
 	  wait; \
 	done
@@ -233,11 +233,77 @@ phase-scan: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 	for test in $(PHASE_SCAN_RUNS); do \
 	  failed=""; \
 	  for start in $(PHASE_SCAN_STARTS); do \
-	    last=$$(grep -v '^- ' $(PHASE_SCAN_DIR)/$${test}_$$start.log | grep -v '^\s*$$' | tail -1); \
+	    last=$$(grep -v '^- ' $(1)/$${test}_$$start.log | grep -v '^\s*$$' | tail -1); \
 	    [ "$$last" = "BENCH PASS" ] || failed="$$failed $$start"; \
 	  done; \
-	  if [ -z "$$failed" ]; then echo "phase-scan: test=$$test passed at all $(words $(PHASE_SCAN_STARTS)) start times"; \
-	  else status=1; first=$${failed# }; first=$${first%% *}; echo "phase-scan: test=$$test FAILED at reg_clk start$$failed ns: \
-	    $$(grep -h -m1 '^ERROR' $(PHASE_SCAN_DIR)/$${test}_$$first.log | cut -c1-120)"; fi; \
+	  if [ -z "$$failed" ]; then echo "$(3): test=$$test passed at all $(words $(PHASE_SCAN_STARTS)) start times"; \
+	  else status=1; first=$${failed# }; first=$${first%% *}; echo "$(3): test=$$test FAILED at reg_clk start$$failed ns: \
+	    $$(grep -h -m1 '^ERROR' $(1)/$${test}_$$first.log | cut -c1-120)"; fi; \
 	done; \
+	exit $$status
+endef
+
+.PHONY: phase-scan rev3-phase-scan
+
+phase-scan: eco-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	$(call phase_scan,$(PHASE_SCAN_DIR),$(ECO_SIM_RTL) $(ECO_SIM_BENCH),phase-scan)
+
+# Register map revision 3 on its patched copy
+# rev3-source puts revision 3's RTL and bench under build/rev3/src. Revision 2's RTL comes from the copy that
+# it is made from.
+REV3_SIM_RTL = $(REV3_RTL_FILES) $(sort $(wildcard models/*.v)) $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+REV3_SIM_BENCH = $(REV3_SRC)/tb/rob_model.sv $(REV3_SRC)/tb/alkaid_rob_tb.sv
+REV3_BASE_SIM_RTL = $(patsubst $(REV3_SRC)/%,build/rev2/src/%,$(REV3_RTL_FILES)) $(sort $(wildcard models/*.v)) \
+  $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+
+rev3-phase-scan: rev3-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	$(call phase_scan,$(REV3_PHASE_SCAN_DIR),$(REV3_SIM_RTL) $(REV3_SIM_BENCH),rev3-phase-scan)
+
+# Core reset moved over a register access, on revision 2's and revision 3's RTL
+# Run test=core_reset_sweep of revision 3's bench moves the core reset over a read and a write one core_clk cycle
+# at a time and judges each outcome and csr_ack edge by the interface's revision 3 table. Revision 2's RTL ends
+# an access whose answer is already in the reg_clk synchronizer with its result from before the reset, so it must
+# fail at both periods. Revision 3's RTL must pass at 1.25, 1.111 and 1.0 ns with two start times of reg_clk each.
+CORE_RESET_SWEEP_BASE_RUNS := 1.25:0.313 1.111:0.313
+CORE_RESET_SWEEP_RUNS := 1.25:0.313 1.25:0.869 1.111:0.313 1.111:1.593 1.0:0.313 1.0:0.869
+CORE_RESET_SWEEP_DIR = $(BUILD)/rev3/core_reset_sweep
+CORE_RESET_SWEEP_SIM = poppy sim --timescale 1ns/1ps --threads 1 --top $(SIM_TOP)
+
+# One run: log file, verdict, crossings of the read and the write sweep, and the sweep's first error
+define core_reset_sweep_row
+	period=$${run%%:*}; start=$${run##*:}; log=$(CORE_RESET_SWEEP_DIR)/$(1)_$${period}_$${start}.log; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	  crossings=$$(grep -h 'sweep crosses at offset' $$log | sed 's/.*offset \([0-9]*\),.*/\1/' | tr '\n' ' '); \
+	  error=$$(grep -m1 '^ERROR.*core_reset_sweep' $$log || grep -m1 '^ERROR' $$log); \
+	  printf '%-11s %-9s %-9s %-8s %-10s %s\n' "$(2)" "$$period" "$$start" \
+	    "$$( [ "$$last" = "BENCH PASS" ] && echo pass || echo FAIL)" "$${crossings:-none}" "$$(echo "$$error" | cut -c1-140)"
+endef
+
+.PHONY: core-reset-sweep
+
+core-reset-sweep: rev3-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	rm -rf $(CORE_RESET_SWEEP_DIR) && mkdir -p $(CORE_RESET_SWEEP_DIR)
+	@for run in $(CORE_RESET_SWEEP_BASE_RUNS); do \
+	  $(CORE_RESET_SWEEP_SIM) $(REV3_BASE_SIM_RTL) $(REV3_SIM_BENCH) +test=core_reset_sweep +period_ns=$${run%%:*} \
+	    +reg_start_ns=$${run##*:} > $(CORE_RESET_SWEEP_DIR)/rev2_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	for run in $(CORE_RESET_SWEEP_RUNS); do \
+	  $(CORE_RESET_SWEEP_SIM) $(REV3_SIM_RTL) $(REV3_SIM_BENCH) +test=core_reset_sweep +period_ns=$${run%%:*} \
+	    +reg_start_ns=$${run##*:} > $(CORE_RESET_SWEEP_DIR)/rev3_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	wait
+	@status=0; \
+	echo "core-reset-sweep: run test=core_reset_sweep; crossings of the read and the write sweep"; \
+	printf '%-11s %-9s %-9s %-8s %-10s %s\n' "RTL" "core_clk" "reg_clk" "verdict" "crossing" "first error"; \
+	for run in $(CORE_RESET_SWEEP_BASE_RUNS); do \
+	  row=$$($(call core_reset_sweep_row,rev2,revision 2)); echo "$$row"; \
+	  case "$$row" in *" FAIL "*core_reset_sweep*) ;; *) status=1; echo "core-reset-sweep: revision 2 was not caught at $$run" ;; esac; \
+	done; \
+	for run in $(CORE_RESET_SWEEP_RUNS); do \
+	  row=$$($(call core_reset_sweep_row,rev3,revision 3)); echo "$$row"; \
+	  case "$$row" in *" pass "*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "core-reset-sweep: revision 2 failed all $(words $(CORE_RESET_SWEEP_BASE_RUNS)) runs, as it must, and revision 3 passed all $(words $(CORE_RESET_SWEEP_RUNS))"; \
+	else echo "core-reset-sweep: FAIL"; fi; \
 	exit $$status
