@@ -146,3 +146,23 @@ has a bench run that shows it.
      - Fixed in the specification. A ``csr_req`` found high after either reset is one new access, started
        once the crossing is idle and always acknowledged.
      - ``test=reg_reset``, ``test=core_reset``
+   * - 4
+     - A core reset asserted while the answer of a register access is already in the ``reg_clk``
+       acknowledge synchronizer, with ``csr_ack`` still low, ends the access with its result from before the
+       reset. A ``FIRST_ERROR`` read returned 0x817801f4 instead of 0 (runs/bench-01), and a write would take
+       effect before the reset only. Severity: serious, in every release up to 1.3.1, since software that
+       resets one egress pipe while it polls reads stale values.
+     - Fixed in revision 3 (release 1.4) by a metal-only change on both revision 2 layouts: an access ends
+       only outside the core reset's synchronizer in ``reg_clk`` (doc/plan.rst, Revision 3).
+     - ``test=core_reset`` with revision 3's core reset sweeps, ``make core-reset-sweep`` (revision 2 fails,
+       revision 3 passes at 1.25, 1.111 and 1.0 ns), ``make rev3-phase-scan``, ``make model`` and
+       ``make model-bridge-revision2`` (runs/rev3-tests)
+   * - 5
+     - A register-port reset inside a core reset drops a request that the ``core_clk`` side can still perform
+       after the release, from its request synchronizer, and its answer can end the next access with the
+       dropped access's data. Found by the handshake model only. Severity: minor, since it needs
+       ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
+     - Open in every revision. The rule that drops the request keeps a request left by power-up from being
+       performed, and keeping it instead failed the four-state reset check. The interface tells you not to
+       hold ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
+     - ``make model`` (its access check skips these runs), no bench run

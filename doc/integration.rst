@@ -562,6 +562,41 @@ from release 1.1 by a change of M1 to M4 and their vias alone (plan, Register ma
 outline, pins, LEF abstract and base layers are those of release 1.1, and its views are built by
 ``make rev2-checks`` under build/rev2/views.
 
+Register port revisions
+-----------------------
+
+Release 1.4 carries revision 3 on both product layouts, made from each revision 2 layout by a change of M1
+to M5 and their vias alone (plan, Revision 3). Its outline, pins, LEF abstract and base layers are those of
+the layout it is made from, and its views are built by ``make rev3-checks`` under build/rev3/views (800 MHz)
+and ``make grade-rev3-checks`` under build/g900/rev3/views (900 MHz). ``ID`` reads 0x524F4203.
+
+.. list-table:: Product layouts and their register port
+   :header-rows: 1
+
+   * - Layout
+     - Revision
+     - ``ID``
+     - Core reset with an access in flight
+   * - release 1.1
+     - 1
+     - 0x524F4201
+     - known fault
+   * - release 1.2, and the 900 MHz grade of release 1.3.1
+     - 2
+     - 0x524F4202
+     - known fault
+   * - release 1.4, at 800 MHz (from release 1.2) and at 900 MHz (from the grade)
+     - 3
+     - 0x524F4203
+     - mended
+
+On revisions 1 and 2 your software must read a register again after the clearing that follows a core reset
+wherever its reset value matters, and repeat a write that was in flight when the core reset came, because
+an access whose answer had reached the register port can end with its result from before the reset
+(interface specification, Core reset). Read ``ID`` to tell the revisions apart. On every revision keep
+``reg_rst_n`` high across the release of ``core_rst_n`` while an access is in flight, and hold
+``core_rst_n`` low for at least four ``reg_clk`` cycles.
+
 Hand-off views
 --------------
 

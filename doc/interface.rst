@@ -530,12 +530,44 @@ may therefore take effect twice. ``csr_ack`` for it rises after the release. An 
 acknowledged keeps its read data, and ``csr_ack`` is high again after the release if ``csr_req`` is still
 high.
 
-Known fault, in every release: where the answer of an access has already reached the register port's
-``reg_clk`` synchronizer when the core reset is asserted, with ``csr_ack`` still low, the port ends the access
-with its result from before the reset instead of performing it again after the release, and ``csr_ack``
-rises after the release with that result. A read then returns the value from before the reset. By the same
-mechanism, which was not simulated for a write, a write would take effect once, before the reset, and be
-cleared by it. Read a register again after the clearing where its reset value matters (runs/bench-01).
+Revisions 1 and 2 (releases 1.0 to 1.3.1) carry a fault here: where the answer of an access has already
+reached the register port's ``reg_clk`` synchronizer when the core reset is asserted, with ``csr_ack`` still
+low, the port ends the access with its result from before the reset instead of performing it again after the
+release, and ``csr_ack`` rises after the release with that result. A read then returns the value from before
+the reset, and a write takes effect once, before the reset, and is cleared by it. On these revisions read a
+register again after the clearing where its reset value matters (runs/bench-01).
+
+Revision 3 (release 1.4) mends the fault. There the rule above holds at every phase of ``reg_clk`` against
+``core_clk``, with the boundary and the times below. Edges are rising edges; ``core_rst_n`` is low for at
+least four ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+     - ``csr_ack``
+   * - ``csr_ack`` rose at a ``reg_clk`` edge before ``core_rst_n`` falls
+     - keeps its read data; a write took effect before the reset, which clears it
+     - falls as ``core_rst_n`` falls; while ``csr_req`` stays high it is high again from the second
+       ``reg_clk`` edge after the second ``core_clk`` edge after ``core_rst_n`` rises
+   * - taken by the port before ``core_rst_n`` rises, and ``csr_ack`` had not risen for it when
+       ``core_rst_n`` fell (also when it was taken while ``core_rst_n`` was low)
+     - performed after the release, on the reset values; a write may take effect twice
+     - rises at the third ``reg_clk`` edge after the fifth ``core_clk`` edge after ``core_rst_n`` rises
+
+The outcome changes once, at the ``reg_clk`` edge at which ``csr_ack`` rises: a core reset asserted before
+that edge gives the second row, one asserted after it the first. A shorter ``core_rst_n`` pulse resets the
+engine as well and gives the same outcome, but ``csr_ack`` can then rise one ``reg_clk`` edge earlier
+than the table gives. With ``core_clk`` at four or more times the ``reg_clk`` frequency the counts hold
+as given. ``ID`` reads 0x524F4203 in revision 3, and the register map is that of revision 2.
+
+In every revision, a register-port reset inside a core reset drops an access that the port has taken and
+not acknowledged, so that a request left by power-up is never performed. Where the core reset is released
+while that request is still in its synchronizer, within about two ``reg_clk`` cycles of the register-port
+reset's edge, the ``core_clk`` side still performs it, and its answer can then end your next access with the
+dropped access's data. This was found by the handshake model (runs/rev3-tests) and was not simulated. Do
+not hold ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~

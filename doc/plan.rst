@@ -1107,6 +1107,113 @@ gate sat four below it (159.5 ps). That broke the plan's first split of 120 ps b
 derived from a gate three buffers deep, 135 ps (see Clocks and scan); the tree is not changed, and the total
 and the skew stay well inside the specification's 350 ps and 80 ps.
 
+Revision 3
+----------
+
+Revision 3 mends a fault of the register port that every earlier release carries: a core reset asserted
+while the answer of an access is already in the ``reg_clk`` synchronizer of the acknowledge, with
+``csr_ack`` still low, ended the access with its result from before the reset (doc/interface.rst, Core
+reset). It is made by a change of the metal layers alone on the two released revision 2 layouts, release
+1.2's at 800 MHz and the 900 MHz grade's. ``eco/rev3.patch`` holds the RTL and reset-check bench changes and
+``eco/rev3_tb.patch`` the bench's, and ``make rev3-source`` applies them to a copy of revision 2's sources
+under build/rev3/src. The targets of ``eco/rev3.mk`` serve both layouts: ``make rev3-TARGET`` starts from
+revision 2's routed DEF and ``make grade-rev3-TARGET`` from the grade's, each with its own synthesis
+settings and build folder.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+A core reset clears ``acknowledge`` in ``core_clk`` at once, but the two flops of its synchronizer in
+``reg_clk`` can still hold the old level. The bridge ended an access at the first ``reg_clk`` edge that
+saw the synchronized acknowledge, so it took ``read_data_hold`` from before the reset and set ``ack_q``.
+``csr_ack`` stayed masked while the core reset's own synchronizer in ``reg_clk`` was asserted and rose after
+the release with that data, while the ``core_clk`` side performed the access again for nobody.
+
+In revision 3 the access ends only where the core reset's synchronizer in ``reg_clk`` is low
+(``finish = request & acknowledge_reg & ~core_reset_reg``). The request stays up through the reset, the
+``core_clk`` side performs the access again from its request synchronizer after the release, and its new
+answer ends it. ``rdata_q`` still takes every answer, so one taken in the reset is overwritten at the edge
+that raises ``csr_ack``. ``ID`` reads 0x524F4203. The request rule of a register-port reset is kept: it
+drops the request inside a core reset, so that a request left by power-up, when both resets are low, is
+never performed. Keeping the request there instead left ``request`` unknown after power-up in the four-state
+reset check, and a random request would have written a random register.
+
+Synchronizer argument
+~~~~~~~~~~~~~~~~~~~~~
+
+Let *a* be the ``core_clk`` edge at which ``acknowledge`` clears, the first after ``core_rst_n`` falls, and
+*b* the edge at which the core reset releases, the second after ``core_rst_n`` rises. The fix fails only if
+an acknowledge level from before *a* is sampled after ``core_reset_reg`` has released, because the first
+answer after the release carries the new data: it is written three ``core_clk`` edges after *b*, less than
+one ``reg_clk`` cycle. ``core_reset_reg`` rises with the core reset, without a synchronizer, so no edge
+after *a* ends an access until the release. If the acknowledge synchronizer resolves one edge late, its old
+level lasts one edge longer while ``core_reset_reg`` is still high: the reset synchronizer needs at least one
+``reg_clk`` edge after *b* to release, and *b* lies more than the low time of ``core_rst_n`` after *a*. If
+the reset synchronizer resolves one edge late, the access is only held one edge longer. The fix needs
+``core_rst_n`` low across two ``reg_clk`` edges when the two synchronizers may resolve in opposite
+directions, one early and one late, so that *a* and *b* fall between different edges. The interface gives
+four ``reg_clk`` cycles as the minimum, which also makes the ``csr_ack`` counts exact, and the core reset
+sweep runs at that minimum.
+
+The handshake model (Protocol model) checks this with either synchronizer taking one or two edges, both
+resets at any edge and ``core_clk`` at least four times as fast as ``reg_clk``. It also found that a
+register-port reset inside a core reset, close to the core reset's release, drops a request that the
+``core_clk`` side still performs; that case is open in every revision (doc/interface.rst, Core reset).
+
+Cones and spares
+~~~~~~~~~~~~~~~~
+
+The patched RTL resynthesizes with each layout's settings, and ``eco/find_patch.py`` compares it with the
+routed layout as for revision 2. Three registers change: ``read_data`` bit 0 (``ID``) takes an exclusive OR
+with the decode of address 0 and the strobe, exact over 20 leaves, and ``request`` and ``ack_q`` have no
+difference of up to three nets, so their input cones are copied from the new netlist, eight gates reading 11
+layout nets on revision 2's layout and 12 on the grade's. The patch reads no input port, because a port
+meets its buffer before any logic, and takes each gate from the nearest free spare of its kind.
+
+.. list-table:: Spares taken by revision 3 (build/rev3 and build/g900/rev3, spares_used.rpt)
+   :header-rows: 1
+
+   * - Layout
+     - Spares
+     - Clusters
+     - Free after
+   * - revision 2, 800 MHz
+     - 3 ``INVx2``, 3 ``NAND2x1``, 2 ``NOR2x1``, 1 ``OAI21x1``, 1 ``AO21x1``, 1 ``AO22x1``, 1 ``XNOR2x1``
+     - 18, 24, 25
+     - 726 of 780
+   * - 900 MHz grade
+     - 6 ``INVx2``, 3 ``NOR2x1``, 2 ``NAND2x1``, 2 ``AO22x1``, 1 ``OAI21x1``, 1 ``XOR2x1``
+     - 24, 25
+     - 777 of 792
+
+On revision 2's layout ``spare_24_ao21x1_1`` is left out: its A2 and B pins could not both be reached on M2
+beside revision 2's wiring, and the router left three end-of-line violations between them at every top
+layer. Every new path has slack to spare (``make rev3-new-paths``), so no spare buffer or inverter pair is
+needed for hold.
+
+On revision 2's layout the two clusters next to the register block are now nearly spent. Cluster 24 keeps no
+``NAND2x1``, ``NOR2x1``, ``OAI21x1`` or exclusive OR gate, and cluster 25 none of those nor an inverter,
+``AOI21x1`` or flip-flop. A further change in the register port would take its gates from cluster 18, about
+30 um farther away, and beyond. On the grade, which placed more spares next to the block, clusters 24 and 25
+keep every kind but ``NOR2x1`` in cluster 24 and ``INVx2`` in cluster 25. A third change on revision 2's
+layout would be served better by a base layout with a second spare cluster at the register port, as the
+grade has.
+
+Layers
+~~~~~~
+
+The touched nets route clean with M3 as the top layer. The patch reads ``core_reset_reg``, whose net
+carries M5 wire in both layouts, and register outputs with M4 wire, and the router routes a touched net
+anew. The change therefore alters M1 to M5 and V1 to V4, and M4, M5, V3 and V4 only by removal. M6 to M9 and
+V5 to V9 are those of the base layout: M6 and M7 carry the clock trunks and the reserved M7 tracks, M8 and M9
+the supplies. Reading only nets up to M4 found no patch, since the core reset in ``reg_clk`` has no other
+net.
+
+A change rewires at most one net for each gate it takes, the layout nets that it reads, the old inputs of
+the registers it changes and four tie nets for each cluster it uses: 12 + 11 + 3 + 4 x 3 = 38 nets on
+revision 2's layout and 15 + 12 + 3 + 4 x 2 = 38 on the grade's, the ceilings of ``signoff/alkaid_rob_rev3.toml``
+and ``signoff/alkaid_rob_900_rev3.toml``.
+
 Power grid
 ----------
 
@@ -1325,8 +1432,8 @@ Each is shown failing on its damaged input from ``tests/cases/`` by a make targe
 Protocol model
 --------------
 
-The ordering protocol is model-checked in Murphi with two models, and ``make model`` runs both outside CI
-in about five minutes. ``model/messages.m`` holds the messages: fragments, completions, release and drop
+The ordering protocol and the register port's crossing are model-checked in Murphi with three models, and
+``make model`` runs them outside CI in about five minutes. ``model/messages.m`` holds the messages: fragments, completions, release and drop
 requests, output beats and handle reuse, with senders that keep the interface specification's rules and at
 most one stray fragment and one late packet per run. ``model/pipeline.m`` holds the lane's context pipeline
 and the ordering unit's group pipeline cycle by cycle, with the context memory returning old data on a
@@ -1350,6 +1457,10 @@ carries its own fragments), order (each group leaves in sequence, none skipped o
      - 8,564,701
      - 131 s
      - invariants on every credit loop and on where each complete packet is
+   * - bridge
+     - 396,837
+     - 5 s
+     - liveness: every register access ends
 
 Both are cut to one lane, two handles, two groups, a window of 2 with sequences modulo 4 and packets of one
 or two fragments. The pipeline model leaves out the ingress path and feeds stage A directly, and keeps one
@@ -1358,6 +1469,20 @@ more than two fragments, the window of 8, the 18-bit sequence, malformed packets
 A release-only step while another event waits in S2 needs three handles, which was checked in one run of
 15.8 million states and is not part of ``make model``. The slot queue's read forwarding is not reached
 at this size, so the directed bench run ``test=slots`` covers it.
+
+``model/bridge.m`` holds revision 3's register bridge: the request and acknowledge levels, the bridge's
+flops in both clocks, the request and acknowledge synchronizers, each taking one or two edges of its clock,
+the core reset's synchronizer in ``reg_clk``, which releases after one or two edges, and software that reads
+by the four-phase handshake. Both resets come and go at any edge, at most twice each in a run, and
+``core_clk`` gives at least four edges between two ``reg_clk`` edges. Read data is a tag of the access and
+of the core reset after which it was read. Its invariants are the interface's Core reset rule (a read
+performed before a core reset is never answered after the release unless ``csr_ack`` had risen for it), that
+an answer carries its own access's data and that it holds while ``csr_ack`` is high. ``make
+model-bridge-revision2`` runs it with revision 2's bridge, which fails the first invariant in 5,044 states.
+The model holds ``core_rst_n`` low across at least two ``reg_clk`` edges (Revision 3). It leaves out the
+write side, multi-bit data and its skew, metastable values and a third edge of resolution, timing between
+edges and the ``csr_ack`` edge counts, which the bench's core reset sweep checks. The access check skips runs
+in which a register-port reset drops a request inside a core reset, the case that is open in every revision.
 
 Neither model found a fault in the design described here. The lane and ordering RTL was started before the
 pipeline model was finished, and needed no change from its results. Variants with one rule broken each
