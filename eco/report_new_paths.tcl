@@ -41,7 +41,12 @@ puts "new paths: [llength $pins] register inputs"
 foreach corner {slow fast} {
   foreach delay {max min} {
     report_checks -to $pins -path_delay $delay -corner $corner -format end -group_path_count 100 -endpoint_path_count 1
-    set slack [get_property [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner] 0] slack]
+    # Take the worst over every clock's group, since the first path found is only its own group's worst
+    set slacks {}
+    foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 100 -endpoint_path_count 1] {
+      lappend slacks [get_property $path slack]
+    }
+    set slack [tcl::mathfunc::min {*}$slacks]
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     puts [format "new paths: worst %s slack at %s %.1f ps" $check $corner $slack]
     if {$slack < 0} {
