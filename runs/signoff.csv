@@ -33,6 +33,23 @@ alkaid_rob_900,setup_slack_ns,0.079984
 alkaid_rob_900,synth_cells,49156
 alkaid_rob_900,timed_endpoints,66490
 alkaid_rob_900,wire_length_um,513374
+alkaid_rob_900_rev3,bench_cycles,3112
+alkaid_rob_900_rev3,bench_fragments_per_kcycle,2000
+alkaid_rob_900_rev3,bench_idle_latency_cycles,10
+alkaid_rob_900_rev3,bench_packets_per_kcycle,500
+alkaid_rob_900_rev3,cell_area_um2,10122.7
+alkaid_rob_900_rev3,core_area_um2,33264.3
+alkaid_rob_900_rev3,die_area_um2,34875.1
+alkaid_rob_900_rev3,excepted_endpoints,176
+alkaid_rob_900_rev3,exceptions,10
+alkaid_rob_900_rev3,hold_slack_ns,0.010273
+alkaid_rob_900_rev3,max_delays_ns,1.111
+alkaid_rob_900_rev3,period_ns,1.111
+alkaid_rob_900_rev3,power_mw,133.403
+alkaid_rob_900_rev3,setup_slack_ns,0.078988
+alkaid_rob_900_rev3,synth_cells,49150
+alkaid_rob_900_rev3,timed_endpoints,66490
+alkaid_rob_900_rev3,wire_length_um,513947
 alkaid_rob_eco,bench_cycles,3116
 alkaid_rob_eco,bench_fragments_per_kcycle,2000
 alkaid_rob_eco,bench_idle_latency_cycles,10
@@ -50,3 +67,20 @@ alkaid_rob_eco,setup_slack_ns,0.134021
 alkaid_rob_eco,synth_cells,49496
 alkaid_rob_eco,timed_endpoints,66472
 alkaid_rob_eco,wire_length_um,525362
+alkaid_rob_rev3,bench_cycles,3116
+alkaid_rob_rev3,bench_fragments_per_kcycle,2000
+alkaid_rob_rev3,bench_idle_latency_cycles,10
+alkaid_rob_rev3,bench_packets_per_kcycle,500
+alkaid_rob_rev3,cell_area_um2,10108.9
+alkaid_rob_rev3,core_area_um2,33264.3
+alkaid_rob_rev3,die_area_um2,34875.1
+alkaid_rob_rev3,excepted_endpoints,176
+alkaid_rob_rev3,exceptions,10
+alkaid_rob_rev3,hold_slack_ns,0.010826
+alkaid_rob_rev3,max_delays_ns,1.25
+alkaid_rob_rev3,period_ns,1.25
+alkaid_rob_rev3,power_mw,118.86
+alkaid_rob_rev3,setup_slack_ns,0.136437
+alkaid_rob_rev3,synth_cells,49168
+alkaid_rob_rev3,timed_endpoints,66472
+alkaid_rob_rev3,wire_length_um,525988
