@@ -292,7 +292,9 @@ Registers
 
 The register map has two revisions. Revision 1, below, is carried by the layouts of releases 1.0 and 1.1.
 Revision 2 is carried by the layout of release 1.2, which is made from release 1.1 by a metal-only change.
-Its differences are given after the concurrent events. ``ID`` tells the two apart.
+Its differences are given after the concurrent events. ``ID`` tells the two apart. Revision 3, carried by
+the layouts of release 1.4, keeps revision 2's map, reads ``ID`` as 0x524F4203 and mends the register port
+under a core reset (Core reset).
 
 .. list-table::
    :header-rows: 1
@@ -537,9 +539,11 @@ release, and ``csr_ack`` rises after the release with that result. A read then r
 the reset, and a write takes effect once, before the reset, and is cleared by it. On these revisions read a
 register again after the clearing where its reset value matters (runs/bench-01).
 
-Revision 3 (release 1.4) mends the fault. There the rule above holds at every phase of ``reg_clk`` against
-``core_clk``, with the boundary and the times below. Edges are rising edges; ``core_rst_n`` is low for at
-least four ``reg_clk`` cycles.
+Revision 3 mends the fault. Release 1.4 carries it on both product layouts, at 800 MHz (made from release
+1.2's layout) and at 900 MHz (made from the grade's), and the layouts of releases 1.1, 1.2 and 1.3.1 keep
+the fault. In revision 3 the rule above holds at every phase of ``reg_clk`` against
+``core_clk``, with the boundary and the times below. Edges are rising edges, and ``core_rst_n`` must be low
+for at least four ``reg_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
