@@ -50,3 +50,8 @@ signoff-07,201eda1,sign-off,80.0,0.0,10.3,0,0,10122.7,make signoff from a clean 
 bench-01,f2f444c,bench (revision 2),,,,,,,run test=errors with offsets counted from the core_clk edge that first samples the write; crossings 37 36 36 at 1.25 1.111 (reg_clk from 0.313 0.869 1.593 ns) and 1.0 ns; broken counter write fails at all three ratios (36 36 36); phase-scan: test=core_reset fails at 5 of 13 reg_clk phases at 1.111 ns (design fault under a core reset)
 release-1.3.1,03040ad,sign-off --release,80.0,0.0,10.3,0,0,10122.7,signoff run of signoff/alkaid_rob_900.toml with --release on the grade-03 layout in the working build; SIGNOFF PASS with 30 passed; mutants 28 of 30; record compared; 50 min 22 s
 signoff-08,03040ad,sign-off,80.0,0.0,10.3,0,0,10122.7,make signoff from a clean clone with an empty HOME building and signing off three layouts; SIGNOFF PASS alkaid_rob (29 passed) alkaid_rob_eco (30 passed) and alkaid_rob_900 (30 passed); mutants 28 of 30 on each; every own check passed; the three DEFs equal those of release 1.3; 1 h 54 min 53 s
+rev3-tests,01332fe,bench and model (revision 3),,,,,,,run test=core_reset_sweep: revision 2 fails at 1.25 and 1.111 ns; revision 3 passes at 1.25 1.111 and 1.0 ns with two reg_clk phases each (crossings 18 to 22); rev3-phase-scan passes all five runs at 13 phases; bridge model passes revision 3 (396837 states) and fails revision 2 (5044 states)
+rev3-01,04ca64c,eco (revision 3 at 800 MHz),136.4,0.0,10.8,0,0,10109,metal-only change on the revision 2 layout: 12 spare gates from clusters 18 24 25; 32 nets rerouted; M1-M5 and V1-V4 changed (M4 M5 V3 V4 by removal); record run SIGNOFF PASS 29 passed
+rev3-01,04ca64c,eco (revision 3 at 900 MHz),79.0,0.0,10.3,0,0,10123,metal-only change on the grade's layout: 15 spare gates from clusters 24 25; 34 nets rerouted; M1-M5 and V1-V4 changed (M4 M5 V3 V4 by removal); record run SIGNOFF PASS 29 passed
+signoff-09,04ca64c,sign-off,136.4,0.0,10.8,0,0,10109,make signoff from a clean clone with an empty HOME building and signing off five layouts; SIGNOFF PASS alkaid_rob (29) alkaid_rob_eco (30) alkaid_rob_rev3 (30) alkaid_rob_900 (30) alkaid_rob_900_rev3 (30); every own check passed; the three older DEFs equal release 1.3.1's; figures of revision 3 at 800 MHz; 1 h 26 min 39 s
+release-1.4,07215a7,sign-off --release,136.4,0.0,10.8,0,0,10109,signoff run of signoff/alkaid_rob_rev3.toml and signoff/alkaid_rob_900_rev3.toml with --release on the rev3-01 layouts in the working build; SIGNOFF PASS 30 passed on each; mutants 48 of 50 on each; record compared; 29 min 48 s and 32 min 42 s
