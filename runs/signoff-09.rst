@@ -97,7 +97,9 @@ which failed as it must. On revision 3 at 800 MHz:
 .. code-block:: text
 
    find_patch: the edited layout agrees with the new netlist at every point on random patterns
-   Verdict: EQUIVALENT (exit 0)              (the equivalence checker: rev3-equivalence and the four mutant proofs)
+   Verdict: EQUIVALENT (exit 0)               (the equivalence checker, rev3-equivalence)
+   rev3-mutant-proofs: the counter-gate proofs EQUIVALENT, their broken case NOT-EQUIVALENT, as it must;
+     the lane proofs passed
    new paths: worst setup slack at slow 279.5 ps, hold at slow 90.1 ps, setup at fast 772.3 ps, hold at fast 43.4 ps
    rev3-new-paths-case: the report failed on hold at FF, as it must
    yield report: no violation of the three yield rules
