@@ -122,4 +122,6 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of commit 04ca64c with an empty ``HOME`` and a copy of the locked files beside
 it gave "23 passed, 0 failed" in 11 minutes 45 seconds, with this run on the machine. The new step is
-``rev3-function-checks``. No step was left out.
+``rev3-function-checks``. No step was left out. After this run, the same gave "23 passed, 0 failed" in 9
+minutes 59 seconds on commit c333c6d, which adds the records and the README, with nothing else on the
+machine.
