@@ -29,5 +29,6 @@ The check's lines of ``.ci/run`` were run alone in that clone:
    CI_MIN_FREE_GB=4           ci: 75 GB free, 4 GB needed               exit 0
    df printing "garbage"      ci: free disk space not read from df      exit 1
 
-The full ``.ci/run`` with the check in it was then run in a fresh clone of the commit that adds it
-(below).
+The full ``.ci/run`` with the check in it then ran in a fresh clone of commit 3a2ded6, which adds it,
+with an empty ``HOME`` and nothing beside it: "ci: 77 GB free, 4 GB needed", then "23 passed, 0 failed" in
+10 min 4 s (exit 0), with 1.8 GB in ``build/`` at the end.

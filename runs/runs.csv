@@ -55,4 +55,4 @@ rev3-01,04ca64c,eco (revision 3 at 800 MHz),136.4,0.0,10.8,0,0,10109,metal-only 
 rev3-01,04ca64c,eco (revision 3 at 900 MHz),79.0,0.0,10.3,0,0,10123,metal-only change on the grade's layout: 15 spare gates from clusters 24 25; 34 nets rerouted; M1-M5 and V1-V4 changed (M4 M5 V3 V4 by removal); record run SIGNOFF PASS 29 passed
 signoff-09,04ca64c,sign-off,136.4,0.0,10.8,0,0,10109,make signoff from a clean clone with an empty HOME building and signing off five layouts; SIGNOFF PASS alkaid_rob (29) alkaid_rob_eco (30) alkaid_rob_rev3 (30) alkaid_rob_900 (30) alkaid_rob_900_rev3 (30); every own check passed; the three older DEFs equal release 1.3.1's; figures of revision 3 at 800 MHz; 1 h 26 min 39 s
 release-1.4,07215a7,sign-off --release,136.4,0.0,10.8,0,0,10109,signoff run of signoff/alkaid_rob_rev3.toml and signoff/alkaid_rob_900_rev3.toml with --release on the rev3-01 layouts in the working build; SIGNOFF PASS 30 passed on each; mutants 48 of 50 on each; record compared; 29 min 48 s and 32 min 42 s
-ci-01,dc8268d,ci,,,,,,,CI failed on a full shared disk (7 passed 16 failed after 309 s); build folders removed; .ci/run in a fresh clone: 23 passed 0 failed in 9 min 45 s with 1.8 GB in build/; free-space check added to .ci/run and seen to fail at 100000 GB needed and on unreadable df output
+ci-01,dc8268d,ci,,,,,,,CI failed on a full shared disk (7 passed 16 failed after 309 s); build folders removed; .ci/run in a fresh clone: 23 passed 0 failed in 9 min 45 s with 1.8 GB in build/; free-space check added to .ci/run and seen to fail at 100000 GB needed and on unreadable df output; .ci/run at 3a2ded6 in a fresh clone: 23 passed 0 failed in 10 min 4 s
