@@ -4,7 +4,7 @@
 
 REV3_SRC := build/rev3/src
 REV3_DIR := $(BUILD)/rev3
-REV3_PATCHES := eco/rev3.patch $(wildcard eco/rev3_tb.patch)
+REV3_PATCHES := eco/rev3.patch eco/rev3_tb.patch
 REV3_RTL_FILES := $(patsubst rtl/%,$(REV3_SRC)/rtl/%,$(sort $(wildcard rtl/*.v)))
 REV3_SYNTH_NETLIST := $(REV3_DIR)/synth/$(DESIGN_NAME).v
 ifeq ($(GRADE),900)
@@ -40,7 +40,7 @@ $(REV3_SRC)/design.json: build/stamps/rev3_source.sha
 	done
 	sed -i -e 's#"rtl/#"$(REV3_SRC)/rtl/#' -e 's#"tb/#"$(REV3_SRC)/tb/#' $@
 
-build/stamps/rev3_source.sha: FORCE
+build/stamps/rev3_source.sha: $(REV3_PATCHES) FORCE
 	@$(MAKE) --no-print-directory eco-source BUILD=build GRADE=800 > /dev/null
 	$(call stamp,$(shell find build/rev2/src -type f | sort) $(REV3_PATCHES) eco/rev3.mk)
 
