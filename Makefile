@@ -7,9 +7,11 @@ NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Speed grade
+# Speed grade and outline
 # GRADE=900 builds the 900 MHz grade from the revision 2 sources that eco-source writes, with constraints, flow
 # settings and a build folder of its own. make grade-TARGET runs TARGET for it.
+# GRADE=compact builds revision 3 at 800 MHz in the compact outline from the sources that rev3-source writes,
+# with the 800 MHz constraints, its own flow settings and build folder. make compact-TARGET runs TARGET for it.
 GRADE ?= 800
 GRADE_SOURCE := build/rev2/src
 ifeq ($(GRADE),900)
@@ -23,6 +25,17 @@ FLOW_CONFIG := flow/config_900.mk
 PLACED_PICTURE := runs/grade900_placed_layout.png
 ROUTED_PICTURE := runs/grade900_layout.png
 CORE_PERIOD_PS := 1111
+else ifeq ($(GRADE),compact)
+BUILD := build/compact
+SIGNOFF_NAME := alkaid_rob_compact
+RTL_FILES := $(patsubst rtl/%,build/rev3/src/rtl/%,$(sort $(wildcard rtl/*.v)))
+CONSTRAINTS_PREFIX := constraints/alkaid_rob
+FUNC_SDC := $(CONSTRAINTS_PREFIX)_func.sdc
+SHIFT_SDC := $(CONSTRAINTS_PREFIX)_shift.sdc
+FLOW_CONFIG := flow/config_compact.mk
+PLACED_PICTURE := runs/compact_placed_layout.png
+ROUTED_PICTURE := runs/compact_layout.png
+CORE_PERIOD_PS := 1250
 else
 BUILD := build
 SIGNOFF_NAME := alkaid_rob
@@ -462,18 +475,22 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 # Release 1.1 first, then revision 2 on its layout: sign-off, the edit and layout checks, the proof and
 # the release's own checks on the revision 2 layout. The 900 MHz grade shares nothing with them but the
 # revision 2 sources and release 1.1's views, so it builds and signs off in a make of its own beside them,
-# and its log follows at the end.
+# and its log follows at the end. The compact layout follows the grade in the same background job rather
+# than beside it, so that no more than two layouts are signed off at once in the machine's memory.
 GRADE_SIGNOFF_LOG := $(BUILD)/grade_signoff.log
+COMPACT_SIGNOFF_LOG := $(BUILD)/compact_signoff.log
 REV3_SIGNOFF_LOG := $(BUILD)/rev3_signoff.log
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
 REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
-ifneq ($(GRADE),900)
+ifeq ($(GRADE),800)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
 	$(MAKE) --no-print-directory eco-source rev3-source
 	status=0; \
-	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
-	echo "signoff: the 900 MHz grade builds and signs off beside release 1.1, log $(GRADE_SIGNOFF_LOG)"; \
+	{ $(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; grade_status=$$?; \
+	  $(MAKE) --no-print-directory compact-signoff > $(COMPACT_SIGNOFF_LOG) 2>&1 || grade_status=1; \
+	  exit $$grade_status; } & grade=$$!; \
+	echo "signoff: the 900 MHz grade and then the compact layout build and sign off beside release 1.1, logs $(GRADE_SIGNOFF_LOG) and $(COMPACT_SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
@@ -500,7 +517,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	wait $$rev3 || status=1; \
 	cat $(REV3_SIGNOFF_LOG); \
 	wait $$grade || status=1; \
-	cat $(GRADE_SIGNOFF_LOG); \
+	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
 	exit $$status
 endif
 
@@ -526,7 +543,8 @@ rev3-function-checks: rev3-source
 # failure. The last line counts the steps that passed and failed.
 CI_STEPS := function-checks eco-function-checks rev3-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
   spares-placed spares-case spares-near-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case \
-  ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan
+  ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan \
+  compact-place compact-early compact-check-floorplan
 .PHONY: ci function-checks eco-function-checks rev3-function-checks
 ci:
 	@passed=0; failed=0; \
@@ -578,8 +596,42 @@ signoff: $(GRADE_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
 	wait $$rev3 || status=1; \
 	cat $(REV3_SIGNOFF_LOG); \
 	exit $$status
+else ifeq ($(GRADE),compact)
+.PHONY: design
+XCHECK_BENCH = $(REV3_SRC)/tests/xcheck_tb.sv
+COMPACT_DESIGN := $(BUILD)/design.json
+COMPACT_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
+  check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
+  check-abstract-order check-abstract-order-case
+
+# Design file of the compact layout: revision 3's with the flow entries of the compact outline
+design: $(COMPACT_DESIGN)
+$(COMPACT_DESIGN): $(REV3_SRC)/design.json scripts/grade_design $(FLOW_CONFIG) FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_design --design $< --clock core_clk=$(CORE_PERIOD_PS) --flow-config $(FLOW_CONFIG) \
+	  --sdc $(FUNC_SDC) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+early function-checks: $(COMPACT_DESIGN)
+
+signoff: $(COMPACT_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
+	rm -rf $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
+	    if grep -q "^compact-$$check\b" signoff/pending 2>/dev/null; then \
+	      echo "signoff: compact $$check missed, listed in signoff/pending"; \
+	    else \
+	      echo "signoff: compact $$check failed"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status
 else
 .PHONY: design
 grade-%: eco-source
 	$(MAKE) --no-print-directory GRADE=900 $*
+compact-%: rev3-source
+	$(MAKE) --no-print-directory GRADE=compact $*
 endif

@@ -53,6 +53,14 @@ for {set port 8} {$port < 16} {incr port} {
   spread_pins [port_bits in$port] M5 south $left [expr {$left + $share}]
 }
 
+# Read a pin span from the settings, or take the outline of release 1.1's
+proc pin_span {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Output port in the middle of the east edge, below the slot rows
 # The slot rows start about 68 um up the core, so the 322 pins stay between 6 and 60 um.
 set names [list out_valid]
@@ -60,7 +68,7 @@ for {set bit 0} {$bit < 320} {incr bit} {
   lappend names "out_desc\[$bit\]"
 }
 lappend names out_ready
-spread_pins $names M4 east 6.0 60.0
+spread_pins $names M4 east {*}[pin_span OUTPUT_PIN_SPAN {6.0 60.0}]
 
 # Register port, reg_clk and reg_rst_n on the west half of the north edge
 set names [list csr_req csr_write]
@@ -75,14 +83,14 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend names "csr_rdata\[$bit\]"
 }
 lappend names reg_rst_n
-spread_pins $names M5 north 8.0 56.0
+spread_pins $names M5 north {*}[pin_span REGISTER_PIN_SPAN {8.0 56.0}]
 
 # Scan ports between the register port and the middle
 set names [list scan_en]
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-spread_pins $names M5 north 60.0 80.0
+spread_pins $names M5 north {*}[pin_span SCAN_PIN_SPAN {60.0 80.0}]
 
 # Find the M7 track nearest a point, one track past a reserved one
 # Every fourth M7 track from the first is kept free for the chip's routing, and the power grid's stacks
@@ -111,4 +119,4 @@ place_pin -pin_name core_clk -layer M7 -location [list [clock_track $middle] $di
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$middle - 4.0}] $die_top] -force_to_die_boundary
 
 # reg_clk on M7 just east of the register port
-place_pin -pin_name reg_clk -layer M7 -location [list [clock_track 57.0] $die_top] -force_to_die_boundary
+place_pin -pin_name reg_clk -layer M7 -location [list [clock_track [pin_span REG_CLK_PIN_X 57.0]] $die_top] -force_to_die_boundary
