@@ -33,3 +33,27 @@ check-abstract-case: $(VIEWS_LEF) $(FINAL_DEF)
 	else \
 	  echo "check-abstract-case: the comparison did not fail on exactly the moved pin"; exit 1; \
 	fi
+
+# Pins of the reference on the same edges, layers and in the same order, for a layout of another outline
+.PHONY: check-abstract-order check-abstract-order-case
+check-abstract-order: $(VIEWS_LEF) $(FINAL_DEF)
+	@mkdir -p $(VIEWS_LOGS)
+	$(PYTHON) scripts/compare_abstract --same-order --lef $(VIEWS_LEF) --def $(FINAL_DEF) \
+	  --reference-lef $(ABSTRACT_REFERENCE_LEF) --reference-def $(ABSTRACT_REFERENCE_DEF) \
+	  --report $(VIEWS_LOGS)/abstract_order.rpt
+
+# The layout's abstract with out_desc[0] and out_desc[1] swapped must fail on the east edge's order
+check-abstract-order-case: $(VIEWS_LEF) $(FINAL_DEF)
+	@mkdir -p $(CASE_DIR)
+	sed -f tests/cases/abstract_pins_swapped.sed $(VIEWS_LEF) > $(CASE_DIR)/abstract_pins_swapped.lef
+	@test "$$(diff $(VIEWS_LEF) $(CASE_DIR)/abstract_pins_swapped.lef | grep -c '^>')" = 4 \
+	  || { echo "check-abstract-order-case: the edit did not change exactly four lines of the LEF"; exit 1; }
+	@$(PYTHON) scripts/compare_abstract --same-order --lef $(CASE_DIR)/abstract_pins_swapped.lef --def $(FINAL_DEF) \
+	  --reference-lef $(VIEWS_LEF) --reference-def $(FINAL_DEF) > $(CASE_DIR)/abstract_order.log 2>&1; status=$$?; \
+	cat $(CASE_DIR)/abstract_order.log; \
+	if [ $$status -eq 1 ] && grep -qF "  east edge: pin " $(CASE_DIR)/abstract_order.log \
+	  && grep -q "^abstract compare: FAIL: 1 differences$$" $(CASE_DIR)/abstract_order.log; then \
+	  echo "check-abstract-order-case: the comparison failed on the swapped pins' order, as it must"; \
+	else \
+	  echo "check-abstract-order-case: the comparison did not fail on exactly the swapped pins"; exit 1; \
+	fi
