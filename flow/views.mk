@@ -159,13 +159,14 @@ CHECK_GDS = $(GDS_PYTHON) scripts/check_gds --lef $(VIEWS_LEF) --def $(FINAL_DEF
 .PHONY: check-gds-case
 
 # A GDS with one pin label renamed and one pin shape moved must fail the read-back on exactly those two
+# The moved pin is matched by its new y alone, since its x is the die's east edge of the layout at hand.
 check-gds-case: $(VIEWS_GDS) $(VIEWS_LEF) $(FINAL_DEF)
 	@mkdir -p $(CASE_DIR)
 	$(GDS_PYTHON) tests/cases/gds_pins_broken.py $(VIEWS_GDS) $(CASE_DIR)/gds_pins_broken.gds
 	@$(CHECK_GDS) --gds $(CASE_DIR)/gds_pins_broken.gds > $(CASE_DIR)/gds_pins.log 2>&1; status=$$?; \
 	cat $(CASE_DIR)/gds_pins.log; \
 	if [ $$status -eq 1 ] && grep -q "^  pin csr_req: its shape .* on M5 is labelled csr_ack in the GDS" $(CASE_DIR)/gds_pins.log \
-	  && grep -q "^  pin out_valid: moved on M4, .* in the DEF, (214.8360 1.2960 214.9200 1.3200) in the GDS" \
+	  && grep -q "^  pin out_valid: moved on M4, .* in the DEF, ([0-9.]* 1.2960 [0-9.]* 1.3200) in the GDS" \
 	    $(CASE_DIR)/gds_pins.log \
 	  && grep -q "^FAIL: 2 differences" $(CASE_DIR)/gds_pins.log; then \
 	  echo "check-gds-case: the read-back failed on the relabelled pin and the moved pin, as it must"; \
