@@ -166,3 +166,81 @@ has a bench run that shows it.
        performed, and keeping it instead failed the four-state reset check. The interface tells you not to
        hold ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
      - ``make model`` (its access check skips these runs), no bench run
+
+Compact outline review
+----------------------
+
+The plan's section on the compact outline was read by one reviewer who had only the specification, the
+compact layout's limits and the plan, after the first compact run had been placed and before any setting
+was changed for a second. Each finding below was worked with numbers, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - Nothing showed that the compact outline routes. The room beside the macros is 8.4% smaller than on
+       the one earlier data point (runs/place-02), cells and padding fill 71.4% of it after placement and
+       74% after the tree, and the north slot row's 632 pin nets must leave their channels southwards across
+       the 5.52 um gap between the rows.
+     - serious
+     - The compact layout was routed before the outline was kept: global routing left no gcell edge short of
+       tracks, and detailed routing and the hold ECO ended without a violation. The plan gives the fill of
+       every channel and strip on that layout.
+     - runs/compact-01, runs/compact-02, sign-off's routing and drc checks
+   * - C2
+     - The specification's 50% starting utilization needs a core of 35,034 um², more than the compact die
+       may have.
+     - minor
+     - The compact outline's own die limit governs, and the floorplan check holds it to 65% +-5%. The
+       specification's 50% stays the target of the 800 MHz outline.
+     - ``make compact-check-floorplan`` in CI
+   * - C3
+     - The channel track counts used two bases, rows only for the slot pairs and the whole width for the
+       context SRAMs. On the first basis the context channel and the group channel were short of tracks.
+     - minor
+     - Tracks are counted over the whole width, since halos keep out cells and not wires, and every channel
+       then has more tracks than pin nets. The widths follow from the cells measured in each channel.
+     - runs/compact-01 (channel fill)
+   * - C4
+     - A margin of 4 rows gives 2.3% more core, not 1%, and the plan gave no reason for 8.
+     - minor
+     - Corrected. The 8-row margin stays because the routed run closed with it.
+     - runs/compact-02
+   * - C5
+     - The drop estimate cancelled a shrinking strap length that does not shrink, and scaled the cells'
+       power density by the core area instead of the room left by the macros.
+     - minor
+     - Corrected to 1.9% to 2.2% per rail (estimate). Sign-off measures the drop.
+     - sign-off's ir check
+   * - C6
+     - The placement density figures were off: cells with padding fill 71.4% of the room, and the tree and
+       repairs add more than 400 um².
+     - minor
+     - Corrected with the measured figures of the routed layout.
+     - runs/compact-01
+   * - C7
+     - The plan stated a 9% loss of the south span against a span of about 130 um.
+     - minor
+     - Release 1.1's south span is 140.4 um, two thirds of its core, so the 9% stands. The plan's table of
+       release 1.1's pins said about 130 um and now says 140.4 um. The west FIFOs' narrowing beside the
+       context SRAMs, from 48.3 to 30.8 um, is added.
+     - ``make compact-check-abstract-order``, sign-off's frozen check (pin order)
+   * - C8
+     - The spare reach was stated as straight-line distances and not measured. Nine of the 5 by 4 grid's 20
+       centres fall on the slot block.
+     - minor
+     - The spare report measured 65.7 um on the 5 by 4 grid, over the 55 um reach, so the compact layout keeps
+       release 1.1's 6 by 5 grid.
+     - ``make compact-spares``, runs/compact-02
+   * - C9
+     - The 800 MHz block's 53.5% is of its core, not its die, and the hold at FF was said not to depend on
+       the outline, while the input ports' hold follows the tree's arrival at FF.
+     - minor
+     - Corrected. Hold at FF is judged on the compact layout's own repair.
+     - sign-off's slack check at FF

@@ -676,7 +676,7 @@ Pins stand on the die edge, on the preferred-direction layer of the edge, and of
    * - south
      - ``in8`` to ``in15``, 8 x (1 + 72 + 1)
      - 592
-     - western two thirds, about 130 um
+     - western two thirds, 140.4 um
      - 0.220 um
      - M5, every fourth track (0.192 um), 113.7 um
    * - east
@@ -1213,6 +1213,277 @@ A change rewires at most one net for each gate it takes, the layout nets that it
 the registers it changes and four tie nets for each cluster it uses: 12 + 11 + 3 + 4 x 3 = 38 nets on
 revision 2's layout and 15 + 12 + 3 + 4 x 2 = 38 on the grade's, the ceilings of ``signoff/alkaid_rob_rev3.toml``
 and ``signoff/alkaid_rob_900_rev3.toml``.
+
+Compact outline
+---------------
+
+The chip carries four engines, and each takes the 34,875 um² die of the 800 MHz block, whose core the cells
+and macros fill to about 53.5%. The compact layout is revision 3 at 800 MHz, unchanged in function, laid out
+again in a 4:3 outline whose die is at most 29,000 um², with the pins of release 1.1 on the same edges and in
+the same order. ``make compact-TARGET`` runs a target of this Makefile for it (``GRADE=compact``). It
+synthesizes the revision 3 sources that ``make rev3-source`` writes, with the 800 MHz constraints, the flow
+settings ``flow/config_compact.mk`` and the build folder build/compact. Its sign-off configuration is
+``signoff/alkaid_rob_compact.toml``, and the older layouts keep their files and their bytes.
+
+The specification starts the block at 50% utilization. At today's cell area that needs a core of
+35,034 um², more than the compact die may have, so the compact outline is held to its own target of 65%
+instead, and its die limit governs.
+
+The figures below were measured on revision 3's netlist in the compact outline (runs/compact-01 and
+runs/compact-02), since that netlist and release 1.1's differ only by the few gates of revisions 2 and 3.
+The one earlier data point near this size, runs/place-02, placed release 1.1's netlist on a core of
+196.02 x 146.88 um, 5% larger than the compact core, at 60.6% with +58 ps of setup.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - macros
+     - 7,686.3 um²
+     - 16 x 8.93 x 42.0 um and 6 x 8.36 x 33.6 um, as before
+   * - macros with their 2 um halos
+     - 12,304.9 um²
+     - 16 x 12.93 x 46.0 um and 6 x 12.36 x 37.6 um
+   * - standard cells after scan, placed
+     - 9,862.7 um²
+     - 15,839 scan flip-flops (5,775.0 um²), 39,668 logic and buffer cells (3,800.7 um²), 6,276 tap cells
+       (183.0 um²), 942 spare cells (101.6 um²) and 7 other sequential cells (runs/compact-02)
+   * - added by the tree, hold repair and the hold ECO
+     - 453.0 um²
+     - 10,315.7 um² routed (runs/compact-02). Release 1.4 grew by about 280 um² over its flow
+   * - padding of the yield rule
+     - 949.8 um²
+     - two sites (0.029 um²) beside each of the 32,571 cells with five or more signal pins. It is not
+       counted in utilization, but it takes room in the rows
+   * - rows
+     - 531 rows of 0.27 um, 143.37 um
+     - the largest count, in steps of three rows so that the width is a whole number of sites, for which
+       (0.36 r + 4.32) x (0.27 r + 4.32) stays within 29,000 um². At 534 rows the die is 29,189 um²
+   * - core
+     - 191.16 x 143.37 um (3,540 sites by 531 rows), 27,406.6 um²
+     - 4:3 exactly
+   * - die
+     - 195.48 x 147.69 um, 28,870.4 um²
+     - the margin of 2.16 um (8 rows) on every side of release 1.1. A margin of 4 rows would allow 537 rows
+       and 2.3% more core (28,029.5 um²), but the first routed run closed with the release's margin, so
+       the pins keep their distance from the rows
+   * - utilization by the project's count
+     - 64.0% placed, 65.7% routed
+     - (cells + macros) / core. The floorplan check holds it to 65% +-5% (``FLOORPLAN_UTILIZATION_TARGET``)
+   * - room for cells
+     - 15,101.7 um²
+     - the core less the macros with their halos. Cells and padding fill 71.6% of it after placement,
+       74.0% after the tree and 74.6% once routed
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The data flow is that of release 1.1, so the arrangement is too, and ``flow/macros.tcl`` places the macros
+from the core's edges unchanged. The release unit reads the eight slot SRAMs of a lane in parallel, so the
+sixteen stand together in two rows in the north-east, where their read data meets the release unit and the
+output pins below them. The context SRAMs stand west of the slot rows beside their lane's pipeline and the
+FIFOs, and the group SRAMs south of the slot rows beside the ordering unit and the release unit. The slot
+block is 123.63 x 89.52 um, 65% of the core's width and 62% of its height. It leaves a western strip of
+67.5 um for the FIFOs of ports 0 to 7, the pre-selects, both lanes and the context SRAMs, and a southern
+strip of 51.8 um for the FIFOs of ports 8 to 15, the ordering unit, the group SRAMs, the release unit and the
+output buffer. West of the context SRAMs' halos 30.8 um of rows remain for the FIFOs of ports 0 to 7,
+against 48.3 um in release 1.1.
+
+A macro's 79 (256x34) or 210 (128x64) signal pins stand on one edge on M4, which is horizontal, so every pin
+net turns onto a vertical layer in the channel in front of the pins. Halos keep cells out, not wires, so a
+channel's routing tracks are counted over its whole width: M3 at 0.036 um and M5 at 0.048 um, less one M5
+strap pair every 5.38 um. Every channel has more vertical tracks than pin nets, so the width of each is set
+by the cells that must stand in it. The fill below counts the cells whose centres lie in a channel's rows, on
+the routed layout of runs/compact-02, without the padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width, rows
+     - Vertical tracks for the pin nets
+     - Cells in the rows
+     - Derivation
+   * - between the two macros of a slot pair, pins facing
+     - 10 um, 6 um
+     - 277 on M3 for 158
+     - 159 to 168 um², 63 to 66% (release 1.1: 37 to 49%)
+     - the pair's address, data and hold buffers, and its write queue's forwarding cells, stand at its pins.
+       In 8 um the 4 um of rows would be full before the padding, so 10 um stays
+   * - between slot pairs, and between the slot rows
+     - 4 um and 5.52 um, none and 1.52 um
+     - backs of the macros, no pins
+     - 114 um² between the rows, 61%
+     - the two halos, on the eighth-row grid of the macro origins. The north row's pin nets leave their
+       channels southwards across this gap on M4 and above
+   * - between the two context SRAMs of a lane
+     - 6 um, 2.3 um
+     - 166 on M3 and 125 on M5, less two strap pairs, for 210
+     - 44 to 46 um², 56 to 58%
+     - as release 1.1's
+   * - between the context SRAMs and the slot block
+     - 12 um, 7.7 um
+     - 333 on M3 for 210
+     - 152 to 170 um², 59 to 66%
+     - as release 1.1's
+   * - between the group SRAMs
+     - 10 um, 5.8 um
+     - 277 on M3 for 210
+     - 124 um², 64%
+     - as the slot pairs'
+   * - western and southern strips
+     - 9,390.7 and 6,262.9 um² of rows
+     -
+     - 5,058 and 3,527 um², 54% and 56%
+     - what the macros leave
+
+Global routing of runs/compact-02 left no gcell edge short of real tracks, with 23 edges over the router's
+derated capacity, and detailed routing ended without a violation.
+
+Pins
+~~~~
+
+Pins keep the edges, layers and order of release 1.1, and spread evenly over the shorter edges, each pin on
+the nearest track of its layer. The flow reads the spans that depend on the outline from
+``OUTPUT_PIN_SPAN``, ``REGISTER_PIN_SPAN``, ``SCAN_PIN_SPAN`` and ``REG_CLK_PIN_X``. Left unset, they are
+release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span, release 1.1 and compact
+     - Pitch, release 1.1 and compact
+     - Least pitch for two free tracks between pins
+   * - west, ``in0`` to ``in7``, M4
+     - 592
+     - 157.95 and 143.37 um, the core's height
+     - 0.267 and 0.242 um
+     - 0.240 um, every fifth track
+   * - south, ``in8`` to ``in15``, M5
+     - 592
+     - 140.4 and 127.4 um, the western two thirds
+     - 0.237 and 0.215 um
+     - 0.192 um, every fourth track
+   * - east, ``out_valid``, ``out_desc``, ``out_ready``, M4
+     - 322
+     - 54.0 and 47.0 um (4.5 to 51.5 um, 0.5 um below the halo of the lower slot row)
+     - 0.168 and 0.146 um
+     - 0.144 um, every third track
+   * - north, register port and ``reg_rst_n``, M5
+     - 80
+     - 48.0 and 38.0 um (6 to 44 um)
+     - 0.600 and 0.475 um
+     -
+   * - north, ``reg_clk`` (M7), ``scan_en``, ``scan_in``, ``scan_out`` (M5)
+     - 1 and 17
+     - 45.5 um, and 47 to 63 um, west of the slot block at 69.7 um
+     - 1.18 and 0.94 um
+     -
+   * - north, ``core_clk`` (M7) and ``core_rst_n`` (M5)
+     - 2
+     - the middle of the edge
+     -
+     -
+
+The east edge stays the tightest, with 1.3% of its span to spare. Each ingress port's 74 pins stand
+17.9 um wide on the west edge and 15.9 um on the south edge, against 19.7 and 17.6 um, so the FIFO
+entries of a port gather in a strip about 9% narrower, and the west FIFOs also lose a third of their depth
+to the context SRAMs (Macros and channels). The pitch stays above that of every fifth or fourth track, so
+pin access is unchanged.
+
+Power grid
+~~~~~~~~~~
+
+The grid of ``flow/pdn.tcl`` is used unchanged: the straps keep their pitch, so the smaller core carries
+fewer of them and each serves the same width, and the distance between feeds from the M9 mesh stays the
+same. The power is that of release 1.4 (118.9 mW on the workload, 39 mW of it the macros' full-load
+figures). The macros keep their area and their power density. The standard cells' power stands in the room
+that the macros leave, which shrinks from 20,959 to 15,102 um², so their power density grows by 1.39. If
+the drop follows the mean density it becomes 1.55% / 0.824 = 1.9% per rail, and if the worst drop lies in
+the cells' area, 1.55% x 1.39 = 2.2% (estimates, within the 3% limit). Sign-off measures it on the compact
+layout.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the middle of the north edge on M7, and its trunks route on M6 and M7 with every fourth
+M7 track free, as in release 1.1. The farthest sink lies 95.6 + 143.4 = 239 um from the root along the
+axes, against 105.3 + 158.0 = 263 um in release 1.1, so the trunks are about 9% shorter. On the routed
+layout of runs/compact-02 the tree has 259.1 ps of insertion delay and 23.4 ps of skew at SS with extracted
+parasitics, against 278.5 ps and 33.9 ps in release 1.1, inside the specification's 350 ps and 80 ps. The
+split of the budget is release 1.1's: port to clock gate inputs at most 230 ps (141.3 to 194.2 ps), clock
+gate input to gated flip-flop at most 135 ps (53.1 to 109.5 ps).
+
+Hold at FF
+~~~~~~~~~~
+
+With a minimum input delay of 0, the hold that an ingress input needs is set by the clock's arrival at its
+FIFO flip-flops at FF, which the compact tree moves. The hold repair therefore runs as in release 1.1 and is
+judged by its result rather than carried over: delay cells on each input port net that misses hold, a 10 ps
+margin on estimates after the tree and after global routing, and 8 ps in the routed ECO. The delay cells
+stand next to the pins, in the ingress strips, and are counted in the routed cell area above.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1's clusters stand on a 6 by 5 grid, and the spare report allows 55 um from any standard cell to
+the nearest cluster. The first compact run took a 5 by 4 grid (38.23 x 35.84 um cells, 19.1 + 17.9 = 37.0 um
+from a grid cell's corner to its centre along the axes, against 33.4 um on release 1.1's). Nine of its 20
+grid centres fall on the slot block and move out of it, and a cell in the north-east slot channels was left
+65.7 um from the nearest cluster (runs/compact-01). The compact layout therefore keeps release 1.1's 6 by 5
+grid, whose cells on the compact core are 31.86 x 28.67 um.
+
+Revision 3 took every ``NAND2x1``, ``NOR2x1``, ``OAI21x1`` and exclusive OR gate out of clusters 24 and 25 of
+release 1.2's layout, next to the register block. As on the grade, the three clusters nearest the mean place
+of ``u_csr`` therefore get extra cells (``SPARE_NEAR_EXTRA``): three ``NAND2x1``, three ``NOR2x1``, two
+``OAI21x1``, one ``XOR2x1``, one ``XNOR2x1`` and two flip-flops, which doubles those kinds there. Such a
+cluster is 96 sites wide instead of 65.
+
+Settings
+~~~~~~~~
+
+.. list-table:: Flow settings of the compact layout against release 1.1
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.1
+     - Compact
+     - Why
+   * - placement density (``PLACE_DENSITY``)
+     - 0.55
+     - 0.72
+     - the placer's lowest feasible density, its cell area with padding over the room left by the macros, is
+       0.70 on the compact core (0.716 by the table above, which also counts the spares), so the setting must
+       lie above it. Timing-driven growth then took 3.1% of the placer's cell area and fit
+   * - routing layers
+     - M2 to M7, clock trunks M6 and M7
+     - the same
+     - the yield rules and the specification's signal layers. M1 carries only pins and rails
+   * - ``scan_in`` buffer (``SCAN_IN_BUFFER_CELL``)
+     - none
+     - ``BUFx2_ASAP7_75t_L``
+     - as on the grade, so that the pin's load is one cell input and the wire is timed inside the block and
+       its models
+   * - spares near a block (``SPARE_NEAR_*``)
+     - none
+     - three near clusters at ``u_csr``
+     - Spare cells, above
+   * - setup and hold margins, port delay cells, tree settings
+     - 10 ps, 10 ps and 8 ps, ``HB2xp67`` on input ports, ``-max_skew`` 50 ps
+     - the same
+     - the margins cover the estimates' error as in release 1.1, and the tree targets are the
+       specification's
+
+Revision 2 and 3's new flip-flops are synthesized with the rest, swapped for scan flip-flops and stitched, so
+every flip-flop but the synchronizers' is on one of the eight chains (15,839 flip-flops, 1,979 or 1,980 a
+chain), and release 1.2's nine flip-flops off the chains do not carry over.
 
 Power grid
 ----------
