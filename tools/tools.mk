@@ -45,6 +45,13 @@ endef
 .PHONY: eqcheck
 eqcheck: equivalence
 
+# Equivalence of the routed netlist with the RTL, in the same way
+.PHONY: final-equivalence
+final-equivalence: PLACED_NETLIST = $(FLOW_RESULTS)/6_final.v
+final-equivalence: EQUIVALENCE_DIR = $(realpath $(BUILD))/final_equivalence
+final-equivalence: $(FINAL_DEF)
+	$(run_equivalence)
+
 # Every tool of the set must be installed
 .PHONY: tools-present
 tools-present:
