@@ -602,7 +602,7 @@ XCHECK_BENCH = $(REV3_SRC)/tests/xcheck_tb.sv
 COMPACT_DESIGN := $(BUILD)/design.json
 COMPACT_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
-  check-abstract-order check-abstract-order-case
+  check-abstract-order check-abstract-order-case final-equivalence
 
 # Design file of the compact layout: revision 3's with the flow entries of the compact outline
 design: $(COMPACT_DESIGN)
