@@ -50,6 +50,23 @@ alkaid_rob_900_rev3,setup_slack_ns,0.078988
 alkaid_rob_900_rev3,synth_cells,49150
 alkaid_rob_900_rev3,timed_endpoints,66490
 alkaid_rob_900_rev3,wire_length_um,513947
+alkaid_rob_compact,bench_cycles,3116
+alkaid_rob_compact,bench_fragments_per_kcycle,2000
+alkaid_rob_compact,bench_idle_latency_cycles,10
+alkaid_rob_compact,bench_packets_per_kcycle,500
+alkaid_rob_compact,cell_area_um2,10132.7
+alkaid_rob_compact,core_area_um2,27406.6
+alkaid_rob_compact,die_area_um2,28870.4
+alkaid_rob_compact,excepted_endpoints,176
+alkaid_rob_compact,exceptions,10
+alkaid_rob_compact,hold_slack_ns,0.01064
+alkaid_rob_compact,max_delays_ns,1.25
+alkaid_rob_compact,period_ns,1.25
+alkaid_rob_compact,power_mw,118.697
+alkaid_rob_compact,setup_slack_ns,0.160185
+alkaid_rob_compact,synth_cells,49168
+alkaid_rob_compact,timed_endpoints,66490
+alkaid_rob_compact,wire_length_um,477988
 alkaid_rob_eco,bench_cycles,3116
 alkaid_rob_eco,bench_fragments_per_kcycle,2000
 alkaid_rob_eco,bench_idle_latency_cycles,10
