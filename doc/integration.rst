@@ -6,7 +6,10 @@ instance is the flat routed block, with 22 SRAM macros and 61,019 placed standar
 not counted, 900 spare cells included) in a die of 214.92 x 162.27 um. The sixteen ingress ports enter on the
 west and south edges from the core fabric, the chain descriptors leave on the east edge to the traffic
 manager, and the register port, clocks, resets and scan ports stand on the north edge. Inside the block
-signals route on M1 to M7, and M8 and M9 carry its power grid.
+signals route on M1 to M7, and M8 and M9 carry its power grid. The compact layout of release 1.5 has the
+same ports on the same edges in a die 17% smaller. The rest of this guide gives release 1.1's figures. Its
+rules and methods apply to the compact layout too, and Compact layout, below, gives the figures that
+differ, read from the compact layout's own runs.
 
 Every coordinate is in um from the lower-left corner of the die, with the block in N (R0). The figures come
 from the final layout, which signed off in runs/signoff-04 (commit 06074e9), and each table names where it
@@ -810,6 +813,162 @@ At 900 MHz a ``reg_clk`` cycle holds 4.5 ``core_clk`` cycles. The edges of an in
 from the ``reg_clk`` edge that takes the request are those of release 1.2, and ``in<N>_ready`` is high no
 later than ``csr_ack`` for a write taken at or after the 114th ``core_clk`` edge after ``core_rst_n`` rises
 (doc/interface.rst, Opening the ingress ports).
+
+Compact layout
+--------------
+
+The compact layout is revision 3 at 800 MHz in a die of 195.48 x 147.69 um (28,870.4 um²), 17% smaller than
+the 800 MHz block's, for the chip's four egress pipes. Its ports, their edges, layers and order are release
+1.1's, at positions of their own, so you route to it as to release 1.1 with the pins moved. Sign-off's frozen
+check holds its ports, edges and pin order to release 1.1's DEF, and ``make compact-check-abstract-order``
+compares its LEF abstract with release 1.1's: every pin on the same edge and layer, and every edge in the
+same order (runs/compact-03). Its hand-off views come from ``make compact-views`` in build/compact/views,
+with the same file names and cell name as release 1.1's, so a chip library holds the views of one layout.
+
+The compact layout and release 1.4's layout at 800 MHz both carry register map revision 3, and ``ID`` reads
+0x524F4203 on both. Their register map, interface and bench are the same. The inside of
+the compact layout is a layout of its own, so the metal-only changes of releases 1.2 and 1.4 do not apply to
+it, and its spare cells are its own (942 in 30 clusters, the three nearest ``u_csr`` with extra
+``NAND2x1``, ``NOR2x1``, ``OAI21x1``, exclusive OR gates and flip-flops).
+
+.. list-table:: Outline, runs/compact-02
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die
+     - 195.48 x 147.69 um (28,870.4 um²)
+   * - core
+     - x 2.16 to 193.32, y 2.16 to 145.53 (191.16 x 143.37 um)
+   * - signal pins
+     - 1,606, with release 1.1's shapes on M4, M5 and M7
+   * - supply pins
+     - ``VDD`` and ``VSS``, 9 and 10 straps on M9, with M8 straps over the core
+   * - reserved M7 tracks
+     - 764
+   * - orientation
+     - N or FS only. A copy stands on the chip's tracks with its x origin at a multiple of 0.192 um, and its
+       y origin at a multiple of 0.048 um in N and at 0.030 um plus a multiple of 0.048 um in FS (the
+       abstract read-back of ``make compact-views-check`` placed two copies of each, with every reserved
+       opening on a free chip track and no pin off its track)
+
+.. list-table:: Pins by edge, 6_final.def of runs/compact-02
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span
+     - Step
+   * - west
+     - M4
+     - ``in0`` to ``in7``
+     - 592
+     - y 2.268 to 145.404
+     - 0.240 or 0.288 um
+   * - south
+     - M5
+     - ``in8`` to ``in15``
+     - 592
+     - x 2.268 to 129.516
+     - 0.192 or 0.240 um
+   * - east
+     - M4
+     - ``out_valid``, ``out_desc``, ``out_ready``
+     - 322
+     - y 4.572 to 51.420
+     - 0.144 or 0.192 um
+   * - north
+     - M5, and M7 for ``core_clk`` and ``reg_clk``
+     - register port, clocks, resets, scan
+     - 100
+     - x 6.252 to 97.616
+     - 0.432 or 0.480 um on the register port, 0.912 or 0.960 um on the scan ports
+
+The runs of the ingress ports keep release 1.1's order: on the west edge each rises from south to north with
+port 0 at the north end, and on the south edge each goes from west to east with port 8 at the west end.
+
+.. csv-table:: Ingress port runs, 6_final.def of runs/compact-02
+   :header: "Port", "Edge", "``in<N>_valid`` at", "``in<N>_ready`` at"
+
+   ``in0``, west, y 127.740, y 145.404
+   ``in1``, west, y 109.788, y 127.500
+   ``in2``, west, y 91.884, y 109.548
+   ``in3``, west, y 73.980, y 91.644
+   ``in4``, west, y 56.028, y 73.740
+   ``in5``, west, y 38.124, y 55.788
+   ``in6``, west, y 20.220, y 37.884
+   ``in7``, west, y 2.268, y 19.980
+   ``in8``, south, x 2.268, x 17.964
+   ``in9``, south, x 18.204, x 33.900
+   ``in10``, south, x 34.140, x 49.836
+   ``in11``, south, x 50.076, x 65.772
+   ``in12``, south, x 66.012, x 81.708
+   ``in13``, south, x 81.900, x 97.644
+   ``in14``, south, x 97.836, x 113.580
+   ``in15``, south, x 113.772, x 129.516
+
+The output port rises on the east edge from ``out_valid`` at y 4.572 through ``out_desc[0]`` (y 4.716) to
+``out_desc[319]`` (y 51.276) and ``out_ready`` at y 51.420, below the slot SRAMs, so the traffic manager meets
+the block on the southern 52 um of the east edge.
+
+.. csv-table:: North edge, west to east, 6_final.def of runs/compact-02
+   :header: "Pins", "Layer", "x"
+
+   ``csr_req``, M5, 6.252
+   ``csr_write``, M5, 6.732
+   ``csr_addr[0]`` to ``csr_addr[11]``, M5, 7.212 to 12.396
+   ``csr_wdata[0]`` to ``csr_wdata[31]``, M5, 12.876 to 27.612
+   ``csr_ack``, M5, 28.092
+   ``csr_rdata[0]`` to ``csr_rdata[31]``, M5, 28.572 to 43.308
+   ``reg_rst_n``, M5, 43.740
+   ``reg_clk``, M7, 45.392
+   ``scan_en``, M5, 47.484
+   "``scan_in[k]``, k = 0 to 7", M5, "48.396, 50.316, 52.188, 54.060, 55.932, 57.804, 59.724, 61.596"
+   "``scan_out[k]``, k = 0 to 7", M5, "49.356, 51.228, 53.100, 55.020, 56.892, 58.764, 60.636, 62.508"
+   ``core_rst_n``, M5, 93.756
+   ``core_clk``, M7, 97.616
+
+.. list-table:: What differs from release 1.4 at 800 MHz, sign-off of runs/compact-03 against runs/signoff-09
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4, revision 3 at 800 MHz
+     - Compact layout
+   * - die
+     - 214.92 x 162.27 um
+     - 195.48 x 147.69 um
+   * - setup at SS, hold at FF (sign-off)
+     - +136.4 ps, +10.8 ps
+     - +160.2 ps, +10.6 ps
+   * - mean ``core_clk`` arrival at the registers, SS, TT and FF (sign-off)
+     - 254.1, 193.6 and 159.6 ps
+     - 241.1, 181.1 and 148.1 ps
+   * - mean ``reg_clk`` arrival at the registers, SS, TT and FF (sign-off)
+     - 72.5, 53.1 and 42.7 ps
+     - 72.0, 53.1 and 42.8 ps
+   * - ``core_clk`` insertion and skew at SS over flip-flops and macros (``scripts/clock_report.tcl``)
+     - 278.5 ps and 33.9 ps
+     - 259.1 ps and 23.4 ps
+   * - workload power, of which SRAMs, and leakage at TT (estimate)
+     - 118.9 mW, 102.2 mW, 2.86 mW
+     - 118.7 mW, 102.3 mW, 2.86 mW
+   * - static drop per rail (estimate)
+     - 1.55%
+     - 1.69%
+   * - flip-flops on the scan chains
+     - 15,830 (the nine of revision 2 on none)
+     - 15,839, every flip-flop but the reset synchronizers'
+   * - ``scan_in`` pins
+     - driven straight into the chains
+     - one ``BUFx2_ASAP7_75t_L`` at each pin, as on the 900 MHz grade
+
+Balance your clocks to the compact layout's mean arrival above, not to release 1.1's: its registers see the
+clock 13 ps earlier at SS. Its timing models are written and compared with its routed netlist as release
+1.1's (``make compact-views``, ``make compact-views-check``), and its own scan description is
+``build/compact/views/alkaid_rob_scan.stil``, with eight chains of 1,980 flip-flops but chain 7, which holds
+1,979 behind the lockup latch.
 
 What was not run or checked
 ---------------------------

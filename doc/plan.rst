@@ -1485,6 +1485,67 @@ Revision 2 and 3's new flip-flops are synthesized with the rest, swapped for sca
 every flip-flop but the synchronizers' is on one of the eight chains (15,839 flip-flops, 1,979 or 1,980 a
 chain), and release 1.2's nine flip-flops off the chains do not carry over.
 
+Results
+~~~~~~~
+
+.. list-table:: Release 1.4 at 800 MHz (runs/rev3-01, runs/signoff-09) against the compact layout (runs/compact-02, runs/compact-03)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, revision 3 at 800 MHz
+     - Compact layout
+   * - die
+     - 214.92 x 162.27 um, 34,875.1 um²
+     - 195.48 x 147.69 um, 28,870.4 um² (-17.2%)
+   * - core
+     - 210.6 x 157.95 um, 33,264.3 um²
+     - 191.16 x 143.37 um, 27,406.6 um² (-17.6%)
+   * - utilization, cells and macros over the core (sign-off's count)
+     - 54.1%
+     - 65.7%
+   * - wire length
+     - 525,988 um
+     - 477,988 um (-9.1%)
+   * - setup at SS, sign-off
+     - +136.4 ps
+     - +160.2 ps
+   * - hold at SS and FF, sign-off
+     - +27.9 ps and +10.8 ps
+     - +26.5 ps and +10.6 ps
+   * - ``core_clk`` insertion and skew at SS (``scripts/clock_report.tcl``)
+     - 278.5 ps and 33.9 ps
+     - 259.1 ps and 23.4 ps
+   * - static drop per rail (estimate)
+     - 1.55%
+     - 1.69%
+   * - workload power and leakage at TT (estimate)
+     - 118.9 mW and 2.86 mW
+     - 118.7 mW and 2.86 mW
+   * - standard cells placed, of them spares
+     - 61,019, 900
+     - 60,832, 942
+   * - hold buffers and port delay cells
+     - 1,522 and 1,935
+     - 1,920 and 1,919
+   * - SLVT share
+     - 0.9%
+     - 1.0%
+   * - global route: edges over derated capacity, edges short of tracks
+     - 7 and 0 (release 1.1's flow)
+     - 23 and 0
+   * - DRC and router violations
+     - 0 and 0
+     - 0 and 0
+
+The die is 17.2% smaller at the same timing, power and drop. The shorter wires (9% less) and the shorter
+clock trunks (19 ps less insertion) give the compact layout 24 ps more setup margin, and its hold margins
+are those of release 1.4 within 1.4 ps. It takes 398 more hold buffers (``make hold-report`` on both final
+layouts): 390 against 132 on paths between registers, 831 against 697 behind the ingress ports and 341
+against 278 at the SRAM pins, with fewer on the scan links. The denser placement brings registers closer, so
+less wire delay stands on their short paths, which is the likely cause. The port delay cells are 16 fewer.
+The workload power is the same, since the macros' 102 mW dominate and the cells and their threshold
+voltages are nearly the same.
+
 Power grid
 ----------
 

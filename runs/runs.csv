@@ -56,3 +56,6 @@ rev3-01,04ca64c,eco (revision 3 at 900 MHz),79.0,0.0,10.3,0,0,10123,metal-only c
 signoff-09,04ca64c,sign-off,136.4,0.0,10.8,0,0,10109,make signoff from a clean clone with an empty HOME building and signing off five layouts; SIGNOFF PASS alkaid_rob (29) alkaid_rob_eco (30) alkaid_rob_rev3 (30) alkaid_rob_900 (30) alkaid_rob_900_rev3 (30); every own check passed; the three older DEFs equal release 1.3.1's; figures of revision 3 at 800 MHz; 1 h 26 min 39 s
 release-1.4,07215a7,sign-off --release,136.4,0.0,10.8,0,0,10109,signoff run of signoff/alkaid_rob_rev3.toml and signoff/alkaid_rob_900_rev3.toml with --release on the rev3-01 layouts in the working build; SIGNOFF PASS 30 passed on each; mutants 48 of 50 on each; record compared; 29 min 48 s and 32 min 42 s
 ci-01,dc8268d,ci,,,,,,,CI failed on a full shared disk (7 passed 16 failed after 309 s); build folders removed; .ci/run in a fresh clone: 23 passed 0 failed in 9 min 45 s with 1.8 GB in build/; free-space check added to .ci/run and seen to fail at 100000 GB needed and on unreadable df output; .ci/run at 3a2ded6 in a fresh clone: 23 passed 0 failed in 10 min 4 s
+compact-01,05f7528,routed (compact outline),161.8,0.0,11.5,0,0,10272.6,revision 3 at 800 MHz in a 191.16 x 143.37 um core and a 28870.4 um2 die; 5 by 4 spare grid; flow's final report; global route 13 edges over derated capacity and none short of tracks; utilization 65.5%; clock 265.5/27.5 ps; spare reach 65.7 um over 55 (FAIL); placement +126.1 ps
+compact-02,05f7528,routed (compact outline),157.8,0.0,11.0,0,0,10315.7,6 by 5 spare grid (942 spares; reach 49.5 um); flow's final report; global route 23 edges over derated capacity and none short of tracks; utilization 65.7%; clock 259.1/23.4 ps; 1920 hold buffers and 1919 port delay cells; same DEF in two build folders
+compact-03,8afc9d5,sign-off,160.2,0.0,10.6,0,0,10132.7,signoff run of signoff/alkaid_rob_compact.toml with --record on the compact-02 layout; SIGNOFF PASS with 29 passed; IR drop 1.69%; power 118.7 mW; mutants 28 of 30; every own check passed; final netlist EQUIVALENT to revision 3's RTL
