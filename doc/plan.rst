@@ -1223,7 +1223,9 @@ again in a 4:3 outline whose die is at most 29,000 um², with the pins of releas
 the same order. ``make compact-TARGET`` runs a target of this Makefile for it (``GRADE=compact``). It
 synthesizes the revision 3 sources that ``make rev3-source`` writes, with the 800 MHz constraints, the flow
 settings ``flow/config_compact.mk`` and the build folder build/compact. Its sign-off configuration is
-``signoff/alkaid_rob_compact.toml``, and the older layouts keep their files and their bytes.
+``signoff/alkaid_rob_compact.toml``, which includes the locked limits of the compact layout and reads
+revision 3's design file and bench with the compact layout's flow entries (``make compact-design`` writes
+it to build/compact/design.json). The older layouts keep their files and their bytes.
 
 The specification starts the block at 50% utilization. At today's cell area that needs a core of
 35,034 um², more than the compact die may have, so the compact outline is held to its own target of 65%
