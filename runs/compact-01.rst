@@ -6,7 +6,7 @@ This run built revision 3 at 800 MHz from synthesis to GDS in the compact outlin
 the spare grid, which was 5 by 4 (``SPARE_COLUMNS = 5``, ``SPARE_ROWS = 4``). The core is 191.16 x 143.37 um
 (3,540 sites by 531 rows) in a die of 195.48 x 147.69 um (28,870.4 um²). Macro places, pin order, the power
 grid, the tree settings and the repair margins are release 1.1's, with the pin spans fitted to the shorter
-edges (doc/plan.rst, Compact outline).
+edges (doc/plan.rst, Compact ou  ine).
 
 Synthesis gave 49,190 cells, 15,845 of them registers, and its own estimate met the clock with 2 ps to
 spare. The synthesis step is the same as revision 3's on release 1.2's layout, with the same settings.
@@ -17,25 +17,25 @@ Stages
 The figures are the flow's own stage reports (``flow/report_place.tcl`` and ``flow/report_stage.tcl``),
 with estimated parasitics up to global routing and extracted ones after.
 
-===============================  ============  ===========  ==========  ============  ==========
-Figure                           global place  detail place  clock tree  global route  final
-===============================  ============  ===========  ==========  ============  ==========
-setup WNS at SS                  +112.2 ps     +126.1 ps    +111.1 ps   +153.4 ps     +161.8 ps
-setup TNS at SS                  0             0            0           0             0
-hold WNS at SS                   +11.0 ps      +11.0 ps     +29.4 ps    +29.4 ps      +29.1 ps
-hold WNS at FF                                              +10.9 ps    +11.6 ps      +11.5 ps
-cells                            55,474        56,156       60,041      60,403        60,577
-cell area                        9,758.4 um²   9,830.7 um²  10,225.8    10,259.6      10,272.6 um²
-utilization                      63.7%         63.9%        65.4%       65.5%         65.5%
-SLVT share                       0.8%          0.8%         0.8%        1.0%          1.0%
-overflow edges (derated)         12            12                       13
-edges short of tracks                                                   0
-router violations                                                                     0
-===============================  ============  ===========  ==========  ============  ==========
+===============================  ============  ============  ===========  ============  ============
+Figure                           global place  detail place  clock tree   global route  final
+===============================  ============  ============  ===========  ============  ============
+setup WNS at SS                  +112.2 ps     +126.1 ps     +111.1 ps    +153.4 ps     +161.8 ps
+setup TNS at SS                  0             0             0            0             0
+hold WNS at SS                   +11.0 ps      +11.0 ps      +29.4 ps     +29.4 ps      +29.1 ps
+hold WNS at FF                                               +10.9 ps     +11.6 ps      +11.5 ps
+cells                            55,474        56,156        60,041       60,403        60,577
+cell area                        9,758.4 um²   9,830.7 um²   10,225.8     10,259.6      10,272.6 um²
+utilization                      63.7%         63.9%         65.4%        65.5%         65.5%
+SLVT share                       0.8%          0.8%          0.8%         1.0%          1.0%
+overflow edges (derated)         12            12                         13
+edges short of tracks                                                     0
+router violations                                                                       0
+===============================  ============  ============  ===========  ============  ============
 
 The placer's lowest feasible density was 0.7006 against the setting of 0.72, and timing-driven placement
 grew its cell area by 3.09%. The hold ECO read 6.7 ps at FF and 13.8 ps at SS before its repair, changed 185
-cells and routed 368 nets again without a violation. The tree has 265.5 ps of insertion delay and 27.5 ps of
+cells and routed 368 nets again  ithout a vio  tion. The t   e has 265.   ps of insert  n delay an
 skew at SS on the final layout with extracted parasitics (``scripts/clock_report.tcl``), with 139.7 to
 182.7 ps from the port to the 105 clock gate inputs and 58.6 to 108.2 ps from a gate to its flip-flops. The
 layout holds 2,152 port delay cells and 1,594 hold buffers, against 1,935 and 1,522 on release 1.4's
