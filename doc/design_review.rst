@@ -170,9 +170,10 @@ has a bench run that shows it.
 Compact outline review
 ----------------------
 
-The plan's section on the compact outline was read by one reviewer who had only the specification, the
-compact layout's limits and the plan, after the first compact run had been placed and before any setting
-was changed for a second. Each finding below was worked with numbers, and the plan was corrected for each.
+The plan's section on the compact outline was reviewed in a separate reading that had only the
+specification, the compact layout's limits and the plan, after the first compact run had been placed and
+before any setting was changed for a second. Each finding below was worked with numbers, and the plan was
+corrected for each.
 
 .. list-table::
    :header-rows: 1

@@ -61,13 +61,15 @@ Every own check of the compact layout passed in the working build (``make compac
    scan description check: PASS: 8 chains, 15839 cells, on build/compact/views/alkaid_rob.v
    views-check: every view was read back without a fault
    abstract compare: pass, 1608 pins on the reference's edges and layers and in its order (east 322, north 100, south 592, west 592)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 The broken cases of the port slack, scan description, LEF pin, GDS, model comparison and abstract order
 checks each failed as they must. The GDS case first failed on the compact layout although the read-back
 caught both broken pins, because it expected release 1.1's east edge at x 214.92 um; it now matches the
 moved pin by its new y alone. The four-state reset check read ``ID`` as 0x524F4203. The yield report counts
 116 trunk nets with a shape below M6 farther than 0.064 um from their pins (a count, not a rule).
+
+The equivalence proof of the routed netlist against revision 3's RTL (``make compact-final-equivalence``)
+ended equivalent, with all 2,281 compare points proved and none undecided, in 11 seconds.
 
 Not run here: the whole ``make signoff`` from a clean clone (runs/signoff-10) and ``--release``
 (runs/release-1.5).

@@ -113,6 +113,8 @@ layout:
    views-check: every view was read back without a fault
    abstract compare: pass, 1608 pins on the reference's edges and layers and in its order (east 322, north 100, south 592, west 592)
    check-abstract-order-case: the comparison failed on the swapped pins' order, as it must
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The equivalence proof of the compact layout's routed netlist against revision 3's RTL ended equivalent, with
+no compare point undecided.
 
 Not run here: ``signoff run --release`` (runs/release-1.5) and CI (runs/ci-02).
