@@ -12,9 +12,10 @@ Commit     Result                          Time              Beside it
 =========  ==============================  ================  ===============================================
 ff4344a    26 passed, 0 failed (exit 0)    12 min 14 s       the compact layout's sign-off and own checks
 173c409    26 passed, 0 failed (exit 0)    12 min 23 s       the compact layout's release run
+7ddc0f2    26 passed, 0 failed (exit 0)    12 min 9 s        nothing
 =========  ==============================  ================  ===============================================
 
-The second run printed "ci: 69 GB free, 4 GB needed", and its ``build/`` held 2.5 GB at the end
+The last two runs printed "ci: 69 GB free, 4 GB needed", and their ``build/`` held 2.5 GB at the end
 (``du -sh``), against 1.8 GB before the compact steps; the 4 GB asked for by ``.ci/run`` still covers it.
-Neither run had the machine to itself, so the time alone was not measured; both stay inside the 20-minute
-aim.
+With nothing beside it CI took 12 minutes 9 seconds, about 2 minutes more than before the compact steps,
+inside the 20-minute aim.

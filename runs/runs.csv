@@ -61,4 +61,4 @@ compact-02,05f7528,routed (compact outline),157.8,0.0,11.0,0,0,10315.7,6 by 5 sp
 compact-03,8afc9d5,sign-off,160.2,0.0,10.6,0,0,10132.7,signoff run of signoff/alkaid_rob_compact.toml with --record on the compact-02 layout; SIGNOFF PASS with 29 passed; IR drop 1.69%; power 118.7 mW; mutants 28 of 30; every own check passed; final netlist EQUIVALENT to revision 3's RTL
 signoff-10,8afc9d5,sign-off,160.2,0.0,10.6,0,0,10132.7,make signoff from a clean clone with an empty HOME building and signing off six layouts; SIGNOFF PASS alkaid_rob (29) alkaid_rob_eco (30) alkaid_rob_rev3 (30) alkaid_rob_900 (30) alkaid_rob_900_rev3 (30) alkaid_rob_compact (30); every own check passed; the five older DEFs equal release 1.4's and the compact DEF the working build's; figures of the compact layout; 1 h 29 min 54 s
 release-1.5,173c409,sign-off --release,160.2,0.0,10.6,0,0,10132.7,signoff run of signoff/alkaid_rob_compact.toml with --release on the compact-02 layout in the working build; SIGNOFF PASS 30 passed; mutants 28 of 30; record compared; 28 min 19 s
-ci-02,173c409,ci,,,,,,,.ci/run in a fresh clone with the compact steps: 26 passed 0 failed in 12 min 23 s (ff4344a: 26 passed in 12 min 14 s); 2.5 GB in build/
+ci-02,7ddc0f2,ci,,,,,,,.ci/run in a fresh clone with the compact steps: 26 passed 0 failed in 12 min 9 s with nothing beside it (173c409 and ff4344a: 26 passed in 12 min 23 s and 12 min 14 s beside sign-off runs); 2.5 GB in build/
