@@ -34,11 +34,14 @@ Rebuilt layouts
      - 1f245133df88...e14f7519
      - the same
    * - revision 2, ``build/rev2/final/alkaid_rob.def``
-     - b1f2f7a595c6...0cfa2d34
+     - b1f2f7a595c6...3cfa2d34
      - the same
    * - 900 MHz grade, ``build/g900/final/alkaid_rob.def``
      - 17666b759b4b...04c48842
      - new; the same as the working build's of runs/grade-03 and runs/release-1.3
+
+Revision 2's hash was corrected on 2026-12-22 from an ending of 0cfa2d34 to 3cfa2d34, the file's own,
+because the record had mistyped it. Its first twelve digits are unchanged.
 
 The layouts of releases 1.1 and 1.2 are byte for byte those of release 1.2, although the scan stitching and
 spare cell scripts that they share with the grade gained settings for it: unset, those settings leave the

@@ -76,7 +76,7 @@ Rebuilt layouts
      - 1f245133df88...e14f7519
      - release 1.3.1 (runs/signoff-08), the same
    * - revision 2, ``build/rev2/final/alkaid_rob.def``
-     - b1f2f7a595c6...0cfa2d34
+     - b1f2f7a595c6...3cfa2d34
      - release 1.3.1, the same
    * - 900 MHz grade, ``build/g900/final/alkaid_rob.def``
      - 17666b759b4b...04c48842
@@ -87,6 +87,9 @@ Rebuilt layouts
    * - revision 3 at 900 MHz, ``build/g900/rev3/final/alkaid_rob.def``
      - 714e1bcf7c56...0bc51f93
      - the working build of runs/rev3-01, the same
+
+Revision 2's hash was corrected on 2026-12-22 from an ending of 0cfa2d34 to 3cfa2d34, the file's own,
+because the record had mistyped it. Its first twelve digits are unchanged.
 
 Own checks
 ----------

@@ -89,9 +89,9 @@ Routed DEFs
      - the working build of runs/compact-02 and compact-03, the same
 
 The hashes were compared in full with the working build, whose five older DEFs are those of release 1.4.
-The records of runs/signoff-07 to signoff-09 give revision 2's hash as ending in 0cfa2d34, a slip of
+The records of runs/signoff-07 to signoff-09 gave revision 2's hash as ending in 0cfa2d34, a slip of
 copying: its first twelve digits are those above, and the working build's DEF of release 1.2, which
-those runs matched, ends in 3cfa2d34.
+those runs matched, ends in 3cfa2d34. Those records were corrected on 2026-12-22.
 
 Own checks
 ----------
