@@ -6,11 +6,12 @@
 -- between them. The software reads only, and the read data is a tag: the core
 -- reset after which the register was read, and the access that read it. Each
 -- synchronizer passes a change at the first or second edge of its clock, and
--- so does the core reset's synchronizer in reg_clk when it releases. The core
+-- so do the reset synchronizers in reg_clk when they release. The core
 -- reset's synchronizer in core_clk releases at the second edge, as built.
 -- core_clk gives at least four edges between two reg_clk edges. A run has at
 -- most two core resets and two register-port resets. Data flops are undefined
--- until first written, as after power-up.
+-- until first written. A second start state is power-up, with both resets
+-- low and every control flop high.
 --
 -- core_rst_n is held low across at least two reg_clk edges, which the
 -- specification's minimum of four reg_clk cycles gives. With a shorter pulse
@@ -19,15 +20,20 @@
 -- two equal synchronizers do not do. With both synchronizers fixed at two
 -- edges the rule holds at any pulse length.
 --
--- A register-port reset that takes a reg_clk edge inside a core reset drops
--- the request, but the core side can still perform it after its release,
--- while the request synchronizer holds it. The next access can then take
--- that answer, so the access check leaves such runs out.
+-- reg_rst_n is held low across at least one reg_clk edge, so that its
+-- synchronizer holds the reset for two edges at least. The built two-flop
+-- synchronizer does that for any pulse, a shorter one too, because it can
+-- release no earlier than the second edge after reg_rst_n rises.
+--
+-- A register-port reset inside a core reset drops the request. Close to the
+-- core reset's release the core side can still start it from the request
+-- synchronizer, and it then answers only while the request is still up.
 
 const
   RATIO: 4;
   CORE_RESETS: 2;
   CORE_RESET_LOW: 2;
+  REG_RESET_LOW: 1;
   REG_RESETS: 2;
   ACCESSES: 3;
 
@@ -51,6 +57,7 @@ var
   reg_reset: boolean;
   core_edges: 0..RATIO;
   core_reset_low: 0..CORE_RESET_LOW;
+  reg_reset_low: 0..REG_RESET_LOW;
 
   -- bridge in reg_clk
   request: boolean;
@@ -85,7 +92,9 @@ var
   answered: boolean;
   answered_before_reset: boolean;
   first_answer: tag_t;
-  abandoned: boolean;
+  power_up_request: boolean;
+  dropped_in_reset: boolean;
+  dropped_at_release: boolean;
 
 function csr_ack(): boolean;
 begin
@@ -102,6 +111,7 @@ begin
   reg_reset := false;
   core_edges := RATIO;
   core_reset_low := 0;
+  reg_reset_low := 0;
 
   request := false;
   discard := true;
@@ -132,7 +142,57 @@ begin
   answered := false;
   answered_before_reset := false;
   undefine first_answer;
-  abandoned := false;
+  power_up_request := false;
+  dropped_in_reset := false;
+  dropped_at_release := false;
+end;
+
+startstate "power-up"
+begin
+  core_rst_n := false;
+  core_reset_first := true;
+  core_reset := true;
+  reg_rst_n := false;
+  reg_reset_first := true;
+  reg_reset := true;
+  core_edges := RATIO;
+  core_reset_low := 0;
+  reg_reset_low := 0;
+
+  request := true;
+  discard := false;
+  ack_q := true;
+  request_access := 0;
+  undefine rdata_q;
+  core_reset_reg_first := true;
+  core_reset_reg := true;
+  acknowledge_first := true;
+  acknowledge_reg := true;
+
+  request_first := true;
+  request_core := true;
+  access_valid_q := true;
+  done_q := true;
+  acknowledge := true;
+  access_access := 0;
+  register_epoch := 0;
+  read_data.epoch := 0;
+  read_data.access := 0;
+  read_data_hold.epoch := 0;
+  read_data_hold.access := 0;
+
+  csr_req := false;
+  phase := IDLE;
+  access := 0;
+
+  epoch := 1;
+  reg_resets := 1;
+  answered := false;
+  answered_before_reset := false;
+  undefine first_answer;
+  power_up_request := true;
+  dropped_in_reset := false;
+  dropped_at_release := false;
 end;
 
 -- Assert and release the resets
@@ -178,10 +238,11 @@ begin
 end;
 
 rule "reg_rst_n rises"
-  !reg_rst_n
+  !reg_rst_n & reg_reset_low = REG_RESET_LOW
 ==>
 begin
   reg_rst_n := true;
+  reg_reset_low := 0;
 end;
 
 -- Step core_clk
@@ -193,6 +254,14 @@ ruleset fast: boolean do
     start_core: boolean;
   begin
     start_core := request_core & !acknowledge & !access_valid_q & !done_q;
+
+    -- note a dropped or power-up request that is performed
+    if !core_reset & start_core then
+      cover "request dropped at the release performed" dropped_at_release;
+      if dropped_in_reset | power_up_request then
+        error "request dropped inside a core reset, or left by power-up, performed";
+      end;
+    end;
 
     -- read the registers and hold the data
     if done_q then
@@ -213,7 +282,7 @@ ruleset fast: boolean do
       acknowledge := false;
       register_epoch := epoch;
     else
-      acknowledge := done_q | (acknowledge & request_core);
+      acknowledge := request_core & (done_q | acknowledge);
       done_q := access_valid_q;
       access_valid_q := start_core;
     end;
@@ -235,7 +304,7 @@ ruleset fast: boolean do
 end;
 
 -- Step reg_clk
-ruleset acknowledge_fast: boolean; reset_fast: boolean; move: boolean do
+ruleset acknowledge_fast: boolean; reset_fast: boolean; reg_reset_fast: boolean; move: boolean do
   rule "reg_clk edge"
     core_edges = RATIO
   ==>
@@ -255,8 +324,15 @@ ruleset acknowledge_fast: boolean; reset_fast: boolean; move: boolean do
 
     -- mark a request dropped in both resets
     cover "request dropped in both resets" reg_reset & request & core_reset_reg;
+    cover "request dropped after the core reset's release" reg_reset & request & core_reset_reg & core_rst_n;
     if reg_reset & request & core_reset_reg then
-      abandoned := true;
+      dropped_in_reset := !core_rst_n;
+      dropped_at_release := core_rst_n;
+    end;
+    if start then
+      power_up_request := false;
+      dropped_in_reset := false;
+      dropped_at_release := false;
     end;
 
     -- take the request and its answer
@@ -299,7 +375,13 @@ ruleset acknowledge_fast: boolean; reset_fast: boolean; move: boolean do
       core_reset_reg := core_reset_reg_first;
     end;
     core_reset_reg_first := core_reset;
-    reg_reset := reg_reset_first;
+    if !reg_rst_n then
+      reg_reset := true;
+    elsif reg_reset_fast then
+      reg_reset := false;
+    else
+      reg_reset := reg_reset_first;
+    end;
     reg_reset_first := !reg_rst_n;
 
     -- note the answer
@@ -338,6 +420,9 @@ ruleset acknowledge_fast: boolean; reset_fast: boolean; move: boolean do
     if !core_rst_n & core_reset_low < CORE_RESET_LOW then
       core_reset_low := core_reset_low + 1;
     end;
+    if !reg_rst_n & reg_reset_low < REG_RESET_LOW then
+      reg_reset_low := reg_reset_low + 1;
+    end;
     core_edges := 0;
   end;
 end;
@@ -347,7 +432,7 @@ invariant "read from before a core reset answered after its release"
   csr_ack() & phase != IDLE & !answered_before_reset -> rdata_q.epoch = epoch;
 
 invariant "answer carries another access's data"
-  csr_ack() & phase != IDLE & !abandoned -> rdata_q.access = access;
+  csr_ack() & phase != IDLE -> rdata_q.access = access;
 
 invariant "answer changed after csr_ack rose"
   csr_ack() & phase != IDLE -> rdata_q = first_answer;

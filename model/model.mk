@@ -65,3 +65,21 @@ model-bridge-revision2:
 	else \
 	  tail -5 $(MODEL_BRIDGE_REVISION2)/bridge.log; echo "model-bridge-revision2: the model did not catch the read answered from before the core reset"; exit 1; \
 	fi
+
+# Revision 3's register port must fail the bridge model on the answer of a request that both resets dropped
+MODEL_BRIDGE_REVISION3 := $(MODEL_BUILD)/bridge_revision3
+.PHONY: model-bridge-revision3
+model-bridge-revision3:
+	@rm -rf $(MODEL_BRIDGE_REVISION3) && mkdir -p $(MODEL_BRIDGE_REVISION3)/model
+	cp model/bridge.m $(MODEL_BRIDGE_REVISION3)/model/
+	patch -d $(MODEL_BRIDGE_REVISION3) -p1 < tests/cases/model_bridge_revision3.patch
+	rumur $(MODEL_BRIDGE_REVISION3)/model/bridge.m --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off --output $(MODEL_BRIDGE_REVISION3)/bridge.c
+	cc -O2 -mcx16 -o $(MODEL_BRIDGE_REVISION3)/bridge $(MODEL_BRIDGE_REVISION3)/bridge.c -lpthread
+	@status=0; timeout 300 $(MODEL_BRIDGE_REVISION3)/bridge > $(MODEL_BRIDGE_REVISION3)/bridge.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model-bridge-revision3: the model ran out of time"; exit 1; fi; \
+	if grep -q "answer carries another access's data" $(MODEL_BRIDGE_REVISION3)/bridge.log; then \
+	  echo "model-bridge-revision3: the model failed on the dropped request's answer, as it must"; \
+	  grep "^Rule\|failed" $(MODEL_BRIDGE_REVISION3)/bridge.log; \
+	else \
+	  tail -5 $(MODEL_BRIDGE_REVISION3)/bridge.log; echo "model-bridge-revision3: the model did not catch the dropped request's answer"; exit 1; \
+	fi
