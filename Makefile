@@ -462,6 +462,8 @@ include eco/eco.mk
 include eco/layout.mk
 include eco/rev3.mk
 include eco/rev3_layout.mk
+include eco/rev4.mk
+include eco/rev4_layout.mk
 include tools/eco.mk
 
 # Whole sign-off, then the project's own checks
@@ -479,18 +481,20 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 # than beside it, so that no more than two layouts are signed off at once in the machine's memory.
 GRADE_SIGNOFF_LOG := $(BUILD)/grade_signoff.log
 COMPACT_SIGNOFF_LOG := $(BUILD)/compact_signoff.log
+REV4_SIGNOFF_LOG := $(BUILD)/compact_rev4_signoff.log
 REV3_SIGNOFF_LOG := $(BUILD)/rev3_signoff.log
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
 REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
 ifeq ($(GRADE),800)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
-	$(MAKE) --no-print-directory eco-source rev3-source
+	$(MAKE) --no-print-directory eco-source rev3-source rev4-source
 	status=0; \
 	{ $(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; grade_status=$$?; \
 	  $(MAKE) --no-print-directory compact-signoff > $(COMPACT_SIGNOFF_LOG) 2>&1 || grade_status=1; \
+	  $(MAKE) --no-print-directory compact-rev4-signoff > $(REV4_SIGNOFF_LOG) 2>&1 || grade_status=1; \
 	  exit $$grade_status; } & grade=$$!; \
-	echo "signoff: the 900 MHz grade and then the compact layout build and sign off beside release 1.1, logs $(GRADE_SIGNOFF_LOG) and $(COMPACT_SIGNOFF_LOG)"; \
+	echo "signoff: the 900 MHz grade, the compact layout and its revision 4 build and sign off beside release 1.1, logs $(GRADE_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG) and $(REV4_SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
@@ -517,7 +521,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	wait $$rev3 || status=1; \
 	cat $(REV3_SIGNOFF_LOG); \
 	wait $$grade || status=1; \
-	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
+	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(REV4_SIGNOFF_LOG); \
 	exit $$status
 endif
 
@@ -538,14 +542,19 @@ eco-function-checks: eco-source
 rev3-function-checks: rev3-source
 	signoff run signoff/$(DESIGN_NAME)_rev3.toml --only lock,design,bench --out $(BUILD)/function_rev3 -j $(NUM_CORES)
 
+# Lock, design and bench checks of revision 4, with the compact layout's design file
+rev4-function-checks: rev4-source
+	$(MAKE) --no-print-directory compact-rev4-design
+	signoff run signoff/$(DESIGN_NAME)_compact_rev4.toml --only lock,design,bench --out $(BUILD)/function_rev4 -j $(NUM_CORES)
+
 # Continuous integration
 # Each step runs in order and a failed step does not stop the later ones, so that one run shows every
 # failure. The last line counts the steps that passed and failed.
-CI_STEPS := function-checks eco-function-checks rev3-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
+CI_STEPS := function-checks eco-function-checks rev3-function-checks rev4-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
   spares-placed spares-case spares-near-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case \
   ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan \
   compact-place compact-early compact-check-floorplan
-.PHONY: ci function-checks eco-function-checks rev3-function-checks
+.PHONY: ci function-checks eco-function-checks rev3-function-checks rev4-function-checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -571,7 +571,13 @@ Register port revisions
 Release 1.4 carries revision 3 on both product layouts, made from each revision 2 layout by a change of M1
 to M5 and their vias alone (plan, Revision 3). Its outline, pins, LEF abstract and base layers are those of
 the layout it is made from, and its views are built by ``make rev3-checks`` under build/rev3/views (800 MHz)
-and ``make grade-rev3-checks`` under build/g900/rev3/views (900 MHz). ``ID`` reads 0x524F4203.
+and ``make grade-rev3-checks`` under build/g900/rev3/views (900 MHz). ``ID`` reads 0x524F4203. Release 1.5's
+compact layout carries revision 3 as well.
+
+Release 1.6 carries revision 4 on the compact layout, made from release 1.5's compact layout by a change of
+M1 to M3 and their vias alone, with some M4 wire removed (plan, Revision 4). Its outline, pins, LEF abstract
+and base layers are release 1.5's, and ``make compact-rev4-checks`` builds its views under
+build/compact/rev4/views and compares their abstract with release 1.5's. ``ID`` reads 0x524F4204.
 
 .. list-table:: Product layouts and their register port
    :header-rows: 1
@@ -588,16 +594,21 @@ and ``make grade-rev3-checks`` under build/g900/rev3/views (900 MHz). ``ID`` rea
      - 2
      - 0x524F4202
      - known fault
-   * - release 1.4, at 800 MHz (from release 1.2) and at 900 MHz (from the grade)
+   * - release 1.4, at 800 MHz (from release 1.2) and at 900 MHz (from the grade); release 1.5, compact
      - 3
      - 0x524F4203
-     - mended
+     - core reset alone mended; register-port reset inside it a known fault
+   * - release 1.6, compact (from release 1.5)
+     - 4
+     - 0x524F4204
+     - mended under both resets
 
 On revisions 1 and 2 your software must read a register again after the clearing that follows a core reset
 wherever its reset value matters, and repeat a write that was in flight when the core reset came, because
 an access whose answer had reached the register port can end with its result from before the reset
-(interface specification, Core reset). Read ``ID`` to tell the revisions apart. On every revision keep
-``reg_rst_n`` high across the release of ``core_rst_n`` while an access is in flight, and hold
+(interface specification, Core reset). Read ``ID`` to tell the revisions apart. On revisions 1 to 3 keep
+``reg_rst_n`` high inside a core reset while an access is in flight, or hold it low for at least one
+``reg_clk`` cycle (interface specification, Both resets). Revision 4 needs neither. On every revision hold
 ``core_rst_n`` low for at least four ``reg_clk`` cycles.
 
 Hand-off views

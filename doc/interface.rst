@@ -292,9 +292,11 @@ Registers
 
 The register map has two revisions. Revision 1, below, is carried by the layouts of releases 1.0 and 1.1.
 Revision 2 is carried by the layout of release 1.2, which is made from release 1.1 by a metal-only change.
-Its differences are given after the concurrent events. ``ID`` tells the two apart. Revision 3, carried by
-the layouts of release 1.4, keeps revision 2's map, reads ``ID`` as 0x524F4203 and mends the register port
-under a core reset (Core reset).
+Its differences are given after the concurrent events. ``ID`` tells the two apart. Revisions 3 and 4 keep
+revision 2's map. Revision 3, carried by the layouts of release 1.4 and the compact layout of release 1.5,
+reads ``ID`` as 0x524F4203 and mends the register port under a core reset (Core reset). Revision 4, carried
+by the compact layout of release 1.6, reads ``ID`` as 0x524F4204 and mends it under both resets (Both
+resets).
 
 .. list-table::
    :header-rows: 1
@@ -566,12 +568,6 @@ engine as well and gives the same outcome, but ``csr_ack`` can then rise one ``r
 than the table gives. With ``core_clk`` at four or more times the ``reg_clk`` frequency the counts hold
 as given. ``ID`` reads 0x524F4203 in revision 3, and the register map is that of revision 2.
 
-In every revision, a register-port reset inside a core reset drops an access that the port has taken and
-not acknowledged, so that a request left by power-up is never performed. Where the core reset is released
-while that request is still in its synchronizer, within about two ``reg_clk`` cycles of the register-port
-reset's edge, the ``core_clk`` side still performs it, and its answer can then end your next access with the
-dropped access's data. This was found by the handshake model (runs/rev3-tests) and was not simulated. Do
-not hold ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -607,6 +603,63 @@ So a short reset early in an access makes the new access wait for edge 7, and a 
 the release alone. These counts hold with ``core_clk`` at four times the ``reg_clk`` frequency, as
 specified. A faster ``core_clk`` can take one edge off the round trip, so that the old access leaves at edge
 6 and ``csr_ack`` rises at the third edge.
+
+Both resets
+~~~~~~~~~~~
+
+An access in flight is one that the port has taken and for which ``csr_ack`` has not risen. Where
+``reg_rst_n`` and ``core_rst_n`` are both low around such an access, the port drops it, so that a request left
+by power-up is never performed. Edges below are rising edges of ``reg_clk`` unless ``core_clk`` is named.
+
+The port sees ``core_rst_n`` low at every edge after its fall up to and including the second edge after it
+rises, and ``reg_rst_n`` likewise. It drops the access at the first edge at which it sees both resets. A
+dropped access never raises ``csr_ack``, and after the release of ``reg_rst_n`` a ``csr_req`` that is high is
+a new access, as after a register-port reset alone. Where the port sees the two resets at no common edge,
+each acts as its own section gives. So does a core reset that falls inside a register-port reset after the
+old access has left the crossing.
+
+.. list-table:: Revision 4
+   :header-rows: 1
+
+   * - The edge that drops the access
+     - The dropped access after ``core_rst_n`` rises
+   * - comes before ``core_rst_n`` rises
+     - is not performed. It may have been performed before ``core_rst_n`` fell, and the core reset clears
+       what a write did.
+   * - is the first or second edge after ``core_rst_n`` rises, and comes after the first ``core_clk``
+       edge after the rise
+     - is performed once on the reset values, as the ``core_clk`` side takes it from the crossing. A write
+       takes effect, and a read's data is discarded.
+   * - is the first edge after ``core_rst_n`` rises, and comes before the first ``core_clk`` edge after
+       the rise
+     - is not performed
+
+The port takes the next access at the first edge at which ``csr_req`` is high that is no earlier than the
+third edge after ``reg_rst_n`` rises, and no earlier than the third edge after the ``core_clk`` side's answer
+to the old access falls, where that answer was up. The answer is up from the fifth ``core_clk`` edge after
+the later of the old access's take and the rise of ``core_rst_n``, where the request is still up at the third
+of those edges. It falls at the first ``core_clk`` edge after ``core_rst_n`` falls, or at the third
+``core_clk`` edge after the edge that drops the request, whichever comes first. With a register-port reset
+inside a core reset this moves the take where ``reg_rst_n`` was low at no edge of ``reg_clk`` and the drop
+comes after the fifth ``core_clk`` edge after ``core_rst_n`` rises: from the third to the fourth edge after
+``reg_rst_n`` rises.
+
+``csr_ack`` for the next access rises at the third edge after the fifth ``core_clk`` edge after the later of
+the edge that took it and the rise of ``core_rst_n``. This is the Core reset table's second row where the
+port takes the access in the core reset, and the usual round trip otherwise, four edges after the take at
+four ``core_clk`` cycles a ``reg_clk`` cycle. The access ends with its own answer. ``reg_rst_n`` has no
+minimum low time, and ``core_rst_n`` keeps its minimum of four ``reg_clk`` cycles. The rules for a core
+reset alone and for a register-port reset alone are those of revision 3, unchanged. ``ID`` reads
+0x524F4204 in revision 4, and the register map is that of revision 2.
+
+Revisions 1 to 3 carry a fault here. Where the edge that drops the access comes after the first
+``core_clk`` edge after ``core_rst_n`` rises, their ``core_clk`` side performs it and still answers after the
+request has dropped. That answer can end your next access with the dropped access's data. The handshake
+model finds this only where ``reg_rst_n`` is low at no edge of ``reg_clk``, and such a pulse can end before
+``core_rst_n`` rises (runs/rev4-tests). On the layouts of releases 1.0 to 1.5, which carry revisions 1 to 3,
+keep ``reg_rst_n`` high inside a core reset while an access is in flight, or hold it low for at least one
+``reg_clk`` cycle. The rule given up to release 1.5, not to hold ``reg_rst_n`` low across the release of
+``core_rst_n``, does not cover such a short pulse.
 
 Scan
 ----

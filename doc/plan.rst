@@ -1548,6 +1548,104 @@ less wire delay stands on their short paths, which is the likely cause. The port
 The workload power is the same, since the macros' 102 mW dominate and the cells and their threshold
 voltages are nearly the same.
 
+Revision 4
+----------
+
+Revision 4 mends the last known fault of the register port, which revisions 1 to 3 carry: a register-port
+reset inside a core reset, close to the core reset's release, can let the answer of the access that it drops
+end the next access (doc/interface.rst, Both resets). It is made by a change of the metal layers alone on
+release 1.5's compact layout. ``eco/rev4.patch`` holds the RTL and reset-check bench changes and
+``eco/rev4_tb.patch`` the bench's, and ``make rev4-source`` applies them to a copy of revision 3's sources
+under build/rev4/src. ``make compact-rev4-TARGET`` runs the targets of ``eco/rev4.mk``, which start from the
+compact layout's routed DEF in build/compact/rev4.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Both resets together drop the request in ``reg_clk``, so that a request left by power-up is never performed.
+The ``core_clk`` side leaves its own reset two ``core_clk`` edges after ``core_rst_n`` rises, but the port
+sees that release only at the second ``reg_clk`` edge after it. A register-port reset that the port sees in
+that window drops a request that the ``core_clk`` side has already taken from its synchronizer, or still
+takes in the next two ``core_clk`` edges. The ``core_clk`` side then performed the access and raised
+``acknowledge`` at ``done_q`` whether or not the request was still up
+(``acknowledge <= done_q | (acknowledge & request_core)``). Where the port took the next access at the edge
+before that answer reached its synchronizer, the answer ended it with the dropped access's data.
+
+In revision 4 the ``core_clk`` side answers only while the request is up
+(``acknowledge <= request_core & (done_q | acknowledge)``). An access whose request stays up is answered at
+the same edge as before, so the rules of each reset alone are unchanged. ``ID`` reads 0x524F4204. Nothing in
+``reg_clk`` changes: the request is still dropped at the first ``reg_clk`` edge with both resets, which is
+what keeps ``request`` known after power-up in the four-state reset check. Keeping the request through the
+register-port reset instead, tried for revision 3, left it unknown there (runs/rev3-tests).
+
+Synchronizer argument
+~~~~~~~~~~~~~~~~~~~~~
+
+Let *D* be the ``reg_clk`` edge that drops the request. ``request_core`` falls at the first or second
+``core_clk`` edge after *D*, and with the fix an answer falls at the next edge, the third after *D* at the
+latest, and never rises again for this request. Since ``core_clk`` gives at least four edges in a ``reg_clk``
+cycle, no answer of the dropped access is up at *D* + 1 or later. The port takes no access while it sees the
+register-port reset, which its two-flop synchronizer holds for at least the edge after *D*, so the earliest
+take is *D* + 2. That take reads the acknowledge synchronizer's value from *D* if the synchronizer takes two
+edges, or from *D* + 1 if it takes one: an answer up at *D* blocks the take, and none can arrive later. The
+new request then reaches ``core_clk`` after at least one ``reg_clk`` cycle of ``request_core`` low, which
+clears ``acknowledge`` and lets ``done_q`` of the dropped access pass unanswered, so the new access is
+performed and answered on its own. A drop before ``core_rst_n`` rises is flushed from the request
+synchronizer before the ``core_clk`` side leaves its reset, because ``core_rst_n`` is low for four ``reg_clk``
+cycles, so such an access is never performed after the release. None of this depends on how far apart the
+two releases are, and it needs no minimum low time of ``reg_rst_n``.
+
+The handshake model (Protocol model) lets every synchronizer in ``reg_clk`` release or pass a change at its
+first or second edge. There a register-port reset that spans no ``reg_clk`` edge could be seen at one edge
+only and let the port take an access at *D* + 1, before an answer up at *D* has left the synchronizer. The
+model therefore holds ``reg_rst_n`` low across one ``reg_clk`` edge, which gives the same two edges of reset
+as the built synchronizer does for any pulse. A variant with the built synchronizer's two-edge release and
+no minimum low time passed as well (runs/rev4-tests).
+
+Cones and spares
+~~~~~~~~~~~~~~~~
+
+``make compact-rev4-synth`` resynthesizes the patched RTL with the compact layout's settings, and
+``eco/find_patch.py`` compares it with the routed compact layout by register name, as for revisions 2 and 3.
+Four registers change. ``acknowledge`` takes its old function with ``done_q & ~request_core`` removed, exact
+over 4 leaves, and ``read_data`` bits 0 to 2 take an exclusive OR with the decode of ``ID``'s address and the
+read strobe (0x524F4203 to 0x524F4204), exact over 19 or 20 leaves. The patch reads seven layout nets and
+maps onto six spare gates, each taken from the nearest free spare of its kind in the clusters next to
+``u_csr``. No register is added, since the fix changes no state, and no flip-flop spare is used.
+
+.. list-table:: Spares taken by revision 4 (build/compact/rev4/spares_used.rpt)
+   :header-rows: 1
+
+   * - Cluster
+     - Spares taken
+     - Registers fed
+   * - 24
+     - 1 ``NAND2x1``, 2 ``XNOR2x1``
+     - ``read_data`` bits 0 to 2 (the shared decode), bits 1 and 2
+   * - 25
+     - 1 ``INVx2``, 1 ``NOR2x1``, 1 ``XNOR2x1``
+     - ``acknowledge``, ``read_data`` bit 0
+
+After the change the three clusters nearest ``u_csr`` (18, 24 and 25) keep every spare kind but the
+exclusive NOR in cluster 24. Cluster 18 is untouched, cluster 24 keeps five ``NAND2x1`` and no ``XNOR2x1``,
+and cluster 25 keeps three ``INVx2``, five ``NOR2x1`` and one ``XNOR2x1``. All 12 flip-flops of the three
+clusters are free. Every new path has slack to spare at both corners (``make compact-rev4-new-paths``), so
+no spare buffer or inverter pair is needed for hold.
+
+Layers
+~~~~~~
+
+The touched nets route clean with M3 as the top layer (``REV4_ROUTE_LAYERS``, tried from M2, where the
+router found no route for them). The patch reads two nets of the ``ID`` decode that carry M4 wire, and the router
+routes a touched net anew, so the change alters M1 to M3 and V1 to V3, and removes 12.8 um of M4 and 16 V3
+vias. Reading only nets up to M3 found no patch, because a leaf of the decode has M4 wire. M5 to M9 and V4
+to V9 are those of release 1.5: M6 and M7 carry the clock trunks and the reserved M7 tracks, M8 and M9 the
+supplies.
+
+A change rewires at most one net for each gate it takes, the layout nets that it reads, the old inputs of
+the registers it changes and four tie nets for each cluster it uses: 6 + 7 + 4 + 4 x 2 = 25 nets, the
+ceiling of ``signoff/alkaid_rob_compact_rev4.toml``. The change touched 18 (runs/rev4-01).
+
 Power grid
 ----------
 
