@@ -45,3 +45,23 @@ rev3-equivalence-run: SYNTH_DIR = $(REV3_DIR)/synth
 rev3-equivalence-run: EQUIVALENCE_DIR = $(realpath $(BUILD))/rev3/equivalence/proof
 rev3-equivalence-run:
 	$(run_equivalence)
+
+# Map revision 4's patch onto the spare gates alone
+$(REV4_PATCH)/mapped.v: $(REV4_PATCH)/spares.lib
+	gatesyn --top eco_patch --lib $< --goal area -o $@ $(REV4_PATCH)/patch.v > $(REV4_PATCH)/map.log 2>&1 \
+	  || { tail -20 $(REV4_PATCH)/map.log; exit 1; }
+	grep -h "FLOW-040" $(REV4_PATCH)/map.log
+
+# Prove the revision 4 layout's netlist equal to revision 4's RTL
+.PHONY: rev4-equivalence rev4-equivalence-run
+rev4-equivalence: $(REV4_NETLIST)
+	@mkdir -p $(REV4_DIR)/equivalence
+	cp $(REV4_NETLIST) $(REV4_DIR)/equivalence/named.v
+	$(MAKE) --no-print-directory rev4-equivalence-run
+
+rev4-equivalence-run: RTL_FILES = $(REV4_RTL_FILES)
+rev4-equivalence-run: PLACED_NETLIST = $(REV4_DIR)/equivalence/named.v
+rev4-equivalence-run: SYNTH_DIR = $(REV4_DIR)/synth
+rev4-equivalence-run: EQUIVALENCE_DIR = $(realpath $(BUILD))/rev4/equivalence/proof
+rev4-equivalence-run:
+	$(run_equivalence)
