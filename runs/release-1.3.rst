@@ -25,7 +25,7 @@ exited 1. At a release nothing may be open, so the four checks that tb/pending k
 
 Coverage and mutants fail because run ``test=errors`` does not pass unmutated at the grade's period. Every
 other check passed, and the record's figures matched the rows that runs/grade-03 wrote. The grade is
-therefore released from this routed layout without being signed off, as the README says. The cause is in
+therefore released from this routed layout without being signed off (doc/releases.rst, Release 1.3). The cause is in
 the locked bench and not in the design: its concurrency sweeps compare offsets counted from ``reg_clk``
 falling edges, which at 4.5 ``core_clk`` cycles a ``reg_clk`` cycle fall at two phases of ``core_clk``, and
 the same RTL passes the run at 1.25 ns and at 1.0 ns.

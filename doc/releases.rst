@@ -1,0 +1,406 @@
+Alkaid-ROB releases
+===================
+
+Alkaid-ROB has seven releases. A release is named by its commit, and the repository carries no tags.
+Releases 1.1 to 1.4 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-10).
+The figures of each product layout against its targets stand in the README's results table (README.rst,
+Results).
+
+=======  =======  =======================================================  =====================================
+Release  Commit   Layouts                                                  Sign-off
+=======  =======  =======================================================  =====================================
+1.5      8afc9d5  compact layout, revision 3 at 800 MHz                    SIGNOFF PASS
+1.4      04ca64c  revision 3 on release 1.2's layout and on the grade's    SIGNOFF PASS on both
+1.3.1    03040ad  900 MHz grade of revision 2, release 1.3's layout        SIGNOFF PASS
+1.3      201eda1  900 MHz grade of revision 2                              not signed off (SIGNOFF OPEN)
+1.2      db0823a  register map revision 2 on release 1.1's layout          SIGNOFF PASS
+1.1      1bff69a  register map revision 1, with spare cells                SIGNOFF PASS
+1.0      6160743  register map revision 1                                  SIGNOFF PASS
+=======  =======  =======================================================  =====================================
+
+Release 1.5
+-----------
+
+:Commit: 8afc9d5
+:Runs: runs/ci-01, runs/compact-01, runs/compact-02, runs/compact-03, runs/signoff-10, runs/release-1.5,
+       runs/ci-02
+
+Release 1.5 adds the compact layout: revision 3 at 800 MHz, unchanged in function, laid out anew in a
+191.16 x 143.37 um core (27,406.6 um²) and a die of 195.48 x 147.69 um (28,870.4 um², within the 29,000 um²
+of its limits), with release 1.1's ports on the same edges and in the same order at new positions
+(doc/plan.rst, Compact outline). It signs off. ``signoff run signoff/alkaid_rob_compact.toml`` gave SIGNOFF
+PASS with 29 checks passed, setup +160.2 ps at SS and hold +10.6 ps at FF, a drop of 1.69% (estimate) and
+every own check passed (runs/compact-03).
+
+``make signoff NUM_CORES=8`` from a clean clone of 8afc9d5, with an empty ``HOME``, built the six layouts in
+1 hour 30 minutes and gave SIGNOFF PASS on each (29 passed on release 1.1, 30 on each of the others). Every
+own check passed, the compact layout's DEF came out byte for byte that of the working build, and the five
+older routed DEFs byte for byte those of release 1.4 (runs/signoff-10). ``signoff run ... --release`` gave
+SIGNOFF PASS (30 passed) on the compact layout at commit 173c409, whose sources equal those of 8afc9d5
+(runs/release-1.5). Commits after 8afc9d5 change only documents and records.
+
+Changes
+~~~~~~~
+
+- The compact layout: revision 3 at 800 MHz in a die of 195.48 x 147.69 um (28,870.4 um², 17.2% less than
+  34,875 um²), with release 1.1's ports on the same edges and in the same order, signed off with setup
+  +160.2 ps at SS, hold +10.6 ps at FF and a drop of 1.69% (runs/compact-01 to compact-03). Its plan is
+  derived from measured figures and was reviewed (doc/plan.rst, Compact outline; doc/design_review.rst).
+- Every flip-flop of the compact layout but the synchronizers' is on one of the eight chains, and its three
+  spare clusters nearest the register block hold twice the gates that revision 3 used up there.
+- The flow reads the pin spans on the shorter edges from its settings, the floorplan check an outline's own
+  utilization target, and ``make compact-check-abstract-order`` holds an abstract to release 1.1's pin edges
+  and order. The GDS read-back's broken case no longer assumes release 1.1's die.
+- Revision 3's bench patch is a plain prerequisite of its source copy, so a missing patch stops ``make``.
+- The CI script stops at once when the disk that holds the checkout has less than 4 GB free (runs/ci-01).
+- Releases 1.1 to 1.4 keep their files and rebuild byte for byte (runs/signoff-10).
+
+Targets
+~~~~~~~
+
+The compact layout is built by the flow's targets with ``compact-`` in front: ``make compact-final``,
+``make compact-views``, ``make compact-spares``, ``make compact-signoff`` and the rest run the target with
+``GRADE=compact``, on the revision 3 sources that ``make rev3-source`` writes, with the 800 MHz constraints,
+``flow/config_compact.mk`` and ``signoff/alkaid_rob_compact.toml``, in build/compact. ``make
+compact-check-abstract-order`` compares its abstract's pins, edges, layers and order with release 1.1's, and
+``make compact-check-abstract-order-case`` shows it failing on two swapped pins. ``make
+compact-final-equivalence`` proves its routed netlist against revision 3's RTL, and ``make
+compact-routed-picture`` draws the README's picture. ``make signoff`` builds and signs it off after the
+grade.
+
+Open items
+~~~~~~~~~~
+
+The items below stand for release 1.5. The first three concern the compact layout alone, and each of the
+others concerns the layouts that it names, or every layout.
+
+- The specification starts the block at 50% utilization, which needs a core of 35,034 um² at today's cells
+  and macros. The compact layout's locked die limit of 29,000 um² allows a 4:3 core of 27,407 um² with
+  release 1.1's margin, which they fill to 64% after placement. The compact outline is held to its own target
+  of 65% +-5% instead (doc/plan.rst, Compact outline; doc/design_review.rst, C2). No locked limit misstates
+  the requirements, but this one departs from the specification's starting utilization by design.
+- The compact layout keeps release 1.1's die margin of 8 rows. A margin of 4 rows would give 2.3% more core
+  in the same die limit, and is untried.
+- The compact layout takes 398 more hold buffers than release 1.4's at 800 MHz, most of them on paths
+  between registers that the denser placement brings closer. The cause is inferred from the classes of
+  ``make hold-report`` and was not analysed path by path.
+- A register-port reset inside a core reset drops an access in flight, which the ``core_clk`` side can still
+  perform if the core reset is released within about two ``reg_clk`` cycles. Its answer can then end the
+  next access with the dropped access's data. The handshake model found it in every revision, revision 3
+  included, and no simulation shows it. Keeping the request instead left it unknown after power-up in the
+  four-state reset check, so the interface tells you to keep ``reg_rst_n`` high across the release of
+  ``core_rst_n`` with an access in flight, and ``make model`` skips those runs in its access check
+  (doc/design_review.rst, second review, case 5).
+- The interface now asks for ``core_rst_n`` low for at least four ``reg_clk`` cycles. With a shorter pulse
+  the model still passes where the two synchronizers resolve alike, but fails where they may resolve in
+  opposite directions with a register-port reset in the same run, and ``csr_ack`` can rise one edge
+  earlier than the table gives.
+- Sign-off's bench allows 12 runs, so revision 3's core reset sweeps run inside ``test=core_reset`` and not
+  as a run of their own. ``make core-reset-sweep`` runs them alone. The sweeps run at three clock ratios and
+  a few phases, in simulation without metastability. The model covers the resolution of the synchronizers
+  but not writes, data skew or the edge counts.
+- The register-port reset rule is judged edge by edge at four ``core_clk`` cycles a ``reg_clk`` cycle, and
+  only as a bound with a faster ``core_clk``, where its edges move with the phase. ``make errors-ratios``,
+  ``make phase-scan``, ``make rev3-phase-scan`` and ``make core-reset-sweep`` run in the four-state
+  simulator alone and are not in CI. Sign-off runs the sweeps in Verilator inside ``test=core_reset``.
+- Sign-off still counts two mutants as survivors on revision 2, the grade and both revision 3 layouts (48
+  of 50 caught in runs/signoff-09, 28 of 30 in runs/signoff-10), the same two on the compact layout (28 of
+  30 in runs/compact-03), and one on release 1.1, where it set the lane mutant aside by its rule (49 caught
+  of 51 drawn in runs/signoff-09, 29 of 30 in runs/signoff-10). Both change no output. The counter-gate
+  mutant is proved equivalent by the equivalence checker, and the lane mutant by Yosys and ABC, because the
+  equivalence checker gave no answer for it (runs/mutants-01). ``make eco-mutant-proofs`` and ``make
+  rev3-mutant-proofs`` repeat both proofs on the patched RTL of revisions 2 and 3.
+- The rule report accepts a clock trunk's shape below M6 within 0.5 um of a pin of its own cells, the reach
+  of a via stack past an M6 strap pair. The yield report also counts the trunk nets with a shape below M6
+  more than one M6 pitch (0.064 um) from their pins: 129 on releases 1.1 and 1.2, 99 on the grade, the
+  same on each revision 3 layout, and 116 on the compact layout. The count of 69 on release 1.0 came from a
+  method that the repository did not keep.
+- The static drop rests on the SRAMs' Liberty power plus the specification's per-macro figures, so it is on
+  the safe side of the specification's method. Both are estimates on typical-only views.
+- The timing models carry the block's derates on every arc, so the chip sets its own derate on the block to
+  1.0 (doc/integration.rst). For releases 1.1 and 1.2, with a ``BUFx4`` driving ``scan_in``, the model's
+  hold reads up to 14.3 ps optimistic against flat timing, and the guide asks for 15 ps of hold margin
+  there. The grade buffers each ``scan_in`` pin, and its model's hold there reads 0.16 to 0.37 ps
+  pessimistic. Copies may be placed in N or FS only.
+- No timed gate-level simulation was run. No pattern generation tool has read a scan description.
+
+Release 1.4
+-----------
+
+:Commit: 04ca64c
+:Runs: runs/rev3-tests, runs/rev3-01, runs/signoff-09, runs/release-1.4
+
+Release 1.4 carries revision 3 of the register port on both product layouts: release 1.2's at 800 MHz and
+the 900 MHz grade's, each changed on M1 to M5 and their vias alone, with no cell added, removed, moved or
+resized (doc/plan.rst, Revision 3). Revision 3 mends the fault that every earlier release has: a core reset
+asserted while the answer of a register access was already in the ``reg_clk`` synchronizer ended the
+access with its result from before the reset. The access now ends only outside the core reset, and is
+performed again after the release, as the interface's Core reset section gives, with its boundary and
+``csr_ack`` edges in a table there. ``ID`` reads 0x524F4203.
+
+Revision 3 took 12 gates from three spare clusters on release 1.2's layout and 15 from two on the grade's,
+routed 32 and 34 nets anew on M2 and M3, and changed M1 to M5 and V1 to V4 (M4, M5, V3 and V4 only by
+removal of old wire). V5 to M9 are those of the base layouts (runs/rev3-01).
+
+``make signoff NUM_CORES=8`` from a clean clone of commit 04ca64c, with an empty ``HOME``, built the five
+layouts in 1 hour 27 minutes and gave SIGNOFF PASS on release 1.1 (29 passed), revision 2 (30 passed), the
+grade (30 passed), revision 3 at 800 MHz (30 passed) and revision 3 at 900 MHz (30 passed). Every own check
+passed on each, and the three older routed DEFs came out byte for byte those of release 1.3.1
+(runs/signoff-09). ``signoff run ... --release`` gave SIGNOFF PASS (30 passed) on both revision 3
+configurations at commit 07215a7, whose sources equal those of 04ca64c (runs/release-1.4). The figures of
+revision 3 in the results table come from the record runs of runs/rev3-01, which signoff-09 repeated on the
+same layouts.
+
+Changes
+~~~~~~~
+
+- Revision 3 of the register port, on release 1.2's layout and on the 900 MHz grade's, each by a change of
+  M1 to M5 and V1 to V4 alone from the spare gates (12 and 15), with 32 and 34 nets routed anew and V5 to M9
+  as released (runs/rev3-01).
+- A register access whose answer is in the ``reg_clk`` synchronizer when a core reset comes is performed
+  again after the release instead of ending with its result from before the reset. The interface gives the
+  outcome and the ``csr_ack`` edge of every case in a table, and asks for ``core_rst_n`` low for four
+  ``reg_clk`` cycles. ``ID`` reads 0x524F4203.
+- Revision 3's bench moves the core reset over a read and a write one ``core_clk`` cycle at a time, inside
+  ``test=core_reset``. Revision 2 fails it and revision 3 passes it at three clock ratios and two phases
+  each (``make core-reset-sweep``), and the phase scan passes on revision 3 at all thirteen phases. A Murphi
+  model of the crossing fails revision 2 and passes revision 3 with either synchronizer one edge late
+  (runs/rev3-tests).
+- The patch search reads no input port, and the new-path report takes the worst over both clocks.
+
+Targets
+~~~~~~~
+
+Revision 3 has targets of its own, in ``eco/rev3.mk``, for both layouts. ``make rev3-TARGET`` works on
+release 1.2's layout in build/rev3, and ``make grade-rev3-TARGET`` on the grade's in build/g900/rev3.
+``eco/rev3.patch`` and ``eco/rev3_tb.patch`` apply to a copy of revision 2's sources under build/rev3/src.
+
+- ``make rev3-source``, ``make rev3-synth``, ``make rev3-patch``, ``make rev3-edits``, ``make
+  rev3-edits-check``: the patched copy, its synthesis with the layout's settings, the patch, the spares
+  taken (``spares_used.rpt``) and the comparison of the edited netlist with the new one.
+- ``make rev3-layout``, ``make rev3-database``: the edits on the base layout's routed DEF, the touched nets
+  routed with every other wire held, the wire comparison, rule check, GDS and extraction, about two minutes.
+- ``make rev3-checks``, ``make rev3-equivalence``, ``make rev3-new-paths`` (with ``rev3-new-paths-case``),
+  ``make rev3-mutant-proofs``: the project's own checks, the proof against revision 3's RTL, the timing of
+  the changed registers and the mutant proofs. ``make rev3-picture`` draws the layout with the change.
+- ``make rev3-signoff``: sign-off (``signoff/alkaid_rob_rev3.toml`` or ``signoff/alkaid_rob_900_rev3.toml``)
+  and the checks above. ``make signoff`` runs it for both layouts, beside revision 2 and beside the grade.
+- ``make core-reset-sweep``: revision 3's core reset sweeps on revision 2's RTL, which must fail, and on
+  revision 3's at 1.25, 1.111 and 1.0 ns with two ``reg_clk`` phases each. ``make rev3-phase-scan``: the
+  phase scan on revision 3. ``make rev3-function-checks`` (in CI): sign-off's lock, design and bench checks
+  of revision 3's copy. Each runs in seconds but the last (runs/rev3-tests).
+
+Open items
+~~~~~~~~~~
+
+The open items of release 1.5 that concern revision 3, the mutants, the rule report, the drop, the timing
+models and simulation apply to release 1.4 as well. These belong to its layouts alone:
+
+- On release 1.2's layout revision 3 left clusters 24 and 25, next to the register block, with no
+  ``NAND2x1``, ``NOR2x1``, ``OAI21x1`` or exclusive OR gate, and cluster 25 without inverters or
+  flip-flops, and ``spare_24_ao21x1_1`` cannot be reached beside revision 2's wiring. A further change
+  there reaches to cluster 18 and beyond (doc/plan.rst, Revision 3).
+- Revision 3's change removes old M4 and M5 wire (19.4 and 12.7 um on release 1.2's layout, 52.7 and 21.7
+  um on the grade's) and V3 and V4 vias, because the router routes a touched net anew and the core reset's
+  net in ``reg_clk`` carries M5 wire. Keeping those upper shapes is not built, so M5 and V4 are not held by
+  the revision 3 sign-off configurations. M6 to M9 are held.
+
+Release 1.3.1
+-------------
+
+:Commit: 03040ad
+:Runs: runs/bench-01, runs/signoff-08, runs/release-1.3.1
+
+The 900 MHz speed grade is signed off, on the layout of release 1.3 byte for byte (runs/signoff-08,
+runs/release-1.3.1). ``make signoff`` built and signed off release 1.1, the revision 2 layout and the grade
+in 1 hour 55 minutes on 8 cores (runs/signoff-08). Releases 1.1 (commit 1bff69a, revision 1), 1.2 (commit
+db0823a, revision 2) and 1.3.1 (commit 03040ad, the 900 MHz grade of revision 2) are signed off, keep their
+files and their fault, and ``make`` still builds all three byte for byte.
+
+Changes
+~~~~~~~
+
+- Run ``test=errors`` counts each concurrency sweep's offset from the ``core_clk`` edge that first samples
+  the register write, so that the counter write, ``STATUS`` clear and ``FIRST_ERROR`` clear compare at any
+  clock ratio and phase. They cross at 37, 36 and 36 at 1.25, 1.111 and 1.0 ns and at three ``reg_clk``
+  phases, and a counter write that keeps its increment fails at all three ratios (``make errors-ratios``,
+  runs/bench-01). At 1.25 ns every bench run prints what it printed before.
+- Revision 2's ingress opening writes are placed from the clocks' edge times, and their exact checks hold
+  from four ``core_clk`` cycles a ``reg_clk`` cycle up. The register-port reset rule is judged as a bound
+  with a faster ``core_clk``, which kills at 1.111 ns the mutant that the grade's first sign-off left.
+- ``make phase-scan`` runs five runs at thirteen ``reg_clk`` phases at 1.111 ns. It found the core reset
+  fault listed below.
+- The plan's clock split gives 135 ps from a clock gate's input to its flip-flops, derived from the
+  shallowest gate that the tree builder uses. The grade's 124.2 ps meets it (doc/plan.rst, Clocks and
+  scan).
+
+Open items
+~~~~~~~~~~
+
+- Releases 1.1, 1.2 and 1.3.1 keep the core reset fault that revision 3 mends: a read in flight across a
+  core reset can return its value from before the reset, and a write can take effect only before it
+  (doc/interface.rst, Core reset; runs/bench-01). ``make phase-scan`` still fails on it for revision 2, at 5
+  of 13 ``reg_clk`` phases at 1.111 ns, and ``make core-reset-sweep`` fails revision 2 at 1.25 and 1.111 ns,
+  as it must. Sign-off's bench of those releases runs one phase, where it passes.
+
+Release 1.3
+-----------
+
+:Commit: 201eda1
+:Runs: runs/grade-01, runs/grade-02, runs/grade-03, runs/signoff-07, runs/release-1.3
+
+Release 1.3 is not signed off. Sign-off reads SIGNOFF OPEN on the locked bench's ``test=errors`` run
+(tb/pending) in the clean-clone run of runs/signoff-07, and the release bars read SIGNOFF FAIL with 26
+passed (runs/release-1.3). The grade was released from this routed layout, and release 1.3.1 signs off the
+same layout byte for byte.
+
+The grade holds 912 spare cells, and its three clusters nearest the register block hold two of each
+exclusive OR gate and four flip-flops. Its workload run takes 133.4 mW (estimate), of which 114.7 mW is the
+SRAMs', with the full-load figures scaled by 900/800 (runs/grade-03).
+
+Changes
+~~~~~~~
+
+- The 900 MHz speed grade of register map revision 2, a layout of its own in the outline and with the pins
+  of release 1.1 (doc/plan.rst, 900 MHz speed grade; runs/grade-01 to grade-03). Setup +80.0 ps at SS and
+  hold +10.3 ps at FF at a period of 1111 ps, with the release's flow settings and 1.0% SLVT cells. It is
+  not signed off: sign-off reads SIGNOFF OPEN on the locked bench's ``test=errors`` run (tb/pending).
+- A buffer at each ``scan_in`` pin of the grade, so that its timing models read hold there 0.16 to 0.37 ps
+  pessimistic against flat timing with a driven input, where release 1.1's read up to 14.3 ps optimistic.
+- The grade's three spare clusters nearest the register block hold two of each exclusive OR gate and four
+  flip-flops, enough for a second change of revision 2's size next to the block.
+- Revision 2's nine new flip-flops are scan flip-flops on the grade's chains.
+- The grade's abstract and outline are compared with release 1.1's by sign-off's frozen check and by
+  ``make grade-check-abstract``, which find them equal, with 1,608 pins and 2,771 rows (runs/grade-03). The
+  ingress opening edges are given and simulated at both clock ratios (``make ready-timing``). Releases 1.1
+  and 1.2 rebuild byte for byte (runs/signoff-07).
+
+Targets
+~~~~~~~
+
+The 900 MHz speed grade is built by the flow's targets with ``grade-`` in front: ``make grade-final``,
+``make grade-views``, ``make grade-paths``, ``make grade-spares``, ``make grade-signoff`` and the rest run
+the target with ``GRADE=900``, on the revision 2 sources that ``make eco-source`` writes, with
+``constraints/alkaid_rob_900_func.sdc``, ``constraints/alkaid_rob_900_shift.sdc``, ``flow/config_900.mk``
+and ``signoff/alkaid_rob_900.toml``, in build/g900. ``make grade-check-abstract`` compares the grade's
+abstract and outline with release 1.1's, and ``make grade-check-abstract-case`` shows it failing on a moved
+pin. ``make grade-routed-picture`` draws its picture, ``runs/grade900_layout.png``.
+
+Release 1.2
+-----------
+
+:Commit: db0823a
+:Runs: runs/eco-layout-01, runs/rev2-01, runs/signoff-rev2-01, runs/signoff-06, runs/release-1.2
+
+Release 1.2 carries register map revision 2 on the layout of release 1.1 and is signed off. ``make
+signoff`` from a clean clone of db0823a gave SIGNOFF PASS on release 1.1 with 29 passed and on the revision
+2 layout with 30 passed (runs/signoff-06), and the release bars gave SIGNOFF PASS with 30 passed
+(runs/release-1.2).
+
+Release 1.2 holds the 900 spare cells of release 1.1, of which revision 2 took 33 gates and 9 flip-flops
+from six clusters, routed 77 nets anew on M2 and M3, and changed M1 to M4 and the vias V1 to V3 (M4 and V3
+only by removal of old wire). V4 to M9 are those of release 1.1 (runs/rev2-01).
+
+Changes
+~~~~~~~
+
+- Register map revision 2: ``ID`` reads 0x524F4202, ``CONTROL.ingress_enable`` resets to 0 so that the
+  ports stay shut after a core reset until software opens them, and ``FIRST_ERROR`` bits 11:9 hold the
+  fragment index of the captured error (doc/interface.rst, Register map revision 2).
+- Made on release 1.1 by a change of M1 to M4 and V1 to V3 alone: 33 spare gates and 9 spare flip-flops,
+  77 nets routed anew, no cell added, removed, moved or resized, and V4 to M9 as released (runs/rev2-01).
+- The patch is found by simulating the release layout against the resynthesized netlist, mapped onto the
+  spare gates, and placed on the nearest free spares by script. The revision 2 netlist is proved equal to
+  the patched RTL, and ``make signoff`` signs off both layouts (runs/signoff-rev2-01, runs/signoff-06).
+- The outline, pins, LEF abstract, scan chains and scan description are those of release 1.1. The nine new
+  flip-flops are on no chain.
+
+Targets
+~~~~~~~
+
+Register map revision 2 has targets of its own. The patches in ``eco/`` apply to a copy of the sources
+under ``build/rev2/src``, and the change is made on the routed database of release 1.1:
+
+- ``make eco-source``, ``make eco-synth``: the patched copy and its synthesis with the release's settings.
+- ``make eco-patch``, ``make eco-edits``: the patch between the release layout and the new netlist, and the
+  edit list that takes its gates and flip-flops from the spares (``build/rev2/spares_used.rpt``).
+- ``make eco-layout``: the edits on the release's routed DEF, the touched nets routed with every other wire
+  held, the wire comparison, the rule check, the GDS and the extraction, about two minutes.
+- ``make eco-sim``: every bench run of revision 2 in both simulators. ``make eco-function-checks`` (in CI):
+  sign-off's lock, design and bench checks of the patched copy.
+- ``make rev2-checks``, ``make rev2-equivalence``, ``make rev2-new-paths``, ``make eco-mutant-proofs``,
+  ``make eco-edits-check``: the project's own checks on the revision 2 layout, its proof against the patched
+  RTL, the timing of its changed registers and the mutant proofs. Each has a broken case
+  (``eco-edits-case``, ``eco-layout-case``, ``rev2-new-paths-case``, ``eco-sim-cases``).
+- ``make rev2-picture``: the layout picture of revision 2.
+- ``make signoff`` signs off release 1.1 and then the revision 2 layout (``signoff/alkaid_rob_eco.toml``),
+  and runs these checks.
+
+Open items
+~~~~~~~~~~
+
+- Release 1.2 keeps the core reset fault (Release 1.3.1, Open items).
+- In release 1.2 the nine flip-flops that revision 2 adds are on no scan chain, and their test coverage was
+  not measured (doc/integration.rst, Scan in release 1.2). The grade has them on its chains.
+- The change of revision 2 removes 16.2 um of old M4 wire and 16 V3 vias, because the router routes a
+  touched net anew. Keeping those upper shapes is not built. In release 1.2, clusters 24 and 25 next to the
+  register block have no exclusive OR gate and one flip-flop left.
+- The patched bench takes about 16 minutes to build in Verilator in ``make eco-sim``, against 3 minutes for
+  release 1.1's. Sign-off builds it in under a minute.
+
+Release 1.1
+-----------
+
+:Commit: 1bff69a
+:Runs: runs/scan-01, runs/views-03, runs/views-gds-01, runs/signoff-04, runs/views-04, runs/signoff-05,
+       runs/release-1.1
+
+Release 1.1 is signed off. ``make signoff NUM_CORES=8`` from a clean clone of 1bff69a gave SIGNOFF PASS
+with 29 passed in 59 minutes on 8 cores (runs/signoff-05), and the release bars gave SIGNOFF PASS with 29
+passed (runs/release-1.1). It keeps the core reset fault (Release 1.3.1, Open items).
+
+The workload run of release 1.1 takes 118.9 mW (estimate), of which 102.2 mW is the SRAMs'
+(runs/signoff-05). The kit's SRAM views give 63.2 mW at the workload's activity, and sign-off adds the
+specification's full-load figures, 39 mW, on top (runs/signoff-02).
+
+Changes
+~~~~~~~
+
+- 900 spare cells in 30 clusters for metal-only fixes, placed before detailed placement, kept from
+  optimization and listed by ``make spares`` (doc/plan.rst, Spare cells; runs/signoff-04).
+- Every arc of the timing models carries the block's derates, and the chip sets its derate on the block to
+  1.0. Shift-mode models at SS and FF. ``make model-compare`` compares every port class of each model with
+  the routed netlist (runs/views-03).
+- The shift timing reaches every chain's first and last links: ``scan_en`` is held at the scan flip-flops
+  rather than at its port in our own timing and in the shift constraints view. ``make port-slack`` times
+  every port class and each scan port in both modes at SS and FF, and the views carry a STIL description of
+  the chains, checked in simulation (runs/scan-01).
+- The GDS view is read back against the abstract and the routed DEF (runs/views-gds-01).
+- The plan gives the tree 120 ps from a clock gate's input to its flip-flops.
+- Releases are named by their commit.
+
+Release 1.0
+-----------
+
+:Commit: 6160743
+:Runs: runs/synth-01, runs/floorplan-01, runs/place-01, runs/place-02, runs/route-01, runs/route-02,
+       runs/route-04, runs/route-05, runs/route-06, runs/route-07, runs/route-08, runs/signoff-01,
+       runs/mutants-01, runs/hold-01, runs/hold-02, runs/signoff-02, runs/views-01, runs/views-02,
+       runs/signoff-03, runs/release-1.0
+
+Release 1.0 is signed off. ``make signoff NUM_CORES=8`` from a clean clone of 6160743 gave SIGNOFF PASS
+with 29 passed (runs/signoff-03), and the release bars gave SIGNOFF PASS with 29 passed
+(runs/release-1.0).
+
+Changes
+~~~~~~~
+
+- Hold is repaired at its causes: the chains are stitched again along the leaf nets after the tree, input
+  ports get their delay cells once on the port net, the margin before routing is 10 ps, and a scripted
+  ECO repairs the rest on the extracted routed layout (runs/hold-02).
+- ``core_clk`` and ``reg_clk`` enter on M7 at the north edge, and the rule report accepts no clock port
+  below M6.
+- The clock report splits the insertion at the clock gates.
+- The register-port reset rule is given edge by edge in the interface specification, and the bench checks
+  it.
+- The hand-off views and their read-back, and the integration guide.
