@@ -1158,7 +1158,7 @@ sweep runs at that minimum.
 The handshake model (Protocol model) checks this with either synchronizer taking one or two edges, both
 resets at any edge and ``core_clk`` at least four times as fast as ``reg_clk``. It also found that a
 register-port reset inside a core reset, close to the core reset's release, drops a request that the
-``core_clk`` side still performs; that case is open in every revision (doc/interface.rst, Core reset).
+``core_clk`` side still performs. Revision 4 mends that case (Revision 4).
 
 Cones and spares
 ~~~~~~~~~~~~~~~~
@@ -1890,8 +1890,8 @@ carries its own fragments), order (each group leaves in sequence, none skipped o
      - 131 s
      - invariants on every credit loop and on where each complete packet is
    * - bridge
-     - 396,837
-     - 5 s
+     - 266,574
+     - 3 s
      - liveness: every register access ends
 
 Both are cut to one lane, two handles, two groups, a window of 2 with sequences modulo 4 and packets of one
@@ -1902,19 +1902,21 @@ A release-only step while another event waits in S2 needs three handles, which w
 15.8 million states and is not part of ``make model``. The slot queue's read forwarding is not reached
 at this size, so the directed bench run ``test=slots`` covers it.
 
-``model/bridge.m`` holds revision 3's register bridge: the request and acknowledge levels, the bridge's
+``model/bridge.m`` holds revision 4's register bridge: the request and acknowledge levels, the bridge's
 flops in both clocks, the request and acknowledge synchronizers, each taking one or two edges of its clock,
-the core reset's synchronizer in ``reg_clk``, which releases after one or two edges, and software that reads
-by the four-phase handshake. Both resets come and go at any edge, at most twice each in a run, and
-``core_clk`` gives at least four edges between two ``reg_clk`` edges. Read data is a tag of the access and
-of the core reset after which it was read. Its invariants are the interface's Core reset rule (a read
-performed before a core reset is never answered after the release unless ``csr_ack`` had risen for it), that
-an answer carries its own access's data and that it holds while ``csr_ack`` is high. ``make
-model-bridge-revision2`` runs it with revision 2's bridge, which fails the first invariant in 5,044 states.
-The model holds ``core_rst_n`` low across at least two ``reg_clk`` edges (Revision 3). It leaves out the
-write side, multi-bit data and its skew, metastable values and a third edge of resolution, timing between
-edges and the ``csr_ack`` edge counts, which the bench's core reset sweep checks. The access check skips runs
-in which a register-port reset drops a request inside a core reset, the case that is open in every revision.
+the reset synchronizers in ``reg_clk``, which release after one or two edges, and software that reads by the
+four-phase handshake. Both resets come and go at any edge, at most twice each in a run, and ``core_clk``
+gives at least four edges between two ``reg_clk`` edges. It starts idle after both resets, or at power-up
+with both resets low and every control flop high. Read data is a tag of the access and of the core reset
+after which it was read. Its invariants are the interface's Core reset rule (a read performed before a core
+reset is never answered after the release unless ``csr_ack`` had risen for it), that an answer carries its
+own access's data, with no run left out, and that it holds while ``csr_ack`` is high. A request dropped
+inside a core reset, or left by power-up, must never be performed. ``make model-bridge-revision2`` runs it
+with revision 2's bridge, which fails the first invariant, and ``make model-bridge-revision3`` with revision
+3's, which fails the second (runs/rev4-tests). The model holds ``core_rst_n`` low across at least two
+``reg_clk`` edges (Revision 3) and ``reg_rst_n`` across one (Revision 4). It leaves out the write side,
+multi-bit data and its skew, metastable values and a third edge of resolution, timing between edges and the
+``csr_ack`` edge counts, which the bench's core reset sweep and both-resets run check.
 
 Neither model found a fault in the design described here. The lane and ordering RTL was started before the
 pipeline model was finished, and needed no change from its results. Variants with one rule broken each
