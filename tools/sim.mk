@@ -220,12 +220,17 @@ PHASE_SCAN_DIR = $(BUILD)/rev2/phase_scan
 REV3_PHASE_SCAN_DIR = $(BUILD)/rev3/phase_scan
 
 # One scan: log folder, sources, name in the report
+# At most PHASE_SCAN_JOBS runs go at once.
+PHASE_SCAN_JOBS := 8
 define phase_scan
 	rm -rf $(1) && mkdir -p $(1)
 	@for test in $(PHASE_SCAN_RUNS); do \
+	  running=0; \
 	  for start in $(PHASE_SCAN_STARTS); do \
 	    poppy sim --timescale 1ns/1ps --threads 1 --top $(SIM_TOP) $(2) +test=$$test \
 	      +period_ns=1.111 +reg_start_ns=$$start > $(1)/$${test}_$$start.log 2>&1 & \
+	    running=$$((running + 1)); \
+	    if [ $$running -eq $(PHASE_SCAN_JOBS) ]; then wait; running=0; fi; \
 	  done; \
 	  wait; \
 	done
@@ -306,4 +311,92 @@ core-reset-sweep: rev3-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
 	if [ $$status -eq 0 ]; then \
 	  echo "core-reset-sweep: revision 2 failed all $(words $(CORE_RESET_SWEEP_BASE_RUNS)) runs, as it must, and revision 3 passed all $(words $(CORE_RESET_SWEEP_RUNS))"; \
 	else echo "core-reset-sweep: FAIL"; fi; \
+	exit $$status
+
+# Register map revision 4 on its patched copy
+# rev4-source puts revision 4's RTL and bench under build/rev4/src. Revision 4 keeps the rules for a core reset
+# alone and for a register-port reset alone, so the phase scan and revision 3's core reset sweeps must pass on
+# its RTL with its bench.
+REV4_SIM_RTL = $(REV4_RTL_FILES) $(sort $(wildcard models/*.v)) $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+REV4_SIM_BENCH = $(REV4_SRC)/tb/rob_model.sv $(REV4_SRC)/tb/alkaid_rob_tb.sv
+REV4_PHASE_SCAN_DIR = $(BUILD)/rev4/phase_scan
+
+.PHONY: rev4-phase-scan rev4-core-reset-sweep
+
+rev4-phase-scan: rev4-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	$(call phase_scan,$(REV4_PHASE_SCAN_DIR),$(REV4_SIM_RTL) $(REV4_SIM_BENCH),rev4-phase-scan)
+
+rev4-core-reset-sweep: CORE_RESET_SWEEP_DIR = $(BUILD)/rev4/core_reset_sweep
+rev4-core-reset-sweep: rev4-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	rm -rf $(CORE_RESET_SWEEP_DIR) && mkdir -p $(CORE_RESET_SWEEP_DIR)
+	@for run in $(CORE_RESET_SWEEP_RUNS); do \
+	  $(CORE_RESET_SWEEP_SIM) $(REV4_SIM_RTL) $(REV4_SIM_BENCH) +test=core_reset_sweep +period_ns=$${run%%:*} \
+	    +reg_start_ns=$${run##*:} > $(CORE_RESET_SWEEP_DIR)/rev4_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	wait
+	@status=0; \
+	echo "rev4-core-reset-sweep: run test=core_reset_sweep; crossings of the read and the write sweep"; \
+	printf '%-11s %-9s %-9s %-8s %-10s %s\n' "RTL" "core_clk" "reg_clk" "verdict" "crossing" "first error"; \
+	for run in $(CORE_RESET_SWEEP_RUNS); do \
+	  row=$$($(call core_reset_sweep_row,rev4,revision 4)); echo "$$row"; \
+	  case "$$row" in *" pass "*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "rev4-core-reset-sweep: revision 4 passed all $(words $(CORE_RESET_SWEEP_RUNS)) runs"; \
+	else echo "rev4-core-reset-sweep: FAIL"; fi; \
+	exit $$status
+
+# Both resets released around each other over a register access, on revision 3's and revision 4's RTL
+# Run test=both_resets of revision 4's bench moves the release of core_rst_n over that of reg_rst_n, and the other
+# way round, one core_clk cycle at a time with a read and a write in flight, and judges every csr_ack edge and
+# outcome by the interface's Both resets section. Revision 3's RTL still answers an access dropped by a short
+# reg_rst_n pulse just before core_rst_n rises, and that answer ends the next access, so it must fail at 1.25 ns.
+# The sweeps do not catch it at 1.0 ns, where that answer never meets the next access.
+# Revision 4's RTL must pass at 1.25, 1.111 and 1.0 ns with two start times of reg_clk each. Every run of
+# revision 4's bench also fails revision 3's ID, so the table shows the first error of the sweeps themselves.
+BOTH_RESETS_BASE_RUNS := 1.25:0.313
+BOTH_RESETS_RUNS := 1.25:0.313 1.25:0.869 1.111:0.313 1.111:1.593 1.0:0.313 1.0:0.869
+BOTH_RESETS_DIR = $(BUILD)/rev4/both_resets
+BOTH_RESETS_SIM = poppy sim --timescale 1ns/1ps --threads 1 --top $(SIM_TOP)
+
+# One run: log file, verdict and first error
+define both_resets_row
+	period=$${run%%:*}; start=$${run##*:}; log=$(BOTH_RESETS_DIR)/$(1)_$${period}_$${start}.log; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	  error=$$(grep -m1 '^ERROR.*both_resets: .* offset' $$log || grep -m1 '^ERROR' $$log); \
+	  printf '%-11s %-9s %-13s %-8s %s\n' "$(2)" "$$period" "$$start" \
+	    "$$( [ "$$last" = "BENCH PASS" ] && echo pass || echo FAIL)" "$$(echo "$$error" | cut -c1-150)"
+endef
+
+.PHONY: both-resets
+
+both-resets: rev4-source $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
+	rm -rf $(BOTH_RESETS_DIR) && mkdir -p $(BOTH_RESETS_DIR)
+	@for run in $(BOTH_RESETS_BASE_RUNS); do \
+	  $(BOTH_RESETS_SIM) $(REV3_SIM_RTL) $(REV4_SIM_BENCH) +test=both_resets +period_ns=$${run%%:*} \
+	    +reg_start_ns=$${run##*:} > $(BOTH_RESETS_DIR)/rev3_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	for run in $(BOTH_RESETS_RUNS); do \
+	  $(BOTH_RESETS_SIM) $(REV4_SIM_RTL) $(REV4_SIM_BENCH) +test=both_resets +period_ns=$${run%%:*} \
+	    +reg_start_ns=$${run##*:} > $(BOTH_RESETS_DIR)/rev4_$${run%%:*}_$${run##*:}.log 2>&1 & \
+	done; \
+	wait
+	@status=0; \
+	echo "both-resets: run test=both_resets of revision 4's bench"; \
+	printf '%-11s %-9s %-13s %-8s %s\n' "RTL" "core_clk" "reg_clk start" "verdict" "first error"; \
+	for run in $(BOTH_RESETS_BASE_RUNS); do \
+	  row=$$($(call both_resets_row,rev3,revision 3)); echo "$$row"; \
+	  case "$$row" in *" FAIL "*both_resets:*" offset "*) ;; *) status=1; echo "both-resets: revision 3 was not caught at $$run" ;; esac; \
+	done; \
+	for run in $(BOTH_RESETS_RUNS); do \
+	  row=$$($(call both_resets_row,rev4,revision 4)); echo "$$row"; \
+	  case "$$row" in *" pass "*) ;; *) status=1 ;; esac; \
+	done; \
+	for run in $(BOTH_RESETS_BASE_RUNS); do \
+	  log=$(BOTH_RESETS_DIR)/rev3_$${run%%:*}_$${run##*:}.log; \
+	  offset=$$(grep -m1 '^ERROR.*both_resets: .* offset' $$log | sed -n 's/.*both_resets: \(.* offset\) \([0-9]*\):.*/\1 *\2:/p'); \
+	  [ -z "$$offset" ] || echo "both-resets: revision 3 at $${run%%:*} ns fails at $$(grep -m1 "^both_resets: $$offset" $$log | cut -c14-)"; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "both-resets: revision 3 failed at $(subst :, ns with reg_clk from ,$(BOTH_RESETS_BASE_RUNS)) ns, as it must, and revision 4 passed all $(words $(BOTH_RESETS_RUNS)) runs"; \
+	else echo "both-resets: FAIL"; fi; \
 	exit $$status
