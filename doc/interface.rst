@@ -607,16 +607,18 @@ specified. A faster ``core_clk`` can take one edge off the round trip, so that t
 Both resets
 ~~~~~~~~~~~
 
-An access in flight is one that the port has taken and for which ``csr_ack`` has not risen. Where
-``reg_rst_n`` and ``core_rst_n`` are both low around such an access, the port drops it, so that a request left
-by power-up is never performed. Edges below are rising edges of ``reg_clk`` unless ``core_clk`` is named.
+An access in flight is one that the port has taken and for which ``csr_ack`` has not risen. Edges below are
+rising edges of ``reg_clk`` unless ``core_clk`` is named. The port sees ``reg_rst_n`` low at every edge after
+its fall up to and including the second edge after it rises. It sees the core reset at every edge after
+``core_rst_n`` falls up to and including the second edge after the second ``core_clk`` edge after
+``core_rst_n`` rises, where the ``core_clk`` side leaves its reset, as in the Core reset table. That can be
+the third edge after ``core_rst_n`` rises.
 
-The port sees ``core_rst_n`` low at every edge after its fall up to and including the second edge after it
-rises, and ``reg_rst_n`` likewise. It drops the access at the first edge at which it sees both resets. A
-dropped access never raises ``csr_ack``, and after the release of ``reg_rst_n`` a ``csr_req`` that is high is
-a new access, as after a register-port reset alone. Where the port sees the two resets at no common edge,
-each acts as its own section gives. So does a core reset that falls inside a register-port reset after the
-old access has left the crossing.
+Where the port sees both resets at one edge with an access in flight, it drops the access at the first such
+edge, so that a request left by power-up is never performed. A dropped access never raises ``csr_ack``, and
+after the release of ``reg_rst_n`` a ``csr_req`` that is high is a new access, as after a register-port reset
+alone. Where the port sees the two resets at no common edge, each acts as its own section gives. So does a
+core reset that falls inside a register-port reset after the old access has left the crossing.
 
 .. list-table:: Revision 4
    :header-rows: 1
@@ -626,40 +628,47 @@ old access has left the crossing.
    * - comes before ``core_rst_n`` rises
      - is not performed. It may have been performed before ``core_rst_n`` fell, and the core reset clears
        what a write did.
-   * - is the first or second edge after ``core_rst_n`` rises, and comes after the first ``core_clk``
-       edge after the rise
+   * - comes after the first ``core_clk`` edge after ``core_rst_n`` rises
      - is performed once on the reset values, as the ``core_clk`` side takes it from the crossing. A write
        takes effect, and a read's data is discarded.
-   * - is the first edge after ``core_rst_n`` rises, and comes before the first ``core_clk`` edge after
-       the rise
+   * - comes after ``core_rst_n`` rises and before the first ``core_clk`` edge after the rise
      - is not performed
 
-The port takes the next access at the first edge at which ``csr_req`` is high that is no earlier than the
-third edge after ``reg_rst_n`` rises, and no earlier than the third edge after the ``core_clk`` side's answer
-to the old access falls, where that answer was up. The answer is up from the fifth ``core_clk`` edge after
-the later of the old access's take and the rise of ``core_rst_n``, where the request is still up at the third
-of those edges. It falls at the first ``core_clk`` edge after ``core_rst_n`` falls, or at the third
-``core_clk`` edge after the edge that drops the request, whichever comes first. With a register-port reset
-inside a core reset this moves the take where ``reg_rst_n`` was low at no edge of ``reg_clk`` and the drop
-comes after the fifth ``core_clk`` edge after ``core_rst_n`` rises: from the third to the fourth edge after
-``reg_rst_n`` rises.
+Where ``core_rst_n`` rises, or the first ``core_clk`` edge after it comes, within a flip-flop's setup and hold
+window of the edge that drops the access, the outcome of either neighbouring row can occur.
+
+The port takes the next access at the first edge at which ``csr_req`` is high, that is no earlier than the
+third edge after ``reg_rst_n`` rises, and at which the ``core_clk`` side's answer to the dropped access was
+low two edges before. The answer is up from the fifth ``core_clk`` edge after the later of the old access's
+take and the rise of ``core_rst_n``, where the edge that drops the access comes after the third of those
+``core_clk`` edges and ``core_rst_n`` does not fall before the fifth. It falls at the first ``core_clk`` edge
+after ``core_rst_n`` falls, or at the third ``core_clk`` edge after the edge that drops the access, whichever
+comes first. An answer that rises and falls between two edges delays nothing. With a register-port reset
+inside a core reset, an answer after the release delays the take past the third edge after ``reg_rst_n``
+rises only where an edge samples it. Where the register-port reset comes first, the port can take the next
+access in the core reset before an answer sampled at the dropping edge has reached it. That answer then meets
+the new request while the port still sees the core reset, in which the port ends no access, so it is ignored.
 
 ``csr_ack`` for the next access rises at the third edge after the fifth ``core_clk`` edge after the later of
 the edge that took it and the rise of ``core_rst_n``. This is the Core reset table's second row where the
 port takes the access in the core reset, and the usual round trip otherwise, four edges after the take at
 four ``core_clk`` cycles a ``reg_clk`` cycle. The access ends with its own answer. ``reg_rst_n`` has no
-minimum low time, and ``core_rst_n`` keeps its minimum of four ``reg_clk`` cycles. The rules for a core
-reset alone and for a register-port reset alone are those of revision 3, unchanged. ``ID`` reads
-0x524F4204 in revision 4, and the register map is that of revision 2.
+minimum low time, and ``core_rst_n`` keeps its minimum of four ``reg_clk`` cycles, in which ``reg_clk`` must
+run. The port drops a request left by power-up only at a ``reg_clk`` edge, so at power-up give ``reg_clk``
+edges while both resets are low before you release ``core_rst_n``. A ``csr_req`` that is high when
+``reg_rst_n`` rises is a new access and is performed. The rules for a core reset alone and for a
+register-port reset alone are those of revision 3, unchanged. ``ID`` reads 0x524F4204 in revision 4, and the
+register map is that of revision 2.
 
 Revisions 1 to 3 carry a fault here. Where the edge that drops the access comes after the first
 ``core_clk`` edge after ``core_rst_n`` rises, their ``core_clk`` side performs it and still answers after the
-request has dropped. That answer can end your next access with the dropped access's data. The handshake
-model finds this only where ``reg_rst_n`` is low at no edge of ``reg_clk``, and such a pulse can end before
-``core_rst_n`` rises (runs/rev4-tests). On the layouts of releases 1.0 to 1.5, which carry revisions 1 to 3,
-keep ``reg_rst_n`` high inside a core reset while an access is in flight, or hold it low for at least one
-``reg_clk`` cycle. The rule given up to release 1.5, not to hold ``reg_rst_n`` low across the release of
-``core_rst_n``, does not cover such a short pulse.
+request has dropped. That answer can end your next access with the dropped access's data. With the port's
+two-edge synchronizers this needs a ``reg_rst_n`` pulse that spans no ``reg_clk`` edge, and such a pulse
+can end before ``core_rst_n`` rises (runs/rev4-tests). On the layouts of releases 1.0 to 1.5, which carry
+revisions 1 to 3, keep ``reg_rst_n`` high inside a core reset while an access is in flight, or hold it low
+for at least one ``reg_clk`` cycle. The rule given up to release 1.5, not to hold ``reg_rst_n`` low across
+the release of ``core_rst_n``, does not cover such a short pulse.
+
 
 Scan
 ----

@@ -1583,24 +1583,37 @@ Synchronizer argument
 
 Let *D* be the ``reg_clk`` edge that drops the request. ``request_core`` falls at the first or second
 ``core_clk`` edge after *D*, and with the fix an answer falls at the next edge, the third after *D* at the
-latest, and never rises again for this request. Since ``core_clk`` gives at least four edges in a ``reg_clk``
-cycle, no answer of the dropped access is up at *D* + 1 or later. The port takes no access while it sees the
-register-port reset, which its two-flop synchronizer holds for at least the edge after *D*, so the earliest
-take is *D* + 2. That take reads the acknowledge synchronizer's value from *D* if the synchronizer takes two
-edges, or from *D* + 1 if it takes one: an answer up at *D* blocks the take, and none can arrive later. The
-new request then reaches ``core_clk`` after at least one ``reg_clk`` cycle of ``request_core`` low, which
-clears ``acknowledge`` and lets ``done_q`` of the dropped access pass unanswered, so the new access is
-performed and answered on its own. A drop before ``core_rst_n`` rises is flushed from the request
-synchronizer before the ``core_clk`` side leaves its reset, because ``core_rst_n`` is low for four ``reg_clk``
-cycles, so such an access is never performed after the release. None of this depends on how far apart the
-two releases are, and it needs no minimum low time of ``reg_rst_n``.
+latest, and never rises again for this request. ``core_clk`` gives at least three edges strictly between two
+``reg_clk`` edges, also at four times the ``reg_clk`` frequency where edges of the two clocks meet, so no
+answer of the dropped access is up at *D* + 1 or later. The port takes an access only where its acknowledge
+synchronizer shows no answer, and that synchronizer shows the answer sampled one or two edges before. A take
+at *D* + 2 or later therefore sees, then and afterwards, only samples from *D* onwards, of which none after
+*D* can be up, and a take at *D* + 2 needs the sample at *D* low. The only take that an old answer can still
+reach is one at *D* + 1 with the two-edge synchronizer, by an answer sampled at *D*. The port stops seeing
+``reg_rst_n`` at *D* + 1 only where it rose before *D* - 1, so the port saw it at *D* - 1 as well, and *D* is
+the first edge with both resets only where ``core_rst_n`` fell between *D* - 1 and *D*. The port then sees the
+core reset for at least four more edges, and it ends no access while it sees the core reset, so that answer
+is ignored and the new access ends with the answer after the release. The ``core_clk`` side has taken the
+dropped access's address and data by the second ``core_clk`` edge after *D*, before the take at *D* + 1 can
+load new ones.
+
+A drop before ``core_rst_n`` rises reaches ``request_core`` by the second ``core_clk`` edge after *D*, and
+the ``core_clk`` side leaves its reset at the second ``core_clk`` edge after the rise, which is no earlier.
+Its first edge out of reset sees the request low, so such an access is never performed after the release.
+A drop after the rise but before the first ``core_clk`` edge after it is seen the same way. A later drop
+leaves the request high at the first ``core_clk`` edge after the rise, which the ``core_clk`` side samples
+for its first edge out of reset, so the access is performed once, and answered only where the request is
+still up at the third edge. None of this depends on how far apart the two releases are, and it needs no
+minimum low time of ``reg_rst_n``. With only two ``core_clk`` edges between two ``reg_clk`` edges an answer
+can be up at *D* + 1 and end the next access, so the fix has one ``core_clk`` edge of margin at the
+specified ratio.
 
 The handshake model (Protocol model) lets every synchronizer in ``reg_clk`` release or pass a change at its
 first or second edge. There a register-port reset that spans no ``reg_clk`` edge could be seen at one edge
-only and let the port take an access at *D* + 1, before an answer up at *D* has left the synchronizer. The
-model therefore holds ``reg_rst_n`` low across one ``reg_clk`` edge, which gives the same two edges of reset
-as the built synchronizer does for any pulse. A variant with the built synchronizer's two-edge release and
-no minimum low time passed as well (runs/rev4-tests).
+only and let the port take an access at *D* + 1, before an answer up at *D* has left the synchronizer. That
+configuration therefore holds ``reg_rst_n`` low across one ``reg_clk`` edge, which gives the same two edges
+of reset as the built synchronizer does for any pulse. ``make model`` also runs the model with every
+synchronizer at two edges, as built, and ``reg_rst_n`` pulses that span no edge (runs/rev4-tests).
 
 Cones and spares
 ~~~~~~~~~~~~~~~~
@@ -1890,9 +1903,13 @@ carries its own fragments), order (each group leaves in sequence, none skipped o
      - 131 s
      - invariants on every credit loop and on where each complete packet is
    * - bridge
-     - 266,574
-     - 3 s
+     - 261,090
+     - 4 s
      - liveness: every register access ends
+   * - bridge, synchronizers as built
+     - 278,943
+     - 6 s
+     - as above, with every synchronizer at two edges and ``reg_rst_n`` pulses that span no edge
 
 Both are cut to one lane, two handles, two groups, a window of 2 with sequences modulo 4 and packets of one
 or two fragments. The pipeline model leaves out the ingress path and feeds stage A directly, and keeps one
@@ -1906,7 +1923,8 @@ at this size, so the directed bench run ``test=slots`` covers it.
 flops in both clocks, the request and acknowledge synchronizers, each taking one or two edges of its clock,
 the reset synchronizers in ``reg_clk``, which release after one or two edges, and software that reads by the
 four-phase handshake. Both resets come and go at any edge, at most twice each in a run, and ``core_clk``
-gives at least four edges between two ``reg_clk`` edges. It starts idle after both resets, or at power-up
+gives at least three edges between two ``reg_clk`` edges, as it does at four times the ``reg_clk``
+frequency where edges of the two clocks meet. It starts idle after both resets, or at power-up
 with both resets low and every control flop high. Read data is a tag of the access and of the core reset
 after which it was read. Its invariants are the interface's Core reset rule (a read performed before a core
 reset is never answered after the release unless ``csr_ack`` had risen for it), that an answer carries its
@@ -1914,9 +1932,13 @@ own access's data, with no run left out, and that it holds while ``csr_ack`` is 
 inside a core reset, or left by power-up, must never be performed. ``make model-bridge-revision2`` runs it
 with revision 2's bridge, which fails the first invariant, and ``make model-bridge-revision3`` with revision
 3's, which fails the second (runs/rev4-tests). The model holds ``core_rst_n`` low across at least two
-``reg_clk`` edges (Revision 3) and ``reg_rst_n`` across one (Revision 4). It leaves out the write side,
-multi-bit data and its skew, metastable values and a third edge of resolution, timing between edges and the
-``csr_ack`` edge counts, which the bench's core reset sweep and both-resets run check.
+``reg_clk`` edges (Revision 3) and ``reg_rst_n`` across one (Revision 4). A second run fixes every
+synchronizer at two edges, as built, and lets ``reg_rst_n`` pulses span no edge. The model leaves out the
+write side, multi-bit data and its skew, metastable values and a third edge of resolution, timing between
+edges, the rows of the interface's Both resets table, the edge of the next take and the ``csr_ack`` edge
+counts, which the bench's core reset sweep and both-resets run check. Its liveness property asks only that
+every state can reach an idle state, which a further reset in the run can satisfy, so a hang that only a
+reset clears would pass it.
 
 Neither model found a fault in the design described here. The lane and ordering RTL was started before the
 pipeline model was finished, and needed no change from its results. Variants with one rule broken each

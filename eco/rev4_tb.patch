@@ -10,7 +10,7 @@
    endtask
  
    // Raise a CONTROL write so that reg_clk takes it at core_clk edge `at` or just after, with the ports idle
-@@ -2848,6 +2851,452 @@
+@@ -2848,6 +2851,502 @@
      check_registers("core_reset_sweep");
    endtask
  
@@ -19,10 +19,13 @@
 +  // clocks' edges at that edge. Offset k moves the release of core_rst_n one core_clk cycle, or that of reg_rst_n
 +  // where the core reset falls inside the register-port reset. The sweeps of a register-port reset inside a core
 +  // reset are anchored halfway between the edge that drops the access and the core_clk edge before it, so that
-+  // each of them meets every row of the interface's revision 4 table at any phase of reg_clk.
++  // each of them meets every row of the interface's revision 4 table at any phase of reg_clk. They start where
++  // the port still sees the core reset at the third reg_clk edge after core_rst_n rises. The reg first sweep
++  // moves the fall of core_rst_n over a short register-port reset just after the take.
 +  localparam int BOTH_SHORT = 0;
 +  localparam int BOTH_LONG = 1;
 +  localparam int BOTH_CORE_INSIDE = 2;
++  localparam int BOTH_REG_FIRST = 3;
 +  localparam longint BOTH_SHORT_PS = 2500;
 +  localparam longint BOTH_LONG_PS = 2 * REG_PERIOD_PS + 730;
 +  localparam longint BOTH_FALL_PS = 1070;
@@ -46,8 +49,9 @@
 +  int     both_rows [4];
 +  int     both_takes [7];
 +  int     both_takes_in_reset;
-+  int     both_ambiguous;
-+  int     both_ambiguous_seen;
++  int     both_third;
++  int     both_early_takes;
++  int     both_reachable;
 +  bit [31:0] both_id;
 +  longint both_gap_first;
 +  longint both_gap_last;
@@ -113,26 +117,29 @@
 +    longint    early_fall_ps;
 +    longint    late_up_ps;
 +    longint    late_fall_ps;
-+    longint    take_up_ps;
-+    longint    take_seen_ps;
-+    longint    ack_up_ps;
-+    longint    ack_seen_ps;
++    longint    take_ps_next;
++    longint    ack_ps;
++    longint    blocked_first [2];
++    longint    blocked_last [2];
 +    longint    req_low_ps;
 +    longint    fall_expected_ps;
 +    bit        early_up;
 +    bit        late_up;
-+    bit        ambiguous;
++    bit        early_take;
++    bit        moved;
 +    bit        core_done;
 +    bit        reg_done;
 +    int        row;
 +    int        steps;
 +    int        after_release;
++    int        after_rise;
 +    int        waited;
 +    string     access;
 +    string     answer_text;
 +    string     result_text;
 +
-+    name = kind == BOTH_SHORT ? "short" : kind == BOTH_LONG ? "long" : "core inside";
++    name = kind == BOTH_SHORT ? "short" : kind == BOTH_LONG ? "long" : kind == BOTH_REG_FIRST ? "reg first" :
++           "core inside";
 +    access = write ? "write" : "read";
 +    address = write ? ADDR_LATE_PACKETS : ADDR_DUPLICATES;
 +    next_address = write ? ADDR_LATE_FRAGMENTS : ADDR_ID;
@@ -147,9 +154,17 @@
 +    // Where the edge that will drop the access comes less than 200 ps after a core_clk edge, the access waits a
 +    // reg_clk cycle, so that the core release placed between the two stays off both edges.
 +    @(negedge reg_clk);
-+    for (int i = 0; i < 4 && kind != BOTH_CORE_INSIDE; i++) begin
++    for (int i = 0; i < 4 && (kind == BOTH_SHORT || kind == BOTH_LONG); i++) begin
 +      anchor_ps = reg_rise_ps + (kind == BOTH_SHORT ? 8 : 9) * REG_PERIOD_PS;
 +      if ((anchor_ps - core_rise_ps) % core_period_ps >= 200)
++        break;
++      @(negedge reg_clk);
++    end
++
++    // Take a reg first access where its answer can rise after the next reg_clk edge
++    for (int i = 0; i < 4 && kind == BOTH_REG_FIRST; i++) begin
++      anchor_ps = reg_rise_ps + REG_PERIOD_PS;
++      if (core_rise_after(anchor_ps, 5) > anchor_ps + REG_PERIOD_PS)
 +        break;
 +      @(negedge reg_clk);
 +    end
@@ -176,6 +191,20 @@
 +      reg_release_ps = both_clear_time(core_release_ps + (longint'(offset) - steps) * period + period / 2, take_ps);
 +      last = reg_release_ps + period > core_release_ps + 3 * REG_PERIOD_PS / 2;
 +    end
++    else if (kind == BOTH_REG_FIRST) begin
++      if (core_rise_after(take_ps, 5) > take_ps + REG_PERIOD_PS)
++        both_reachable++;
++      reg_fall_ps = both_clear_time(take_ps + BOTH_FALL_PS, take_ps);
++      reg_release_ps = both_clear_time(reg_fall_ps + BOTH_SHORT_PS, take_ps);
++      drop_ps = reg_rise_after(reg_release_ps, 2);
++      before_ps = core_rise_after(drop_ps, 1) - period;
++      anchor_ps = before_ps + (drop_ps - before_ps) / 2;
++      steps = int'((anchor_ps - take_ps - 300) / period);
++      core_fall_ps = both_clear_time(anchor_ps + (longint'(offset) - steps) * period, take_ps);
++      core_release_ps = both_clear_time(core_rise_after(core_fall_ps + 4 * REG_PERIOD_PS, 1) + period * 23 / 100,
++                                        take_ps);
++      last = offset >= steps;
++    end
 +    else begin
 +      if (kind == BOTH_SHORT) begin
 +        core_fall_ps = both_clear_time(core_rise_after(take_ps, 2) + period * 37 / 100, take_ps);
@@ -190,7 +219,10 @@
 +      drop_ps = reg_rise_after(reg_fall_ps, 1);
 +      before_ps = core_rise_after(drop_ps, 1) - period;
 +      anchor_ps = before_ps + (drop_ps - before_ps) / 2;
++      // Start where the port still sees the core reset at the edge that drops the access
 +      steps = int'((2 * REG_PERIOD_PS - period - 1) / period);
++      while (reg_rise_after(core_rise_after(anchor_ps - longint'(steps + 1) * period, 2), 2) >= drop_ps)
++        steps++;
 +      core_release_ps = both_clear_time(anchor_ps + (longint'(offset) - steps) * period, take_ps);
 +      last = core_release_ps + period > reg_release_ps + (kind == BOTH_SHORT ? 2 : 1) * REG_PERIOD_PS;
 +    end
@@ -199,8 +231,9 @@
 +                     access, offset, core_release_ps - core_fall_ps));
 +
 +    // Find the edge that drops the access
-+    // The port sees each reset from the first edge after its fall up to the second edge after its release.
-+    core_last_ps = reg_rise_after(core_release_ps, 2);
++    // The port sees each reset from the first edge after its fall up to the second edge after its release. The
++    // core_clk side leaves its reset at the second core_clk edge after core_rst_n rises.
++    core_last_ps = reg_rise_after(core_rise_after(core_release_ps, 2), 2);
 +    reg_last_ps = reg_rise_after(reg_release_ps, 2);
 +    drop_ps = both_max(reg_rise_after(core_fall_ps, 1), reg_rise_after(reg_fall_ps, 1));
 +    seen_until_ps = both_max(core_last_ps, reg_last_ps);
@@ -211,31 +244,36 @@
 +
 +    // Follow the core_clk side's answer to the dropped access
 +    // It can be up before the core reset falls, and again after the release where the request is still up at the
-+    // third core_clk edge. An answer that falls before the next reg_clk edge is never sampled by the port, and
-+    // the interface does not say whether it delays the next access then, so both takes are accepted.
++    // third core_clk edge. The port samples it at each reg_clk edge while it is up, and takes no access at an edge
++    // two edges after one that sampled it.
 +    early_up_ps = core_rise_after(take_ps, 5);
 +    early_fall_ps = core_rise_after(core_fall_ps, 1);
 +    early_up = early_up_ps < early_fall_ps && drop_ps > core_rise_after(take_ps, 3);
 +    late_up_ps = core_rise_after(core_release_ps, 5);
 +    late_fall_ps = core_rise_after(drop_ps, 3);
 +    late_up = drop_ps > core_release_ps && drop_ps > core_rise_after(core_release_ps, 3);
-+    take_up_ps = reg_rise_after(reg_release_ps, 3);
-+    take_seen_ps = take_up_ps;
-+    if (early_up) begin
-+      take_up_ps = both_max(take_up_ps, reg_rise_after(early_fall_ps, 3));
-+      if (reg_rise_after(early_up_ps, 1) < early_fall_ps)
-+        take_seen_ps = both_max(take_seen_ps, reg_rise_after(early_fall_ps, 3));
-+    end
-+    if (late_up) begin
-+      take_up_ps = both_max(take_up_ps, reg_rise_after(late_fall_ps, 3));
-+      if (reg_rise_after(late_up_ps, 1) < late_fall_ps)
-+        take_seen_ps = both_max(take_seen_ps, reg_rise_after(late_fall_ps, 3));
-+    end
-+    ambiguous = take_up_ps != take_seen_ps;
++    blocked_first[0] = early_up ? reg_rise_after(early_up_ps, 1) + 2 * REG_PERIOD_PS : 0;
++    blocked_last[0] = early_up ? reg_rise_after(early_fall_ps, 1) + REG_PERIOD_PS : -1;
++    blocked_first[1] = late_up ? reg_rise_after(late_up_ps, 1) + 2 * REG_PERIOD_PS : 0;
++    blocked_last[1] = late_up ? reg_rise_after(late_fall_ps, 1) + REG_PERIOD_PS : -1;
++
++    // Find the edge that takes the next access
++    take_ps_next = reg_rise_after(reg_release_ps, 3);
++    do begin
++      moved = 0;
++      for (int i = 0; i < 2; i++)
++        if (take_ps_next >= blocked_first[i] && take_ps_next <= blocked_last[i]) begin
++          take_ps_next = blocked_last[i] + REG_PERIOD_PS;
++          moved = 1;
++        end
++    end while (moved);
++    early_take = 0;
++    for (int i = 0; i < 2; i++)
++      if (blocked_first[i] <= blocked_last[i] && take_ps_next < blocked_first[i])
++        early_take = 1;
 +
 +    // Compute csr_ack of the next access
-+    ack_up_ps = reg_rise_after(core_rise_after(both_max(take_up_ps, core_release_ps), 5), 3);
-+    ack_seen_ps = reg_rise_after(core_rise_after(both_max(take_seen_ps, core_release_ps), 5), 3);
++    ack_ps = reg_rise_after(core_rise_after(both_max(take_ps_next, core_release_ps), 5), 3);
 +
 +    // Drive the resets and the handshake
 +    core_done = 0;
@@ -312,12 +350,11 @@
 +        fail($sformatf("both_resets: %s %s offset %0d: csr_ack rose at edge %0d, while the port sees a reset up to edge %0d",
 +                       name, access, offset, (both_rises[i] - take_ps) / REG_PERIOD_PS,
 +                       (seen_until_ps - take_ps) / REG_PERIOD_PS));
-+    if (both_rises.size() != 1 || (both_rises[0] != ack_up_ps && both_rises[0] != ack_seen_ps))
-+      fail($sformatf("both_resets: %s %s offset %0d: csr_ack rose %0d times, first at edge %0d, the interface gives one rise at edge %0d%s",
++    if (both_rises.size() != 1 || both_rises[0] != ack_ps)
++      fail($sformatf("both_resets: %s %s offset %0d: csr_ack rose %0d times, first at edge %0d, the interface gives one rise at edge %0d",
 +                     name, access, offset, both_rises.size(),
 +                     both_rises.size() > 0 ? (both_rises[0] - take_ps) / REG_PERIOD_PS : -1,
-+                     (ack_seen_ps - take_ps) / REG_PERIOD_PS,
-+                     ack_up_ps != ack_seen_ps ? $sformatf(" or %0d", (ack_up_ps - take_ps) / REG_PERIOD_PS) : ""));
++                     (ack_ps - take_ps) / REG_PERIOD_PS));
 +    if (both_falls.size() != 1 || both_falls[0] != fall_expected_ps)
 +      fail($sformatf("both_resets: %s %s offset %0d: csr_ack fell %0d times, first at edge %0d, expected once at edge %0d",
 +                     name, access, offset, both_falls.size(),
@@ -350,32 +387,35 @@
 +    end
 +
 +    // Count the outcome
-+    after_release = int'((take_seen_ps - reg_release_ps) / REG_PERIOD_PS) + 1;
++    after_release = int'((take_ps_next - reg_release_ps) / REG_PERIOD_PS) + 1;
++    after_rise = drop_ps > core_release_ps ? int'((drop_ps - core_release_ps) / REG_PERIOD_PS) + 1 : 0;
++    if (drop_ps > core_release_ps && reg_rise_after(core_release_ps, after_rise) != drop_ps)
++      after_rise++;
 +    both_offsets++;
 +    both_rows[row]++;
 +    both_takes[after_release < 6 ? after_release : 6]++;
-+    if (take_seen_ps < core_release_ps)
++    if (take_ps_next < core_release_ps)
 +      both_takes_in_reset++;
-+    if (ambiguous && ack_up_ps != ack_seen_ps) begin
-+      both_ambiguous++;
-+      if (both_rises.size() > 0 && both_rises[0] == ack_seen_ps)
-+        both_ambiguous_seen++;
-+    end
++    if (after_rise == 3)
++      both_third++;
++    if (early_take)
++      both_early_takes++;
 +    if (offset == 0)
 +      both_gap_first = core_release_ps - reg_release_ps;
 +    both_gap_last = core_release_ps - reg_release_ps;
 +    answer_text = early_up && late_up ? "answer up before and after the core reset" :
 +                  early_up ? "answer up before the core reset" :
-+                  late_up && ambiguous ? "answer up between two reg_clk edges" :
++                  late_up && blocked_first[1] > blocked_last[1] ? "answer up between two reg_clk edges" :
 +                  late_up ? "answer up" : "no answer";
-+    $display("both_resets: %s %s offset %2d: core_rst_n %6d to %6d, reg_rst_n %6d to %6d ps, releases %6d ps apart; drop at edge %0d, row %0d, %s; next taken at edge %0d (%0d after reg_rst_n rose%s), csr_ack at edge %0d (expected %0d%s); %s",
++    $display("both_resets: %s %s offset %2d: core_rst_n %6d to %6d, reg_rst_n %6d to %6d ps, releases %6d ps apart; drop at edge %0d%s, row %0d, %s; next taken at edge %0d (%0d after reg_rst_n rose%s), csr_ack at edge %0d (expected %0d); %s",
 +             name, access, offset, core_fall_ps - take_ps, core_release_ps - take_ps,
 +             reg_fall_ps - take_ps, reg_release_ps - take_ps, core_release_ps - reg_release_ps,
-+             (drop_ps - take_ps) / REG_PERIOD_PS, row, answer_text, (take_seen_ps - take_ps) / REG_PERIOD_PS,
-+             after_release, ambiguous ? $sformatf(", or %0d", (take_up_ps - take_ps) / REG_PERIOD_PS) : "",
++             (drop_ps - take_ps) / REG_PERIOD_PS,
++             after_rise > 0 ? $sformatf(" (%0d after core_rst_n rose)", after_rise) : "", row, answer_text,
++             (take_ps_next - take_ps) / REG_PERIOD_PS, after_release,
++             early_take ? ", before the old answer reached the port" : "",
 +             both_rises.size() > 0 ? (both_rises[0] - take_ps) / REG_PERIOD_PS : -1,
-+             (ack_seen_ps - take_ps) / REG_PERIOD_PS,
-+             ack_up_ps != ack_seen_ps ? $sformatf(" or %0d", (ack_up_ps - take_ps) / REG_PERIOD_PS) : "", result_text);
++             (ack_ps - take_ps) / REG_PERIOD_PS, result_text);
 +  endtask
 +
 +  // One sweep of a read or a write
@@ -386,11 +426,14 @@
 +    bit    last;
 +    int    errors;
 +
-+    name = kind == BOTH_SHORT ? "short" : kind == BOTH_LONG ? "long" : "core inside";
++    name = kind == BOTH_SHORT ? "short" : kind == BOTH_LONG ? "long" : kind == BOTH_REG_FIRST ? "reg first" :
++           "core inside";
 +    access = write ? "write" : "read";
 +    what = kind == BOTH_SHORT ? "reg_rst_n low for 2.5 ns between reg_clk edges, inside a core reset" :
 +           kind == BOTH_LONG ?
 +             "reg_rst_n low for 10.73 ns over two reg_clk edges, inside a core reset that falls after the core_clk side answered" :
++           kind == BOTH_REG_FIRST ?
++             "reg_rst_n low for 2.5 ns just after the take, core_rst_n falling around it up to the last edge that sees it" :
 +           "core_rst_n low inside a register-port reset, reg_rst_n released around it";
 +    $display("both_resets: %s %s sweep, %s", name, access, what);
 +    both_offsets = 0;
@@ -399,8 +442,9 @@
 +    for (int i = 0; i < 7; i++)
 +      both_takes[i] = 0;
 +    both_takes_in_reset = 0;
-+    both_ambiguous = 0;
-+    both_ambiguous_seen = 0;
++    both_third = 0;
++    both_early_takes = 0;
++    both_reachable = 0;
 +    errors = error_count;
 +    last = 0;
 +    for (int k = 0; k < BOTH_LIMIT && !last; k++)
@@ -409,18 +453,22 @@
 +    // Check that the sweep met every case that it is for
 +    if (!last)
 +      fail($sformatf("both_resets: %s sweep did not reach its end in %0d offsets", name, BOTH_LIMIT));
-+    if (kind != BOTH_CORE_INSIDE && (both_rows[1] == 0 || both_rows[2] == 0 || both_rows[3] == 0))
++    if ((kind == BOTH_SHORT || kind == BOTH_LONG) && (both_rows[1] == 0 || both_rows[2] == 0 || both_rows[3] == 0))
 +      fail($sformatf("both_resets: %s sweep met rows 1, 2 and 3 at %0d, %0d and %0d offsets, expected each", name,
 +                     both_rows[1], both_rows[2], both_rows[3]));
 +    if (kind == BOTH_SHORT && both_takes[4] == 0)
 +      fail("both_resets: short sweep never took the next access at the fourth edge after reg_rst_n rose");
++    if (kind == BOTH_SHORT && both_third == 0)
++      fail("both_resets: short sweep never dropped the access at the third edge after core_rst_n rose");
++    if (kind == BOTH_REG_FIRST && both_reachable > 0 && both_early_takes == 0)
++      fail("both_resets: reg first sweep never took the next access before the old answer reached the port");
 +    if (kind == BOTH_CORE_INSIDE && (both_takes_in_reset == 0 || both_takes_in_reset == both_offsets))
 +      fail($sformatf("both_resets: core inside sweep took the next access in the core reset at %0d of %0d offsets",
 +                     both_takes_in_reset, both_offsets));
-+    $display("both_resets: %s %s sweep: %0d offsets, core_rst_n released %0d to %0d ps from reg_rst_n; rows 1/2/3 at %0d/%0d/%0d; next access taken at edge 3/4/5 after reg_rst_n rose at %0d/%0d/%0d, %0d in the core reset; csr_ack at either of two edges at %0d, the earlier at %0d; errors %0d",
++    $display("both_resets: %s %s sweep: %0d offsets, core_rst_n released %0d to %0d ps from reg_rst_n; rows 1/2/3 at %0d/%0d/%0d; next access taken at edge 3/4/5 after reg_rst_n rose at %0d/%0d/%0d, %0d in the core reset, %0d before the old answer reached the port (%0d takes let it rise after the next edge); drop at the third edge after core_rst_n rose at %0d; errors %0d",
 +             name, access, both_offsets, both_gap_first, both_gap_last, both_rows[1], both_rows[2],
-+             both_rows[3], both_takes[3], both_takes[4], both_takes[5], both_takes_in_reset, both_ambiguous,
-+             both_ambiguous_seen, error_count - errors);
++             both_rows[3], both_takes[3], both_takes[4], both_takes[5], both_takes_in_reset, both_early_takes,
++             both_reachable, both_third, error_count - errors);
 +  endtask
 +
 +  task automatic test_both_resets();
@@ -452,6 +500,8 @@
 +    both_resets_sweep(BOTH_LONG, 1);
 +    both_resets_sweep(BOTH_CORE_INSIDE, 0);
 +    both_resets_sweep(BOTH_CORE_INSIDE, 1);
++    both_resets_sweep(BOTH_REG_FIRST, 0);
++    both_resets_sweep(BOTH_REG_FIRST, 1);
 +
 +    // Open the ports after the last clearing, then compare
 +    open_ingress();
@@ -463,7 +513,7 @@
    // Sequencer
    initial begin
      test_name = "workload";
-@@ -2989,6 +3438,7 @@
+@@ -2989,6 +3488,7 @@
        "ingress": test_ingress();
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();

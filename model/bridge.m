@@ -6,9 +6,11 @@
 -- between them. The software reads only, and the read data is a tag: the core
 -- reset after which the register was read, and the access that read it. Each
 -- synchronizer passes a change at the first or second edge of its clock, and
--- so do the reset synchronizers in reg_clk when they release. The core
--- reset's synchronizer in core_clk releases at the second edge, as built.
--- core_clk gives at least four edges between two reg_clk edges. A run has at
+-- so do the reset synchronizers in reg_clk when they release. With FAST_SYNC
+-- at 0 every synchronizer takes two edges, as built. The core reset's
+-- synchronizer in core_clk releases at the second edge, as built. core_clk
+-- gives at least three edges between two reg_clk edges, as it does at four
+-- times the reg_clk frequency where an edge of each meets. A run has at
 -- most two core resets and two register-port resets. Data flops are undefined
 -- until first written. A second start state is power-up, with both resets
 -- low and every control flop high.
@@ -23,14 +25,16 @@
 -- reg_rst_n is held low across at least one reg_clk edge, so that its
 -- synchronizer holds the reset for two edges at least. The built two-flop
 -- synchronizer does that for any pulse, a shorter one too, because it can
--- release no earlier than the second edge after reg_rst_n rises.
+-- release no earlier than the second edge after reg_rst_n rises. make model
+-- also runs a copy with FAST_SYNC and REG_RESET_LOW at 0.
 --
 -- A register-port reset inside a core reset drops the request. Close to the
 -- core reset's release the core side can still start it from the request
 -- synchronizer, and it then answers only while the request is still up.
 
 const
-  RATIO: 4;
+  RATIO: 3;
+  FAST_SYNC: 1;
   CORE_RESETS: 2;
   CORE_RESET_LOW: 2;
   REG_RESET_LOW: 1;
@@ -288,7 +292,7 @@ ruleset fast: boolean do
     end;
 
     -- pass the request
-    request_core := fast ? request : request_first;
+    request_core := FAST_SYNC = 1 & fast ? request : request_first;
     request_first := request;
 
     -- release the core reset
@@ -329,7 +333,7 @@ ruleset acknowledge_fast: boolean; reset_fast: boolean; reg_reset_fast: boolean;
       dropped_in_reset := !core_rst_n;
       dropped_at_release := core_rst_n;
     end;
-    if start then
+    if start & !reg_reset then
       power_up_request := false;
       dropped_in_reset := false;
       dropped_at_release := false;
@@ -363,13 +367,13 @@ ruleset acknowledge_fast: boolean; reset_fast: boolean; reg_reset_fast: boolean;
     end;
 
     -- pass the acknowledge
-    acknowledge_reg := acknowledge_fast ? acknowledge : acknowledge_first;
+    acknowledge_reg := FAST_SYNC = 1 & acknowledge_fast ? acknowledge : acknowledge_first;
     acknowledge_first := acknowledge;
 
     -- release the resets
     if core_reset then
       core_reset_reg := true;
-    elsif reset_fast then
+    elsif FAST_SYNC = 1 & reset_fast then
       core_reset_reg := false;
     else
       core_reset_reg := core_reset_reg_first;
@@ -377,7 +381,7 @@ ruleset acknowledge_fast: boolean; reset_fast: boolean; reg_reset_fast: boolean;
     core_reset_reg_first := core_reset;
     if !reg_rst_n then
       reg_reset := true;
-    elsif reg_reset_fast then
+    elsif FAST_SYNC = 1 & reg_reset_fast then
       reg_reset := false;
     else
       reg_reset := reg_reset_first;

@@ -4,7 +4,7 @@ BUILD ?= build
 
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS := 8
-MODEL_NAMES := messages pipeline bridge
+MODEL_NAMES := messages pipeline bridge bridge_built
 MODEL_PROGRAMS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 MODEL_PASSES := $(addsuffix .pass,$(MODEL_PROGRAMS))
 
@@ -14,6 +14,16 @@ model: $(MODEL_PASSES)
 # Generate and compile each verifier
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
+	rumur $< --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off --output $@
+
+# Give the bridge every synchronizer at two edges, as built, and reg_rst_n pulses that span no reg_clk edge
+$(MODEL_BUILD)/bridge_built.m: model/bridge.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  FAST_SYNC: 1;/  FAST_SYNC: 0;/' -e 's/^  REG_RESET_LOW: 1;/  REG_RESET_LOW: 0;/' $< > $@.new
+	grep -q '^  FAST_SYNC: 0;' $@.new && grep -q '^  REG_RESET_LOW: 0;' $@.new
+	mv $@.new $@
+
+$(MODEL_BUILD)/bridge_built.c: $(MODEL_BUILD)/bridge_built.m
 	rumur $< --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off --output $@
 
 $(MODEL_PROGRAMS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
