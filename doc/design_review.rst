@@ -160,12 +160,112 @@ has a bench run that shows it.
    * - 5
      - A register-port reset inside a core reset drops a request that the ``core_clk`` side can still perform
        after the release, from its request synchronizer, and its answer can end the next access with the
-       dropped access's data. Found by the handshake model only. Severity: minor, since it needs
-       ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
-     - Open in every revision. The rule that drops the request keeps a request left by power-up from being
-       performed, and keeping it instead failed the four-state reset check. The interface tells you not to
-       hold ``reg_rst_n`` low across the release of ``core_rst_n`` with an access in flight.
-     - ``make model`` (its access check skips these runs), no bench run
+       dropped access's data. Found by the handshake model. Severity: serious, since a reset controller that
+       resets a pipe and its register port together while a poll is in flight reads a wrong value with no
+       error. With the built synchronizers it needs a ``reg_rst_n`` pulse that spans no ``reg_clk`` edge.
+     - Fixed in revision 4 (release 1.6) by a metal-only change on the compact layout: the ``core_clk`` side
+       answers only while the request is still up (doc/plan.rst, Revision 4). Revisions 1 to 3 keep the
+       fault, and the interface gives their usage rule.
+     - ``make model`` with the access check whole, ``make model-bridge-revision3``, ``test=both_resets`` and
+       ``make both-resets`` (revision 3 fails at 1.25 ns, revision 4 passes at 1.25, 1.111 and 1.0 ns),
+       ``make rev4-phase-scan`` (runs/rev4-tests)
+
+Revision 4 review
+-----------------
+
+The fix of revision 4 and its rule were read separately, with only the interface's Reset section, the plan's
+Revision 4 section and the handshake model, hunting failing cases at resets and clock ratios. That reading
+ran the model and copies of it with the synchronizers fixed at two edges and with observers of the table's
+rows, the next take and the ``csr_ack`` count (up to 2,305,994 states; the copies are not kept). It found no
+case in which an access ends with another access's answer or a dropped or power-up request is performed,
+with ``reg_clk`` running. It found two faults in the rule and nine minor points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The rule said that the port sees the core reset up to the second ``reg_clk`` edge after ``core_rst_n``
+       rises. It sees it up to the second edge after the second ``core_clk`` edge after the rise, which can
+       be the third edge, and a drop there is performed once. A bench built on the old count would expect a
+       register-port reset alone and its take at edge 7, where the design takes at edge 3.
+     - serious (rule)
+     - The interface counts the core reset from the ``core_clk`` side's release, as the Core reset table
+       does, and the table's second row covers every drop after the first ``core_clk`` edge after the rise.
+       The bench's sweeps start where the drop comes at the third edge and must meet it.
+     - ``make both-resets`` (runs/rev4-tests)
+   * - R2
+     - The rule put the next take no earlier than the third edge after the old answer falls. An answer that
+       rises and falls between two edges delays nothing, and where the register-port reset comes before the
+       core reset the port takes at the first edge after the drop, inside the core reset.
+     - serious (rule)
+     - The port takes the next access at the first edge with ``csr_req`` high, no earlier than the third edge
+       after ``reg_rst_n`` rises, at which the answer was low two edges before. The bench judges that edge
+       exactly, through ``csr_ack``, where it used to accept either of two edges, and adds a sweep with the
+       register-port reset first.
+     - ``make both-resets``; the take before the answer arrives is reached at 1.25 and 1.111 ns and cannot
+       occur at 1.0 ns, where the answer always rises before the next ``reg_clk`` edge
+   * - R3
+     - The plan's argument said that the earliest take is two edges after the drop and that an answer up at
+       the drop blocks it. A take one edge after the drop meets that answer.
+     - minor
+     - The argument covers that take: it happens only where ``core_rst_n`` fell just before the drop, and the
+       port ends no access while it sees the core reset.
+     - ``make model`` (both runs)
+   * - R4
+     - The model's four ``core_clk`` edges between two ``reg_clk`` edges are one more than four times the
+       frequency gives where edges meet.
+     - minor
+     - The model runs with three. With two, revision 4 fails, so the fix has one edge of margin.
+     - ``make model``
+   * - R5
+     - The model's synchronizers that pass a change at the first edge are faster than the built ones, so
+       the model cannot check the table's second row or the edge counts.
+     - minor
+     - ``make model`` also runs every synchronizer at two edges with ``reg_rst_n`` pulses that span no edge.
+       The rows and counts are judged by the bench only.
+     - ``make model``, ``make both-resets``
+   * - R6
+     - The model checks only that no dropped request is performed before the release, and only reads.
+     - minor
+     - Open in the model. The bench judges all three rows, reads and writes, at three clock ratios.
+     - ``make both-resets``
+   * - R7
+     - The model cleared its marks of a dropped request at an edge that takes nothing while the port still
+       sees ``reg_rst_n``.
+     - minor
+     - The marks are cleared only at a take. The plan states that the ``core_clk`` side has taken the
+       address and data before a new take can load them.
+     - ``make model``
+   * - R8
+     - The model's liveness property is met where a further reset clears a hang.
+     - minor
+     - Open, stated in the plan (Protocol model). The bench's sweeps time every ``csr_ack`` edge.
+     - ``make both-resets``
+   * - R9
+     - A request left by power-up is dropped only at a ``reg_clk`` edge. Where ``core_rst_n`` rises before
+       ``reg_clk`` runs, the power-up request is performed.
+     - minor, serious where a chip starts ``reg_clk`` after its reset
+     - The interface asks for ``reg_clk`` edges with both resets low before the release of ``core_rst_n``.
+     - not simulated; the bench runs ``reg_clk`` from the start
+   * - R10
+     - Where ``core_rst_n`` rises or the next ``core_clk`` edge comes within a flip-flop's setup and hold
+       window of the dropping edge, either neighbouring row can occur. The plan gave the wrong reason why a
+       drop before the rise is flushed.
+     - minor
+     - The interface says so, and the plan gives the reason from the two synchronizers' edge counts.
+     - not simulated; the bench keeps every reset edge 40 ps off both clocks' edges
+   * - R11
+     - The answer's timing was worded loosely and names an internal event.
+     - minor
+     - Reworded with the edge that drops the access. It stays an internal event, which the bench rebuilds
+       from the clocks' edge times.
+     - ``make both-resets``
 
 Compact outline review
 ----------------------
