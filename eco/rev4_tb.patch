@@ -10,7 +10,7 @@
    endtask
  
    // Raise a CONTROL write so that reg_clk takes it at core_clk edge `at` or just after, with the ports idle
-@@ -2848,6 +2851,502 @@
+@@ -2848,6 +2851,534 @@
      check_registers("core_reset_sweep");
    endtask
  
@@ -30,6 +30,7 @@
 +  localparam longint BOTH_LONG_PS = 2 * REG_PERIOD_PS + 730;
 +  localparam longint BOTH_FALL_PS = 1070;
 +  localparam int BOTH_LIMIT = 40;
++  localparam int BOTH_START = 12;
 +
 +  // csr_ack edges during one access
 +  bit     both_watch;
@@ -52,6 +53,7 @@
 +  int     both_third;
 +  int     both_early_takes;
 +  int     both_reachable;
++  int     both_row3_room;
 +  bit [31:0] both_id;
 +  longint both_gap_first;
 +  longint both_gap_last;
@@ -91,7 +93,7 @@
 +  // next access, a read of ID after a read and a write of another counter after a write, whose address and data
 +  // are set while reg_rst_n is low. For a write, csr_req is dropped there and raised 200 ps after the release of
 +  // reg_rst_n. The expected edges are computed at the take, from the clocks' edge times.
-+  task automatic both_resets_access(int kind, bit write, int offset, output bit last);
++  task automatic both_resets_access(int kind, bit write, int offset, output bit last, output bit skipped);
 +    string     name;
 +    bit [11:0] address;
 +    bit [11:0] next_address;
@@ -152,7 +154,8 @@
 +
 +    // Raise the access and take it
 +    // Where the edge that will drop the access comes less than 200 ps after a core_clk edge, the access waits a
-+    // reg_clk cycle, so that the core release placed between the two stays off both edges.
++    // reg_clk cycle, so that the core release placed between the two stays off both edges. Where no take gives
++    // 100 ps there, as at some phases of a whole ratio, the sweep does not need to meet the table's third row.
 +    @(negedge reg_clk);
 +    for (int i = 0; i < 4 && (kind == BOTH_SHORT || kind == BOTH_LONG); i++) begin
 +      anchor_ps = reg_rise_ps + (kind == BOTH_SHORT ? 8 : 9) * REG_PERIOD_PS;
@@ -162,11 +165,46 @@
 +    end
 +
 +    // Take a reg first access where its answer can rise after the next reg_clk edge
++    // Its dropping edge, two edges after the take, must also come at least 100 ps after a core_clk edge.
 +    for (int i = 0; i < 4 && kind == BOTH_REG_FIRST; i++) begin
 +      anchor_ps = reg_rise_ps + REG_PERIOD_PS;
-+      if (core_rise_after(anchor_ps, 5) > anchor_ps + REG_PERIOD_PS)
++      if (core_rise_after(anchor_ps, 5) > anchor_ps + REG_PERIOD_PS &&
++          (anchor_ps + 2 * REG_PERIOD_PS - core_rise_ps) % core_period_ps >= 100)
 +        break;
 +      @(negedge reg_clk);
++    end
++    for (int i = 0; i < 4 && kind == BOTH_REG_FIRST &&
++                    (reg_rise_ps + 3 * REG_PERIOD_PS - core_rise_ps) % core_period_ps < 100; i++)
++      @(negedge reg_clk);
++
++    // Skip a position before the first of the sweep
++    // Position k puts the release of core_rst_n, or the fall of core_rst_n in the reg first sweep, k - BOTH_START
++    // core_clk cycles from the anchor. The first position depends on the phase of the take, so it is found
++    // before the access is raised.
++    skipped = 0;
++    period = core_period_ps;
++    if (kind == BOTH_SHORT || kind == BOTH_LONG) begin
++      take_ps = reg_rise_ps + REG_PERIOD_PS;
++      drop_ps = reg_rise_after(take_ps + (kind == BOTH_SHORT ? 6 : 7) * REG_PERIOD_PS + BOTH_FALL_PS, 1);
++      before_ps = core_rise_after(drop_ps, 1) - period;
++      anchor_ps = before_ps + (drop_ps - before_ps) / 2;
++      steps = int'((2 * REG_PERIOD_PS - period - 1) / period);
++      while (reg_rise_after(core_rise_after(anchor_ps - longint'(steps + 1) * period, 2), 2) >= drop_ps)
++        steps++;
++    end
++    if (kind == BOTH_REG_FIRST) begin
++      take_ps = reg_rise_ps + REG_PERIOD_PS;
++      reg_fall_ps = both_clear_time(take_ps + BOTH_FALL_PS, take_ps);
++      reg_release_ps = both_clear_time(reg_fall_ps + BOTH_SHORT_PS, take_ps);
++      drop_ps = reg_rise_after(reg_release_ps, 2);
++      before_ps = core_rise_after(drop_ps, 1) - period;
++      anchor_ps = drop_ps - before_ps >= 100 ? before_ps + (drop_ps - before_ps) / 2 : before_ps - period / 2;
++      steps = int'((anchor_ps - take_ps - 300) / period);
++    end
++    if (kind != BOTH_CORE_INSIDE && offset - BOTH_START < -steps) begin
++      skipped = 1;
++      last = 0;
++      return;
 +    end
 +    if (csr_ack !== 1'b0)
 +      fail($sformatf("both_resets: %s %s offset %0d: csr_ack high at the start of the access", name, access, offset));
@@ -178,8 +216,10 @@
 +    csr_wdata = written;
 +    csr_req = 1;
 +    @(posedge reg_clk);
++    if (kind != BOTH_CORE_INSIDE && time_ps() != take_ps)
++      fail($sformatf("both_resets: %s %s offset %0d: the access was taken at %0d ps, expected %0d ps", name, access,
++                     offset, time_ps(), take_ps));
 +    take_ps = time_ps();
-+    period = core_period_ps;
 +
 +    // Place the reset edges
 +    if (kind == BOTH_CORE_INSIDE) begin
@@ -192,18 +232,12 @@
 +      last = reg_release_ps + period > core_release_ps + 3 * REG_PERIOD_PS / 2;
 +    end
 +    else if (kind == BOTH_REG_FIRST) begin
-+      if (core_rise_after(take_ps, 5) > take_ps + REG_PERIOD_PS)
++      if (offset == BOTH_START && core_rise_after(take_ps, 5) > take_ps + REG_PERIOD_PS && drop_ps - before_ps >= 100)
 +        both_reachable++;
-+      reg_fall_ps = both_clear_time(take_ps + BOTH_FALL_PS, take_ps);
-+      reg_release_ps = both_clear_time(reg_fall_ps + BOTH_SHORT_PS, take_ps);
-+      drop_ps = reg_rise_after(reg_release_ps, 2);
-+      before_ps = core_rise_after(drop_ps, 1) - period;
-+      anchor_ps = before_ps + (drop_ps - before_ps) / 2;
-+      steps = int'((anchor_ps - take_ps - 300) / period);
-+      core_fall_ps = both_clear_time(anchor_ps + (longint'(offset) - steps) * period, take_ps);
++      core_fall_ps = both_clear_time(anchor_ps + longint'(offset - BOTH_START) * period, take_ps);
 +      core_release_ps = both_clear_time(core_rise_after(core_fall_ps + 4 * REG_PERIOD_PS, 1) + period * 23 / 100,
 +                                        take_ps);
-+      last = offset >= steps;
++      last = offset >= BOTH_START;
 +    end
 +    else begin
 +      if (kind == BOTH_SHORT) begin
@@ -216,14 +250,9 @@
 +        reg_fall_ps = take_ps + 7 * REG_PERIOD_PS + BOTH_FALL_PS;
 +        reg_release_ps = reg_fall_ps + BOTH_LONG_PS;
 +      end
-+      drop_ps = reg_rise_after(reg_fall_ps, 1);
-+      before_ps = core_rise_after(drop_ps, 1) - period;
-+      anchor_ps = before_ps + (drop_ps - before_ps) / 2;
-+      // Start where the port still sees the core reset at the edge that drops the access
-+      steps = int'((2 * REG_PERIOD_PS - period - 1) / period);
-+      while (reg_rise_after(core_rise_after(anchor_ps - longint'(steps + 1) * period, 2), 2) >= drop_ps)
-+        steps++;
-+      core_release_ps = both_clear_time(anchor_ps + (longint'(offset) - steps) * period, take_ps);
++      core_release_ps = both_clear_time(anchor_ps + longint'(offset - BOTH_START) * period, take_ps);
++      if (offset == BOTH_START && drop_ps - before_ps >= 100)
++        both_row3_room++;
 +      last = core_release_ps + period > reg_release_ps + (kind == BOTH_SHORT ? 2 : 1) * REG_PERIOD_PS;
 +    end
 +    if (core_release_ps - core_fall_ps < 4 * REG_PERIOD_PS)
@@ -400,7 +429,7 @@
 +      both_third++;
 +    if (early_take)
 +      both_early_takes++;
-+    if (offset == 0)
++    if (both_offsets == 1)
 +      both_gap_first = core_release_ps - reg_release_ps;
 +    both_gap_last = core_release_ps - reg_release_ps;
 +    answer_text = early_up && late_up ? "answer up before and after the core reset" :
@@ -424,6 +453,7 @@
 +    string access;
 +    string what;
 +    bit    last;
++    bit    skipped;
 +    int    errors;
 +
 +    name = kind == BOTH_SHORT ? "short" : kind == BOTH_LONG ? "long" : kind == BOTH_REG_FIRST ? "reg first" :
@@ -445,15 +475,17 @@
 +    both_third = 0;
 +    both_early_takes = 0;
 +    both_reachable = 0;
++    both_row3_room = 0;
 +    errors = error_count;
 +    last = 0;
 +    for (int k = 0; k < BOTH_LIMIT && !last; k++)
-+      both_resets_access(kind, write, k, last);
++      both_resets_access(kind, write, k, last, skipped);
 +
 +    // Check that the sweep met every case that it is for
 +    if (!last)
 +      fail($sformatf("both_resets: %s sweep did not reach its end in %0d offsets", name, BOTH_LIMIT));
-+    if ((kind == BOTH_SHORT || kind == BOTH_LONG) && (both_rows[1] == 0 || both_rows[2] == 0 || both_rows[3] == 0))
++    if ((kind == BOTH_SHORT || kind == BOTH_LONG) &&
++        (both_rows[1] == 0 || both_rows[2] == 0 || (both_rows[3] == 0 && both_row3_room > 0)))
 +      fail($sformatf("both_resets: %s sweep met rows 1, 2 and 3 at %0d, %0d and %0d offsets, expected each", name,
 +                     both_rows[1], both_rows[2], both_rows[3]));
 +    if (kind == BOTH_SHORT && both_takes[4] == 0)
@@ -465,7 +497,7 @@
 +    if (kind == BOTH_CORE_INSIDE && (both_takes_in_reset == 0 || both_takes_in_reset == both_offsets))
 +      fail($sformatf("both_resets: core inside sweep took the next access in the core reset at %0d of %0d offsets",
 +                     both_takes_in_reset, both_offsets));
-+    $display("both_resets: %s %s sweep: %0d offsets, core_rst_n released %0d to %0d ps from reg_rst_n; rows 1/2/3 at %0d/%0d/%0d; next access taken at edge 3/4/5 after reg_rst_n rose at %0d/%0d/%0d, %0d in the core reset, %0d before the old answer reached the port (%0d takes let it rise after the next edge); drop at the third edge after core_rst_n rose at %0d; errors %0d",
++    $display("both_resets: %s %s sweep: %0d offsets, core_rst_n released %0d to %0d ps from reg_rst_n; rows 1/2/3 at %0d/%0d/%0d; next access taken at edge 3/4/5 after reg_rst_n rose at %0d/%0d/%0d, %0d in the core reset, %0d before the old answer reached the port (%0d where the last take let it rise after the next edge); drop at the third edge after core_rst_n rose at %0d; errors %0d",
 +             name, access, both_offsets, both_gap_first, both_gap_last, both_rows[1], both_rows[2],
 +             both_rows[3], both_takes[3], both_takes[4], both_takes[5], both_takes_in_reset, both_early_takes,
 +             both_reachable, both_third, error_count - errors);
@@ -513,7 +545,7 @@
    // Sequencer
    initial begin
      test_name = "workload";
-@@ -2989,6 +3488,7 @@
+@@ -2989,6 +3520,7 @@
        "ingress": test_ingress();
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();
