@@ -609,7 +609,9 @@ an access whose answer had reached the register port can end with its result fro
 (interface specification, Core reset). Read ``ID`` to tell the revisions apart. On revisions 1 to 3 keep
 ``reg_rst_n`` high inside a core reset while an access is in flight, or hold it low for at least one
 ``reg_clk`` cycle (interface specification, Both resets). Revision 4 needs neither. On every revision hold
-``core_rst_n`` low for at least four ``reg_clk`` cycles.
+``core_rst_n`` low for at least four ``reg_clk`` cycles, and at power-up run ``reg_clk`` while both resets
+are low before you release ``core_rst_n``. Revisions 3 and 4 drop a request left by power-up only at a
+``reg_clk`` edge (interface specification, Both resets).
 
 Hand-off views
 --------------

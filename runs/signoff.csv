@@ -67,6 +67,23 @@ alkaid_rob_compact,setup_slack_ns,0.160185
 alkaid_rob_compact,synth_cells,49168
 alkaid_rob_compact,timed_endpoints,66490
 alkaid_rob_compact,wire_length_um,477988
+alkaid_rob_compact_rev4,bench_cycles,3116
+alkaid_rob_compact_rev4,bench_fragments_per_kcycle,2000
+alkaid_rob_compact_rev4,bench_idle_latency_cycles,10
+alkaid_rob_compact_rev4,bench_packets_per_kcycle,500
+alkaid_rob_compact_rev4,cell_area_um2,10132.7
+alkaid_rob_compact_rev4,core_area_um2,27406.6
+alkaid_rob_compact_rev4,die_area_um2,28870.4
+alkaid_rob_compact_rev4,excepted_endpoints,176
+alkaid_rob_compact_rev4,exceptions,10
+alkaid_rob_compact_rev4,hold_slack_ns,0.01064
+alkaid_rob_compact_rev4,max_delays_ns,1.25
+alkaid_rob_compact_rev4,period_ns,1.25
+alkaid_rob_compact_rev4,power_mw,118.697
+alkaid_rob_compact_rev4,setup_slack_ns,0.160185
+alkaid_rob_compact_rev4,synth_cells,49403
+alkaid_rob_compact_rev4,timed_endpoints,66490
+alkaid_rob_compact_rev4,wire_length_um,478153
 alkaid_rob_eco,bench_cycles,3116
 alkaid_rob_eco,bench_fragments_per_kcycle,2000
 alkaid_rob_eco,bench_idle_latency_cycles,10
