@@ -1,14 +1,15 @@
 Alkaid-ROB releases
 ===================
 
-Alkaid-ROB has seven releases. A release is named by its commit, and the repository carries no tags.
-Releases 1.1 to 1.4 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-10).
+Alkaid-ROB has eight releases. A release is named by its commit, and the repository carries no tags.
+Releases 1.1 to 1.5 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-11).
 The figures of each product layout against its targets stand in the README's results table (README.rst,
 Results).
 
 =======  =======  =======================================================  =====================================
 Release  Commit   Layouts                                                  Sign-off
 =======  =======  =======================================================  =====================================
+1.6      bd689ad  revision 4 on the compact layout                         SIGNOFF PASS
 1.5      8afc9d5  compact layout, revision 3 at 800 MHz                    SIGNOFF PASS
 1.4      04ca64c  revision 3 on release 1.2's layout and on the grade's    SIGNOFF PASS on both
 1.3.1    03040ad  900 MHz grade of revision 2, release 1.3's layout        SIGNOFF PASS
@@ -17,6 +18,97 @@ Release  Commit   Layouts                                                  Sign-
 1.1      1bff69a  register map revision 1, with spare cells                SIGNOFF PASS
 1.0      6160743  register map revision 1                                  SIGNOFF PASS
 =======  =======  =======================================================  =====================================
+
+Release 1.6
+-----------
+
+:Commit: bd689ad
+:Runs: runs/rev4-01, runs/rev4-02, runs/rev4-tests, runs/release-1.6, runs/signoff-11, runs/ci-03
+
+Release 1.6 carries revision 4 on the compact layout, made from release 1.5's routed compact layout (DEF
+225cc490...4d37cb3e) by a change of M1 to M3 and vias V1 to V3 alone, with 12.8 um of M4 wire and 16 V3
+vias of the touched nets removed (doc/plan.rst, Revision 4). Its outline, pins, pin order, clock tree and every layer from V4 up equal
+release 1.5's in sign-off's frozen check. ``ID`` reads 0x524F4204. It signs off. ``signoff run
+signoff/alkaid_rob_compact_rev4.toml`` gave SIGNOFF PASS with 29 checks passed, setup +160.2 ps at SS, hold
++26.5 ps at SS and +10.6 ps at FF, 18 nets rerouted against a ceiling of 25, no cell added, removed, moved or
+resized, and 28 of 30 mutants caught (runs/rev4-02).
+
+``signoff run signoff/alkaid_rob_compact_rev4.toml --release`` gave SIGNOFF PASS with 30 checks passed at
+commit 4922bf0, whose sources equal those of bd689ad (runs/release-1.6). ``make signoff NUM_CORES=8`` from a
+clean clone of bd689ad, with an empty ``HOME``, gave SIGNOFF PASS on all seven layouts (29 passed on release
+1.1, 30 on each of the others) with every own check passed, and rebuilt the six older routed DEFs byte for
+byte as those of release 1.5 and revision 4's as that of the working build, in 2 hours 23 minutes
+(runs/signoff-11). CI of bd689ad gave 27 passed, 0 failed in 15 minutes 35 seconds (runs/ci-03). Commits
+after bd689ad change only documents and records.
+
+Changes
+~~~~~~~
+
+- The register bridge's ``core_clk`` side answers only while the request is up, so that an access that a
+  register-port reset inside a core reset drops can no longer end the next access with its data
+  (``eco/rev4.patch`` over revision 3's sources; doc/design_review.rst, second review, case 5). Both resets
+  still drop the request in ``reg_clk``, so no request left by power-up is performed.
+- The interface gives the rule for every order of the two resets around an access in flight, in ``reg_clk``
+  edges: whether the dropped access is performed, when the port takes the next access and when its
+  ``csr_ack`` rises (doc/interface.rst, Both resets). The rules of a core reset alone and of a
+  register-port reset alone are revision 3's, unchanged. ``reg_rst_n`` has no minimum low time, and
+  ``core_rst_n`` keeps its four ``reg_clk`` cycles. The plan derives the fix for synchronizers of one or two
+  edges and resets at any edge (doc/plan.rst, Revision 4).
+- The fix keeps every control output known after reset in the four-state reset check, because nothing in
+  ``reg_clk`` changes: the request is still dropped at the first ``reg_clk`` edge with both resets, and only
+  the ``core_clk`` side's answer is gated by the request (doc/plan.rst, Revision 4).
+- ``make model`` checks the crossing's every access whole on revision 4, with no run left out: 261,090
+  states with synchronizers of one or two edges, 278,943 with every synchronizer at two edges as built.
+  ``make model-bridge-revision3`` fails revision 3's bridge and prints the trace (runs/rev4-tests).
+- Revision 4's bench (``eco/rev4_tb.patch`` over the locked bench and revision 3's patch) adds
+  ``test=both_resets``, four sweeps over a read and then a write in flight, and runs them inside
+  ``test=reg_reset`` under sign-off. ``make both-resets`` fails revision 3 at 1.25 ns and passes revision 4 at
+  1.25, 1.111 and 1.0 ns from two ``reg_clk`` phases each. ``make rev4-phase-scan`` and ``make
+  rev4-core-reset-sweep`` pass on revision 4 (runs/rev4-tests).
+- The layout change: 6 spare gates (cluster 24: 1 ``NAND2x1``, 2 ``XNOR2x1``; cluster 25: 1 ``INVx2``, 1
+  ``NOR2x1``, 1 ``XNOR2x1``), no spare flip-flop, no hold buffer, 18 nets rerouted on M1 to M3, with 12.8 um
+  of M4 removed (runs/rev4-01).
+- The integration guide gives which layouts carry which revision and ``ID``, and asks for ``reg_clk`` to run
+  while both resets are low at power-up (doc/integration.rst).
+- runs/signoff-07 to signoff-09 give revision 2's DEF hash with its correct ending, 3cfa2d34, each with a
+  line that says so.
+- Releases 1.1 to 1.5 keep their files and rebuild byte for byte (runs/signoff-11).
+
+Targets
+~~~~~~~
+
+``eco/rev4.mk`` holds revision 4's targets. ``make rev4-source`` writes the patched copy, and ``make
+compact-rev4-TARGET`` runs ``rev4-synth``, ``rev4-patch``, ``rev4-edits``, ``rev4-edits-check``,
+``rev4-layout``, ``rev4-database``, ``rev4-checks``, ``rev4-equivalence``, ``rev4-new-paths`` (with
+``rev4-new-paths-case``), ``rev4-mutant-proofs``, ``rev4-picture`` and ``rev4-signoff`` in
+build/compact/rev4. ``make both-resets``, ``make rev4-phase-scan`` and ``make rev4-core-reset-sweep`` run
+the simulator on revision 4's bench, and ``make rev4-function-checks`` runs sign-off's lock, design and bench
+checks of revision 4 in CI.
+
+Open items
+~~~~~~~~~~
+
+The items below stand for release 1.6. The first concern revision 4, and the rest are carried from release
+1.5, whose open items stand unchanged for the layouts that they name.
+
+- No reset edge meets a clock edge within 40 ps in the bench, so the outcomes within a setup and hold window,
+  which the interface gives as either neighbouring row, are not simulated, nor are metastable values.
+- The bench runs ``reg_clk`` from the start, so a power-up in which ``core_rst_n`` rises before ``reg_clk``
+  runs, where a power-up request is performed, is not simulated; the integration guide asks for ``reg_clk``
+  to run first (doc/design_review.rst, Revision 4 review, R9).
+- ``make model`` checks no row of the interface's Both resets table and no ``csr_ack`` edge count, and its
+  liveness property is met where a further reset clears a hang (R6, R8). The bench judges the rows and the
+  edges at three clock ratios.
+- The mutant draw holds no mutant of the bridge's answer line, so the mutant check says nothing about the
+  fix, which the model and ``make both-resets`` show instead.
+- Cluster 24 has no ``XNOR2x1`` spare left, and clusters 18, 24 and 25 hold 108 spares (runs/rev4-01).
+- The layouts of releases 1.0 to 1.5 carry revisions 1 to 3 and keep the fault. On them keep ``reg_rst_n``
+  high inside a core reset while an access is in flight, or hold it low for at least one ``reg_clk`` cycle
+  (doc/interface.rst, Both resets).
+- Carried from release 1.5: the compact outline's departure from the specification's starting utilization
+  by design, the untried margin of 4 rows, the 398 more hold buffers than release 1.4's, the two mutants
+  proved to change no output, no timed gate-level simulation, no scan description read by a pattern
+  generation tool, and the drop and power as estimates on the SRAMs' typical-only views.
 
 Release 1.5
 -----------
@@ -85,7 +177,8 @@ others concerns the layouts that it names, or every layout.
   between registers that the denser placement brings closer. The cause is inferred from the classes of
   ``make hold-report`` and was not analysed path by path.
 - A register-port reset inside a core reset drops an access in flight, which the ``core_clk`` side can still
-  perform if the core reset is released within about two ``reg_clk`` cycles. Its answer can then end the
+  perform if the core reset is released within about two ``reg_clk`` cycles (mended in revision 4, release
+  1.6; the layouts of releases 1.0 to 1.5 keep it). Its answer can then end the
   next access with the dropped access's data. The handshake model found it in every revision, revision 3
   included, and no simulation shows it. Keeping the request instead left it unknown after power-up in the
   four-state reset check, so the interface tells you to keep ``reg_rst_n`` high across the release of
