@@ -38,7 +38,7 @@ commit 4922bf0, whose sources equal those of bd689ad (runs/release-1.6). ``make 
 clean clone of bd689ad, with an empty ``HOME``, gave SIGNOFF PASS on all seven layouts (29 passed on release
 1.1, 30 on each of the others) with every own check passed, and rebuilt the six older routed DEFs byte for
 byte as those of release 1.5 and revision 4's as that of the working build, in 2 hours 23 minutes
-(runs/signoff-11). CI of bd689ad gave 27 passed, 0 failed in 15 minutes 35 seconds (runs/ci-03). Commits
+(runs/signoff-11). CI gave 27 passed, 0 failed in 14 minutes 36 seconds (runs/ci-03). Commits
 after bd689ad change only documents and records.
 
 Changes

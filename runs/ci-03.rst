@@ -5,14 +5,16 @@ CI gained one step for revision 4, ``rev4-function-checks``: the patched copy of
 (``make rev4-source``) and sign-off's lock, design and bench checks of ``alkaid_rob_compact_rev4`` on it,
 with its 12 bench runs.
 
-``.ci/run`` in a fresh clone of commit bd689ad with an empty ``HOME`` (``env -i`` with ``PATH``,
-``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` alone), on 2026-12-22, while the clean clone's ``make
-signoff NUM_CORES=8`` of runs/signoff-11 built release 1.1's layout beside it:
+``.ci/run`` in fresh clones with an empty ``HOME`` (``env -i`` with ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE`` alone), on 2026-12-22. The first ran on commit bd689ad while the clean clone's ``make signoff
+NUM_CORES=8`` of runs/signoff-11 built release 1.1's layout beside it, the second on commit b5a869b, whose
+sources equal bd689ad's, with nothing beside it:
 
 =========  ==============================  ================  ===============================================
 Commit     Result                          Time              Beside it
 =========  ==============================  ================  ===============================================
 bd689ad    27 passed, 0 failed (exit 0)    15 min 35 s       the clean clone's ``make signoff`` (8 threads)
+b5a869b    27 passed, 0 failed (exit 0)    14 min 36 s       nothing
 =========  ==============================  ================  ===============================================
 
 .. code-block:: text
@@ -30,7 +32,7 @@ bd689ad    27 passed, 0 failed (exit 0)    15 min 35 s       the clean clone's `
    ci: compact-check-floorplan passed
    27 passed, 0 failed
 
-(lines of the log, shortened.) Its ``build/`` held 2.5 GB at the end (``du -sh``), as in runs/ci-02. CI
-was not run with
-nothing beside it after revision 4's step was added. Beside a sign-off of eight threads it stays inside the
-20-minute aim, about 3 minutes longer than runs/ci-02's 12 minutes 23 seconds beside the release run.
+(lines of the first run's log, shortened; the second printed "ci: 82 GB free, 4 GB needed".) Both runs'
+``build/`` held 2.5 GB at the end (``du -sh``), as in runs/ci-02. With nothing beside it CI took 14 minutes
+36 seconds, 2 minutes 27 seconds more than the 12 minutes 9 seconds of runs/ci-02 before revision 4's step,
+inside the 20-minute aim.
