@@ -71,6 +71,7 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/timed.mk
 include tools/mutant_proofs.mk
 include model/model.mk
 
@@ -482,6 +483,7 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 GRADE_SIGNOFF_LOG := $(BUILD)/grade_signoff.log
 COMPACT_SIGNOFF_LOG := $(BUILD)/compact_signoff.log
 REV4_SIGNOFF_LOG := $(BUILD)/compact_rev4_signoff.log
+TIMED_SIGNOFF_LOG := $(BUILD)/timed_signoff.log
 REV3_SIGNOFF_LOG := $(BUILD)/rev3_signoff.log
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
 REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-proofs rev2-equivalence rev2-new-paths rev2-new-paths-case rev2-checks
@@ -493,8 +495,15 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	{ $(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; grade_status=$$?; \
 	  $(MAKE) --no-print-directory compact-signoff > $(COMPACT_SIGNOFF_LOG) 2>&1 || grade_status=1; \
 	  $(MAKE) --no-print-directory compact-rev4-signoff > $(REV4_SIGNOFF_LOG) 2>&1 || grade_status=1; \
+	  if ! $(MAKE) --no-print-directory timed-sim-compact_rev4 > $(TIMED_SIGNOFF_LOG) 2>&1; then \
+	    if grep -q "^timed-sim-compact_rev4\b" signoff/pending 2>/dev/null; then \
+	      echo "signoff: timed-sim-compact_rev4 missed, listed in signoff/pending" >> $(TIMED_SIGNOFF_LOG); \
+	    else \
+	      echo "signoff: timed-sim-compact_rev4 failed" >> $(TIMED_SIGNOFF_LOG); grade_status=1; \
+	    fi; \
+	  fi; \
 	  exit $$grade_status; } & grade=$$!; \
-	echo "signoff: the 900 MHz grade, the compact layout and its revision 4 build and sign off beside release 1.1, logs $(GRADE_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG) and $(REV4_SIGNOFF_LOG)"; \
+	echo "signoff: the 900 MHz grade, the compact layout and its revision 4 build and sign off beside release 1.1, and revision 4 then runs its timed simulations, logs $(GRADE_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG), $(REV4_SIGNOFF_LOG) and $(TIMED_SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
@@ -521,7 +530,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	wait $$rev3 || status=1; \
 	cat $(REV3_SIGNOFF_LOG); \
 	wait $$grade || status=1; \
-	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(REV4_SIGNOFF_LOG); \
+	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(REV4_SIGNOFF_LOG) $(TIMED_SIGNOFF_LOG); \
 	exit $$status
 endif
 
@@ -553,7 +562,7 @@ rev4-function-checks: rev4-source
 CI_STEPS := function-checks eco-function-checks rev3-function-checks rev4-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
   spares-placed spares-case spares-near-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case \
   ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan \
-  compact-place compact-early compact-check-floorplan
+  compact-place compact-early compact-check-floorplan timed-annotation-placed timed-annotation-case
 .PHONY: ci function-checks eco-function-checks rev3-function-checks rev4-function-checks
 ci:
 	@passed=0; failed=0; \

@@ -671,6 +671,44 @@ the routed layout. It fails on an error, and on a warning while a view is read. 
 Re-measured on the layout of runs/signoff-04, ``make views-check`` passed every one of these. The scan
 description is checked apart, by ``make check-scan-stil``.
 
+Timed simulation of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the chip's own timed simulation take the netlist view ``alkaid_rob.v`` with the SPEF view of each corner,
+and write the delay file with your timer from them and the cells' and SRAMs' Liberty files at your corners.
+Write the arcs that timing leaves out, set and reset to output among them, so that a reset's assertion is
+timed. The SRAMs have typical-only views, so time them at their pins from those views and count what they
+give as estimates. Give the netlist a precision finer than 1 ps (this project uses 10 fs), because some
+wires from output buffers to ports are shorter than 0.5 ps.
+
+Turn off exactly these checks, which meet a signal from the other clock or from a reset port on purpose,
+and keep every other check on, negative limits included:
+
+.. list-table:: Checks turned off in a timed simulation
+   :header-rows: 1
+
+   * - First stage in the netlist view
+     - Checks
+   * - ``u_csr_bridge.u_request_sync.first_stage$_DFF_P_``
+     - setup and hold of ``D``
+   * - ``u_csr_bridge.u_acknowledge_sync.first_stage$_DFF_P_``
+     - setup and hold of ``D``
+   * - ``u_core_reset.first_stage$_DFF_PN1_``
+     - recovery and removal of ``SETN``
+   * - ``u_reg_reset.first_stage$_DFF_PN1_``
+     - recovery and removal of ``SETN``
+   * - ``u_csr_bridge.u_core_reset_sync.first_stage$_DFF_PP1_``
+     - recovery and removal of ``SETN``
+
+Two kinds of violation are expected at SS with the layouts as they are (runs/gls-01). In the cycle in which
+``core_rst_n`` falls, setup checks can fire on registers and clock gates that use the synchronized core
+reset in their next state, such as the clock gates of ``u_fifo_14``, since the reset's assertion reaches
+them at any time. Their values are taken again at the next edges while the reset stays low. In functional
+mode, chain 7's lockup latch drives the scan input of the first ``reg_clk`` flip-flop of the chain
+(``u_csr_bridge.rdata_q[31]`` on the compact layout, ``rdata_q[23]`` on the grade) from ``core_clk``, and
+the cells' scan-input check fires where the latch moves within the setup time of a ``reg_clk`` edge. With
+``scan_en`` low that flip-flop takes ``D``.
+
 Timing models and derates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

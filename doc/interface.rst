@@ -520,7 +520,9 @@ Core reset
 ~~~~~~~~~~
 
 While ``core_rst_n`` is low, every ``in<N>_ready`` and ``out_valid`` is low and ``csr_ack`` is held low.
-A core reset discards every fragment and packet in flight, clears every handle and restarts every group at
+They fall at most 1 ns after ``core_rst_n`` falls, and ``csr_ack`` at most 1 ns after ``reg_rst_n`` falls.
+A transfer that your side sees within that time after asserting a reset counts as in flight and is
+discarded. A core reset discards every fragment and packet in flight, clears every handle and restarts every group at
 sequence 0. You must restart your sequences at 0 and treat every handle as free when you release the
 reset. Every register returns to its reset value.
 
@@ -563,7 +565,9 @@ for at least four ``reg_clk`` cycles.
      - rises at the third ``reg_clk`` edge after the fifth ``core_clk`` edge after ``core_rst_n`` rises
 
 The outcome changes once, at the ``reg_clk`` edge at which ``csr_ack`` rises: a core reset asserted before
-that edge gives the second row, one asserted after it the first. A shorter ``core_rst_n`` pulse resets the
+that edge gives the second row, one asserted after it the first. The edges are those at the block's logic.
+A reset that falls within 1 ns before a deciding edge, or a ``reg_clk`` edge within that time of a
+``core_clk`` edge, can give the row of the neighbouring edge. A shorter ``core_rst_n`` pulse resets the
 engine as well and gives the same outcome, but ``csr_ack`` can then rise one ``reg_clk`` edge earlier
 than the table gives. With ``core_clk`` at four or more times the ``reg_clk`` frequency the counts hold
 as given. ``ID`` reads 0x524F4203 in revision 3, and the register map is that of revision 2.
@@ -612,7 +616,8 @@ rising edges of ``reg_clk`` unless ``core_clk`` is named. The port sees ``reg_rs
 its fall up to and including the second edge after it rises. It sees the core reset at every edge after
 ``core_rst_n`` falls up to and including the second edge after the second ``core_clk`` edge after
 ``core_rst_n`` rises, where the ``core_clk`` side leaves its reset, as in the Core reset table. That can be
-the third edge after ``core_rst_n`` rises.
+the third edge after ``core_rst_n`` rises. As there, a reset edge within 1 ns before the edge that decides a
+row can give the row of the neighbouring edge.
 
 Where the port sees both resets at one edge with an access in flight, it drops the access at the first such
 edge, so that a request left by power-up is never performed. A dropped access never raises ``csr_ack``, and

@@ -1874,6 +1874,137 @@ Each is shown failing on its damaged input from ``tests/cases/`` by a make targe
 (``check-floorplan-case``, ``check-clock-case``, ``xcheck-case``, ``scan-shift-case``, ``check-yield-case``,
 ``check-slvt-case``). CI runs all of these but ``check-clock-case``, which needs the clock tree.
 
+Timed simulation
+----------------
+
+``make timed-sim`` simulates the routed netlists of the two current product layouts with their delays:
+revision 4 on the compact layout (release 1.6) and revision 3 on the 900 MHz grade, whose setup margin is the
+smallest (+79.0 ps). Each runs at SS and at FF, in functional mode and in scan shift. Nothing of the design,
+the layouts or the bench changes for it.
+
+Delay files
+~~~~~~~~~~~
+
+The delays come from the routed DEF, the corner's Liberty files and the parasitics that sign-off extracts,
+taken from a run of sign-off's parasitics check alone (``signoff run --only parasitics``). The kit has one
+set of extraction rules, so one extraction serves both corners. ``flow/write_sdf.tcl`` writes one SDF file a
+corner from these, with the netlist that it times and the mean clock arrival at the registers of each
+clock. The file holds each cell's delay for rising and falling outputs, the wire delay of every driver and
+load, and the timing checks of the cells and SRAMs. Arcs that timing leaves out, such as set and reset to
+output, get their values too, so a reset's assertion is timed. The simulator takes each transition's own
+value, and of each pair the larger at SS and the smaller at FF.
+
+The file carries none of sign-off's margins. The 5% on-chip variation and the clock uncertainty (40 ps and
+150 ps for setup, 8 ps for hold) stay with the timer, so the simulation has them in hand, and a path that
+sign-off passes with a few ps to spare also passes here with more.
+
+The kit's cell models are the RVT ones with their specify blocks, copied for the LVT and SLVT cells at run
+time by ``scripts/cell_models --timed``, outside the repository. The SRAMs keep the project's behavioural
+models and are timed at their pins from their Liberty views (clock to output, setup and hold of address,
+data and enables). Those views are typical-only, so every SRAM figure is an estimate. The netlist and the
+cell models run at a precision of 10 fs, because an output buffer's wire to its port can be shorter than
+0.5 ps, which the simulator leaves out at 1 ps.
+
+Every timing check is on, negative limits included, with one exception. The first flip-flop of each of the
+five synchronizers takes its input from the other clock, or from a reset port, on purpose.
+``scripts/timed_netlist`` finds the synchronizer wrappers in the RTL's hierarchy, takes the flip-flop that
+each names ``first_stage`` from the netlist, and puts it on a copy of its cell without the checks of that
+input against the clock: setup and hold of ``D`` on the two data synchronizers, and recovery and removal of
+the set pin on the three reset synchronizers. The copy of each delay file leaves out those 48 checks, and
+the cell copies 14. Every other flip-flop, including every second stage, keeps all of its checks.
+
+A run fails where a cell of the netlist with timing arcs is not annotated, where a line of the delay file
+is not applied, where the run ends before its last check, and on every timing violation. The 634 tie cells
+have no arc to annotate.
+
+Port timing
+~~~~~~~~~~~
+
+The bench drives and samples every port at the falling edge of its clock, as with no delays. A wrapper of
+the project's own (``tests/timed_ports.sv``) stands between it and the netlist and times each interface
+against the functional constraints. It gives the netlist each clock a whole number of periods late, so that
+a netlist edge comes 50 ps plus the ``core_clk`` latency ahead of the bench's edge, and both clocks keep the
+bench's relative phase. After each netlist edge an input is unknown from the clock latency (the reference
+register's arrival, at which the constraints are given) plus the minimum input delay to the latency plus the
+maximum, and then takes the bench's value. An output is sampled at the maximum output delay before the next
+edge and must hold until the minimum output delay before it.
+
+The bench reads each output and sets the next input at one instant, so an interface fits its constraints
+exactly only where the two delays add up to a period. The ingress ports do (650 + 650 ps), the output port
+and the register port do not (450 + 450 and 2,000 + 2,000 ps). The wrapper keeps every budget at least as
+tight as the constraints:
+
+.. list-table:: Effective port budgets of the timed runs (compact layout at SS, runs/gls-01)
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+     - Constraint
+   * - ingress
+     - 0 to 676 ps
+     - 0 to 650 ps
+     - 0 to 650 ps both
+   * - output
+     - 0 to 676 ps
+     - 0 to 576 ps
+     - 0 to 450 ps both
+   * - register
+     - 0 to 2,720 ps
+     - 0 to 4,781 ps
+     - 0 to 2,000 ps both
+
+The bench times ``csr_ack`` to the ps against its own ``reg_clk`` edges, so the wrapper shows the register
+port's outputs to the bench at the bench's edge, which leaves the netlist the lead to drive them. Its own
+stability check still runs to the minimum output delay. The bench also checks ``in<N>_ready``,
+``out_valid`` and ``csr_ack`` 62.5 ps and 0.2 ns after a reset falls. The netlist's outputs take up to
+0.61 ns, so while a reset is low the wrapper shows the bench those outputs low, and checks the netlist's
+own: low within the interface's bound of 1 ns, and low until the reset rises. ``+reset_view=0`` turns that
+off.
+
+Runs
+~~~~
+
+.. list-table:: Timed runs of each layout and corner
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - the sustained workload, to the bench's steady rates (3,116 cycles at 1.25 ns)
+   * - ``test=errors`` at two ``reg_clk`` phases
+     - duplicate and late fragments and late packets, with register accesses across the crossing
+   * - ``test=ingress`` at two ``reg_clk`` phases
+     - the ingress opening writes and core resets around the clearing
+   * - ``test=core_reset``, ``test=reg_reset``
+     - the reset runs, with revision 4's sweeps of the core reset and of both resets over an access
+   * - scan shift (``tests/timed_scan_tb.sv``)
+     - 100 MHz on both clocks with ``scan_en`` high, a pattern through all 8 chains, checked bit by bit at
+       every ``scan_out`` with the chain lengths and inversions of the scan description
+
+The compact layout runs with ``reg_clk`` starting at 0.313 and 0.869 ns, and the grade at 0.313 and 1.593
+ns. Every run starts from power-up with both resets low. ``make timed-sim-cases`` shows the checks failing:
+the compact layout at SS with ``core_clk`` at 0.9 ns, 350 ps short of the period at which sign-off's worst
+path (``in15_valid`` to ``u_fifo_15.count[2]``, +160.2 ps) closes; a hold path at FF made too fast; and the
+shortest hold path of the shift made too fast. The second takes the hold buffer ``hold10079`` and the
+inverter before it on the path from ``u_lane_0.input_entry[0][2]`` to ``raddr_in[1]`` of
+``u_lane_0.u_context_1``. Without derates and uncertainty that path holds 39.1 ps at FF, and no single hold
+buffer of the layout is longer than its path's margin (the best leaves 7.1 ps), so the buffer alone can't
+fail. The third makes the launching flip-flop of ``u_fifo_15.read_select[5]`` to ``read_select[2]`` instant
+(11.9 ps of hold slack in shift mode at FF). Chain 7's lockup latch can't fail hold, because ``reg_clk``
+reaches the flip-flops after it before ``core_clk`` reaches the latch.
+
+What the simulation cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It shows no metastability: a synchronizer's first stage takes the value at its sampling point. It shows one
+delay a cell at each corner and no variation beyond it, and the SRAMs only as their typical views give them.
+For the scan flip-flops the simulator cannot meet every negative limit with one delayed copy of a pin, since
+the windows of one pin differ under its conditions, and it moves some windows (line ``NTC`` of each run's
+log: 89,919 of 189,862 check offsets looser than their limits, 15,839 cases it could not meet, the count of
+scan flip-flops). A violation within a few ps of those limits can therefore be missed, and static timing
+remains the measure of margin.
+
 Protocol model
 --------------
 
