@@ -1923,7 +1923,7 @@ Port timing
 The bench drives and samples every port at the falling edge of its clock, as with no delays. A wrapper of
 the project's own (``tests/timed_ports.sv``) stands between it and the netlist and times each interface
 against the functional constraints. It gives the netlist each clock a whole number of periods late, so that
-a netlist edge comes 50 ps plus the ``core_clk`` latency ahead of the bench's edge, and both clocks keep the
+a netlist edge comes 100 ps plus the ``core_clk`` latency ahead of the bench's edge, and both clocks keep the
 bench's relative phase. After each netlist edge an input is unknown from the clock latency (the reference
 register's arrival, at which the constraints are given) plus the minimum input delay to the latency plus the
 maximum, and then takes the bench's value. An output is sampled at the maximum output delay before the next
@@ -1942,20 +1942,22 @@ tight as the constraints:
      - Output delay
      - Constraint
    * - ingress
-     - 0 to 676 ps
+     - 0 to 726 ps
      - 0 to 650 ps
      - 0 to 650 ps both
    * - output
-     - 0 to 676 ps
-     - 0 to 576 ps
+     - 0 to 726 ps
+     - 0 to 526 ps
      - 0 to 450 ps both
    * - register
-     - 0 to 2,720 ps
-     - 0 to 4,781 ps
+     - 0 to 2,770 ps
+     - 0 to 4,731 ps
      - 0 to 2,000 ps both
 
 The bench times ``csr_ack`` to the ps against its own ``reg_clk`` edges, so the wrapper shows the register
-port's outputs to the bench at the bench's edge, which leaves the netlist the lead to drive them. Its own
+port's outputs to the bench at the bench's edge, which leaves the netlist the lead to drive them (``csr_ack``
+settles 306 ps after its ``reg_clk`` edge at the grade's SS corner, against the 345 ps of the lead and the
+latency). Its own
 stability check still runs to the minimum output delay. The bench also checks ``in<N>_ready``,
 ``out_valid`` and ``csr_ack`` 62.5 ps and 0.2 ns after a reset falls. The netlist's outputs take up to
 0.61 ns, so while a reset is low the wrapper shows the bench those outputs low, and checks the netlist's
@@ -2001,8 +2003,8 @@ It shows no metastability: a synchronizer's first stage takes the value at its s
 delay a cell at each corner and no variation beyond it, and the SRAMs only as their typical views give them.
 For the scan flip-flops the simulator cannot meet every negative limit with one delayed copy of a pin, since
 the windows of one pin differ under its conditions, and it moves some windows (line ``NTC`` of each run's
-log: 89,919 of 189,862 check offsets looser than their limits, 15,839 cases it could not meet, the count of
-scan flip-flops). A violation within a few ps of those limits can therefore be missed, and static timing
+log, runs/gls-01: 95,667 of 197,056 check offsets on the compact layout looser than their limits, and 15,839
+cases it could not meet, the count of scan flip-flops). A violation within a few ps of those limits can therefore be missed, and static timing
 remains the measure of margin.
 
 Protocol model

@@ -1,7 +1,7 @@
 Alkaid-ROB releases
 ===================
 
-Alkaid-ROB has eight releases. A release is named by its commit, and the repository carries no tags.
+Alkaid-ROB has nine releases. A release is named by its commit, and the repository carries no tags.
 Releases 1.1 to 1.5 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-11).
 The figures of each product layout against its targets stand in the README's results table (README.rst,
 Results).
@@ -9,6 +9,7 @@ Results).
 =======  =======  =======================================================  =====================================
 Release  Commit   Layouts                                                  Sign-off
 =======  =======  =======================================================  =====================================
+1.7      d3cf189  layouts of 1.6 and 1.4, with timed simulation            SIGNOFF PASS, timed runs open
 1.6      bd689ad  revision 4 on the compact layout                         SIGNOFF PASS
 1.5      8afc9d5  compact layout, revision 3 at 800 MHz                    SIGNOFF PASS
 1.4      04ca64c  revision 3 on release 1.2's layout and on the grade's    SIGNOFF PASS on both
@@ -18,6 +19,90 @@ Release  Commit   Layouts                                                  Sign-
 1.1      1bff69a  register map revision 1, with spare cells                SIGNOFF PASS
 1.0      6160743  register map revision 1                                  SIGNOFF PASS
 =======  =======  =======================================================  =====================================
+
+Release 1.7
+-----------
+
+:Commit: d3cf189
+:Runs: runs/gls-01, runs/signoff-12, runs/ci-04
+
+Release 1.7 runs the routed netlists of revision 4 on the compact layout and of revision 3 on the 900 MHz
+grade with their delays, and changes no RTL, layout, limit or locked file. Its routed DEFs are those of
+releases 1.6 and 1.4. The method, the port budgets and what the simulation cannot show are in doc/plan.rst,
+Timed simulation, and the run record is runs/gls-01.
+
+Changes
+~~~~~~~
+
+- ``make timed-sim`` writes a delay file for each corner from the routed DEF, the corner's Liberty files and
+  the parasitics of sign-off's own extraction, puts the synchronizers' first stages on cell copies without
+  their crossing checks (48 lines of each file, 14 checks of the copies), and runs 16 runs a layout at SS and
+  FF: the workload, the error runs and the ingress runs at two ``reg_clk`` phases, the reset runs and the scan
+  shift. A run fails on an unannotated cell, an unapplied line, a run that ends early or any violation.
+- ``tests/timed_ports.sv`` times every port against the functional constraints, and
+  ``tests/timed_scan_tb.sv`` checks every bit of all 8 chains at 100 MHz against the scan description.
+- ``make timed-sim-cases`` fails, as it must, at 0.9 ns, on a hold path at FF with the hold buffer
+  ``hold10079`` and the inverter before it made instant, and on the shift path with the least hold slack made
+  too fast. A hold buffer alone can't fail: the best candidate's path keeps 7.1 ps without derates and
+  uncertainty (runs/gls-01).
+- ``make signoff`` runs revision 4's timed runs after its sign-off, and ``signoff/pending`` lists them with
+  their findings. CI writes the delay file of the placed compact layout and checks its annotation count, and
+  a delay file with one instance renamed must fail that count.
+- The interface bounds the fall of ``in<N>_ready``, ``out_valid`` and ``csr_ack`` after a reset at 1 ns, and
+  lets a reset within 1 ns before a deciding edge give the neighbouring row of the Core reset and Both resets
+  tables. The integration guide names the checks to turn off in the chip's own timed simulation and the hand-off
+  views to take for it.
+- ``tb/pending``, which was empty, is gone: sign-off allows one list of open items, and ``signoff/pending``
+  now holds the project's.
+
+Results
+~~~~~~~
+
+.. list-table:: Timed runs (runs/gls-01)
+   :header-rows: 1
+
+   * - Layout
+     - Passed
+     - Failing runs
+   * - revision 4, compact
+     - 10 of 16
+     - SS: errors at 0.869 ns, both ingress runs, core_reset, reg_reset; FF: reg_reset
+   * - revision 3, grade
+     - 3 of 16
+     - every functional run but the workload at FF
+
+Why runs/signoff-11 counted 28 of 30 mutants on release 1.1 where runs/signoff-10 counted 29: signoff-11's
+report gives "28 of 30 caught (0 others proved equivalent)" with survivors 14 (the counter gate) and 27 (the
+lane mutant), and its proof of mutant 27 ended "Reached limit on the number of timeframes (8)" without a
+verdict, so the check counted it. runs/signoff-10 records that sign-off set the lane mutant aside by its rule
+and drew another, as it does for a mutant proved to change no output. The likely cause is that this bounded
+proof concluded in signoff-10 and not in signoff-11. signoff-10's output folder was not kept, so its proof
+log was not read, and the cause is not confirmed.
+
+Open items
+~~~~~~~~~~
+
+- At SS the core reset's assertion meets setup checks of clock gates and registers that use the synchronized
+  reset in their next state (the clock gates of ``u_fifo_14`` and ``u_fifo_15``, ``u_order.init_address``,
+  and ``u_fifo_7`` and ``u_fifo_8`` on the grade). Mending it needs a design change, as a next revision.
+- Chain 7's lockup latch drives the scan input of ``u_csr_bridge.rdata_q[31]`` (``rdata_q[23]`` on the grade)
+  from ``core_clk``, and the cell's scan-input check fires in functional mode, at both corners on the grade.
+  Mending it needs a design change.
+- Offset 12 of revision 4's reg-first both-resets sweep gives ``csr_ack`` at edge 17 where the bench's table
+  gives 10, at SS and FF. On the grade the ingress opening, the error sweeps' same-cycle outcomes and the core
+  reset sweep's boundary come one or two ``core_clk`` edges from the bench's. These were not traced path by
+  path.
+- The output and register ports run with budgets tighter than the constraints, since the bench reads and
+  drives at one instant, and the bench's own checks right after a reset falls are replaced by the wrapper's
+  check against the interface's 1 ns.
+- The simulator meets the scan flip-flops' negative limits only in part (95,667 of 197,056 check offsets looser
+  than their limits), so a violation within a few ps of those limits can be missed.
+- The layouts of releases 1.1 to 1.5 have no timed simulation.
+- Carried from release 1.6: no reset edge within 40 ps of a clock edge in the zero-delay bench, a power-up
+  with ``reg_clk`` stopped not simulated, the model's unchecked table rows and edge counts, no mutant of the
+  bridge's answer line, no ``XNOR2x1`` spare left in cluster 24, the two mutants proved to change no output,
+  no scan description read by a pattern generation tool, the drop and power as estimates on the SRAMs'
+  typical-only views, the compact layout's 398 extra hold buffers and its untried margin of 4 rows.
 
 Release 1.6
 -----------

@@ -62,3 +62,4 @@ compact-03,8afc9d5,sign-off,160.2,0.0,10.6,0,0,10132.7,signoff run of signoff/al
 signoff-10,8afc9d5,sign-off,160.2,0.0,10.6,0,0,10132.7,make signoff from a clean clone with an empty HOME building and signing off six layouts; SIGNOFF PASS alkaid_rob (29) alkaid_rob_eco (30) alkaid_rob_rev3 (30) alkaid_rob_900 (30) alkaid_rob_900_rev3 (30) alkaid_rob_compact (30); every own check passed; the five older DEFs equal release 1.4's and the compact DEF the working build's; figures of the compact layout; 1 h 29 min 54 s
 release-1.5,173c409,sign-off --release,160.2,0.0,10.6,0,0,10132.7,signoff run of signoff/alkaid_rob_compact.toml with --release on the compact-02 layout in the working build; SIGNOFF PASS 30 passed; mutants 28 of 30; record compared; 28 min 19 s
 ci-02,7ddc0f2,ci,,,,,,,.ci/run in a fresh clone with the compact steps: 26 passed 0 failed in 12 min 9 s with nothing beside it (173c409 and ff4344a: 26 passed in 12 min 23 s and 12 min 14 s beside sign-off runs); 2.5 GB in build/
+gls-01,d3cf189,timed simulation,,,,,,,timed runs of revision 4 on the compact layout (10 of 16 pass) and revision 3 on the 900 MHz grade (3 of 16 pass) at SS and FF; every cell with timing arcs and every interconnect annotated; scan shift passes on both; failures: core reset assertion at SS; chain 7 lockup latch at rdata_q SI; crossing edges of the sweeps; three cases fail as they must; 10 min 44 s on 14 threads
