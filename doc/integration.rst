@@ -694,11 +694,11 @@ and keep every other check on, negative limits included:
    * - ``u_csr_bridge.u_acknowledge_sync.first_stage$_DFF_P_``
      - setup and hold of ``D``
    * - ``u_core_reset.first_stage$_DFF_PN1_``
-     - recovery and removal of ``SETN``
+     - recovery and removal of ``SETN`` (and of ``RESETN``, tied high)
    * - ``u_reg_reset.first_stage$_DFF_PN1_``
-     - recovery and removal of ``SETN``
+     - recovery and removal of ``SETN`` (and of ``RESETN``, tied high)
    * - ``u_csr_bridge.u_core_reset_sync.first_stage$_DFF_PP1_``
-     - recovery and removal of ``SETN``
+     - recovery and removal of ``SETN`` (and of ``RESETN``, tied high)
 
 Two kinds of violation are expected at SS with the layouts as they are (runs/gls-01). In the cycle in which
 ``core_rst_n`` falls, setup checks can fire on registers and clock gates that use the synchronized core

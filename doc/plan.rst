@@ -1910,7 +1910,7 @@ five synchronizers takes its input from the other clock, or from a reset port, o
 ``scripts/timed_netlist`` finds the synchronizer wrappers in the RTL's hierarchy, takes the flip-flop that
 each names ``first_stage`` from the netlist, and puts it on a copy of its cell without the checks of that
 input against the clock: setup and hold of ``D`` on the two data synchronizers, and recovery and removal of
-the set pin on the three reset synchronizers. The copy of each delay file leaves out those 48 checks, and
+the set and reset pins on the three reset synchronizers, whose reset pin is tied high. The copy of each delay file leaves out those 48 checks, and
 the cell copies 14. Every other flip-flop, including every second stage, keeps all of its checks.
 
 A run fails where a cell of the netlist with timing arcs is not annotated, where a line of the delay file
@@ -1995,6 +1995,12 @@ buffer of the layout is longer than its path's margin (the best leaves 7.1 ps), 
 fail. The third makes the launching flip-flop of ``u_fifo_15.read_select[5]`` to ``read_select[2]`` instant
 (11.9 ps of hold slack in shift mode at FF). Chain 7's lockup latch can't fail hold, because ``reg_clk``
 reaches the flip-flops after it before ``core_clk`` reaches the latch.
+
+On the compact layout 10 of the 16 runs pass and on the grade 3. The scan shift passes on both at both
+corners. The failures are findings of the design and of the bench's zero-delay edges, given with their
+evidence in runs/gls-01: the core reset's assertion meets setup checks of logic that uses the synchronized
+reset at SS, chain 7's lockup latch meets the scan-input check of its first ``reg_clk`` flip-flop, and some
+crossing edges move by one ``core_clk`` edge.
 
 What the simulation cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

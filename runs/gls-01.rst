@@ -70,7 +70,11 @@ input 0 to 726 ps and output 0 to 650 ps; output port input 0 to 726 ps and outp
 input 0 to 2,770 ps and output 0 to 4,731 ps, with the outputs shown to the bench 341 ps after each netlist
 edge. A first try with a lead of 50 ps failed on the grade, where ``csr_ack`` settles 306 ps after its edge.
 The netlist's ``in<N>_ready`` and ``out_valid`` fell at most 608 ps (SS) and 296 ps (FF) after
-``core_rst_n``, and ``csr_ack`` at most 427 ps and 89 ps after a reset, against the interface's 1 ns.
+``core_rst_n``, and ``csr_ack`` at most 427 ps and 89 ps after a reset, against the interface's 1 ns. With the
+wrapper's reset view off (``+reset_view=0``), ``test=core_reset`` at FF stopped at the bench's first core
+reset: ``ERROR at cycle 2017: in0_ready still high just after core_rst_n fell``, the check 62.5 ps after the
+fall, with 13 more ``in<N>_ready`` and ``out_valid`` failing the same check, until the bench stopped at 20
+errors. This run was made with the runner of ``make timed-sim`` alone.
 
 Results
 -------
