@@ -19,6 +19,71 @@ TCHK_LINE = re.compile(r"^\[tchk\] timing checks \(report-only, unit (\w+)\): (\
 NETLIST_CELL = re.compile(r"^\s*\w+\s+(\\\S+|\w+)\s+\(")
 
 
+# Pin directions of every cell and macro model
+def pin_directions(models):
+    directions = {}
+    for match in re.finditer(r"^module (\w+)\s*\((.*?)\);(.*?)^endmodule", models, re.S | re.M):
+        pins = {}
+        for declaration in re.finditer(r"^\s*(input|output)\s+(?:wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]*);",
+                                       match.group(3), re.M):
+            for name in re.findall(r"\w+", declaration.group(4)):
+                if declaration.group(2):
+                    high, low = int(declaration.group(2)), int(declaration.group(3))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        pins[f"{name}[{bit}]"] = declaration.group(1)
+                else:
+                    pins[name] = declaration.group(1)
+        for declaration in re.finditer(r"\b(input|output)\s+(?:wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*[,)]",
+                                       match.group(2) + ","):
+            name = declaration.group(4)
+            if declaration.group(2):
+                high, low = int(declaration.group(2)), int(declaration.group(3))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    pins[f"{name}[{bit}]"] = declaration.group(1)
+            else:
+                pins[name] = declaration.group(1)
+        directions[match.group(1)] = pins
+    return directions
+
+
+# Connections from a driver to a load in the netlist, each of which a delay file must give a wire delay
+def netlist_connections(path, directions):
+    text = Path(path).read_text()
+    drivers = {}
+    loads = {}
+    header = re.search(r"^module \w+ \((.*?)\);(.*?)(?=^\s*\w+\s+\\?\S+\s+\()", text, re.S | re.M).group(2)
+    for declaration in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", header, re.M):
+        name = declaration.group(4)
+        names = [name] if not declaration.group(2) else \
+            [f"{name}[{bit}]" for bit in range(int(declaration.group(3)), int(declaration.group(2)) + 1)]
+        for net in names:
+            side = drivers if declaration.group(1) == "input" else loads
+            side[net] = side.get(net, 0) + 1
+    unknown = set()
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);", text, re.S | re.M):
+        if match.group(1) == "module":
+            continue
+        pins = directions.get(match.group(1))
+        if pins is None:
+            unknown.add(match.group(1))
+            continue
+        for connection in re.finditer(r"\.(\w+)\(\s*(\{.*?\}|[^()]*?)\s*\)", match.group(3), re.S):
+            pin, net = connection.group(1), connection.group(2)
+            if net.startswith("{"):
+                parts = [part.strip() for part in net[1:-1].split(",")]
+                pairs = [(f"{pin}[{len(parts) - 1 - k}]", part) for k, part in enumerate(parts)]
+            else:
+                pairs = [(pin, net)]
+            for name, net in pairs:
+                if not net or name not in pins:
+                    continue
+                net = net.lstrip("\\").strip()
+                side = drivers if pins[name] == "output" else loads
+                side[net] = side.get(net, 0) + 1
+    connected = [net for net in loads if drivers.get(net)]
+    return sum(loads[net] for net in connected), len(connected), unknown
+
+
 # Cells of the netlist that have timing arcs, and the rest by type
 def netlist_counts(path, models):
     timed_types = set()
@@ -27,7 +92,6 @@ def netlist_counts(path, models):
             timed_types.add(match.group(1))
     cells = 0
     untimed = {}
-    nets = set()
     for line in Path(path).read_text().splitlines():
         match = NETLIST_CELL.match(line)
         if match and not line.lstrip().startswith("module "):
@@ -36,10 +100,7 @@ def netlist_counts(path, models):
                 cells += 1
             else:
                 untimed[kind] = untimed.get(kind, 0) + 1
-        match = re.match(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+);", line)
-        if match:
-            nets.add(match.group(1))
-    return cells, untimed, len(nets)
+    return cells, untimed
 
 
 # Run one simulation and judge it
@@ -192,7 +253,7 @@ def main():
 
     # Count what the delay files must annotate
     models = "".join(Path(f).read_text() for f in sorted(set(args.files + args.scan_files)) if re.search(r"cells", Path(f).name))
-    netlist_cells, untimed, netlist_nets = netlist_counts(args.netlist, models)
+    netlist_cells, untimed = netlist_counts(args.netlist, models)
     interconnects = {}
     for corner, sdf in args.sdf.items():
         with open(sdf) as source:
@@ -201,11 +262,21 @@ def main():
         print(f"timed runs: FAIL: the delay files hold different numbers of interconnects: {interconnects}")
         sys.exit(1)
     sdf_interconnects = next(iter(interconnects.values()))
-    print(f"timed runs: netlist {args.netlist}: {netlist_cells} cells with timing arcs, {netlist_nets} nets; "
+    print(f"timed runs: netlist {args.netlist}: {netlist_cells} cells with timing arcs; "
           f"without arcs: {', '.join(f'{n} {k}' for k, n in sorted(untimed.items())) or 'none'}; delay files: "
           f"{sdf_interconnects} interconnects each")
     if not sdf_interconnects or not netlist_cells:
         print("timed runs: FAIL: the delay files hold no interconnect, or the netlist no timed cell")
+        sys.exit(1)
+
+    # Every connection from a driver to a load must have its wire in the delay files
+    models += "".join(Path(f).read_text() for f in sorted(set(args.files + args.scan_files))
+                      if re.search(r"models/", f))
+    connections, connected_nets, unknown = netlist_connections(args.netlist, pin_directions(models))
+    print(f"timed runs: netlist: {connections} connections from a driver to a load on {connected_nets} nets")
+    if unknown or connections != sdf_interconnects:
+        print(f"timed runs: FAIL: the delay files give {sdf_interconnects} interconnects for the netlist's "
+              f"{connections} connections" + (f"; cells without a model: {', '.join(sorted(unknown))}" if unknown else ""))
         sys.exit(1)
 
     rows = [tuple(spec.split(":", 3)) for spec in args.runs]
