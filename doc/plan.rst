@@ -1913,9 +1913,10 @@ input against the clock: setup and hold of ``D`` on the two data synchronizers, 
 the set and reset pins on the three reset synchronizers, whose reset pin is tied high. The copy of each delay file leaves out those 48 checks, and
 the cell copies 14. Every other flip-flop, including every second stage, keeps all of its checks.
 
-A run fails where a cell of the netlist with timing arcs is not annotated, where a line of the delay file
-is not applied, where the run ends before its last check, and on every timing violation. The 634 tie cells
-have no arc to annotate.
+A run fails where a cell of the netlist with timing arcs is not annotated, where the delay file's wires
+differ in number from the netlist's connections from a driver to a load, where a line of the delay file is
+not applied, where the run ends before its last check, and on every timing violation. The 634 tie cells have
+no arc to annotate.
 
 Port timing
 ~~~~~~~~~~~

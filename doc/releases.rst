@@ -9,7 +9,7 @@ Results).
 =======  =======  =======================================================  =====================================
 Release  Commit   Layouts                                                  Sign-off
 =======  =======  =======================================================  =====================================
-1.7      d3cf189  layouts of 1.6 and 1.4, with timed simulation            SIGNOFF PASS, timed runs open
+1.7      517de8f  layouts of 1.6 and 1.4, with timed simulation            SIGNOFF PASS, timed runs open
 1.6      bd689ad  revision 4 on the compact layout                         SIGNOFF PASS
 1.5      8afc9d5  compact layout, revision 3 at 800 MHz                    SIGNOFF PASS
 1.4      04ca64c  revision 3 on release 1.2's layout and on the grade's    SIGNOFF PASS on both
@@ -23,11 +23,13 @@ Release  Commit   Layouts                                                  Sign-
 Release 1.7
 -----------
 
-:Commit: d3cf189
+:Commit: 517de8f
 :Runs: runs/gls-01, runs/signoff-12, runs/ci-04
 
 Release 1.7 runs the routed netlists of revision 4 on the compact layout and of revision 3 on the 900 MHz
-grade with their delays, and changes no RTL, layout, limit or locked file. Its routed DEFs are those of
+grade with their delays, and changes no RTL, layout, limit or locked file. The timed runs of runs/gls-01 were
+made on the sources of d3cf189, and 517de8f adds the runner's count of the netlist's connections, shown
+equal to the delay files' on both layouts in the same record. Its routed DEFs are those of
 releases 1.6 and 1.4. The method, the port budgets and what the simulation cannot show are in doc/plan.rst,
 Timed simulation, and the run record is runs/gls-01.
 
@@ -38,7 +40,8 @@ Changes
   the parasitics of sign-off's own extraction, puts the synchronizers' first stages on cell copies without
   their crossing checks (48 lines of each file, 14 checks of the copies), and runs 16 runs a layout at SS and
   FF: the workload, the error runs and the ingress runs at two ``reg_clk`` phases, the reset runs and the scan
-  shift. A run fails on an unannotated cell, an unapplied line, a run that ends early or any violation.
+  shift. A run fails on an unannotated cell, a connection without its wire, an unapplied line, a run that
+  ends early or any violation.
 - ``tests/timed_ports.sv`` times every port against the functional constraints, and
   ``tests/timed_scan_tb.sv`` checks every bit of all 8 chains at 100 MHz against the scan description.
 - ``make timed-sim-cases`` fails, as it must, at 0.9 ns, on a hold path at FF with the hold buffer

@@ -41,6 +41,12 @@ Every run of a layout read the same counts, at both corners. The tie cells have 
      - 1,149,048, 1,149,294
      - 671,394 of 671,394
 
+At commit 517de8f the runner also counts the netlist's connections from a driver to a load, from the pin
+directions of the cell and SRAM models, and fails where the delay files give another number. Run alone on
+both layouts' inputs above (``--annotation-only``, SS and FF) and on the placed compact layout of CI, it
+found 203,729 connections on 62,198 nets (compact), 203,197 on 61,996 (grade) and 199,331 on 57,816 (placed),
+each equal to its delay files' interconnects.
+
 Each file has 276 empty components, of arcs that can give one output edge only (set and reset to ``QN``),
 and the simulator's negative-limit line reads, on the compact layout at SS:
 ``NTC (31.9) 47865 delayed nets shifted on 16017 instances (max 4553 ticks), 197056 check offsets (95667
