@@ -178,7 +178,11 @@ offset early, and the ingress opening and the error sweeps' same-cycle outcomes 
 ``core_clk`` edges from the bench's edges at both corners. The bench's edges are those of a netlist without
 delay; here a reset or request reaches the far clock's registers up to 0.6 ns later. The interface now says
 that a reset within 1 ns before a deciding edge can give the neighbouring row (doc/interface.rst, Core reset
-and Both resets). The grade's ingress and error-sweep edges were not traced path by path, and stay open.
+and Both resets). The grade's ingress and error-sweep edges were not traced path by path, and stay open. The same runs of
+revision 3's bench on its RTL at 1.111 ns from 0.313 ns show how far they moved: the closing write is taken at
+edge 727 and ``in_ready`` is last high at edge 732 on the RTL, five edges later, where the netlist at FF takes
+it at edge 758 and holds ``in_ready`` to edge 764, six later. The error sweeps cross at offsets 37, 36 and 36
+on the RTL, which the bench accepts, and at 38, 36 and 36 on the netlist at FF; at SS they passed.
 
 Cases that must fail
 --------------------
