@@ -7,14 +7,16 @@ their cell copies, starts the scan bench on it and stops it once the file is rea
 with timing arcs is annotated and every line is applied. ``timed-annotation-case`` renames one instance in a
 copy of that file (``tests/cases/sdf_instance_renamed.sed``), and the count must fail.
 
-``.ci/run`` in a fresh clone of commit d3cf189 with an empty ``HOME`` (``env -i`` with ``PATH``,
-``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` alone), on 2026-12-22, while the clean clone's ``make signoff
-NUM_CORES=8`` of runs/signoff-12 built release 1.1's layout beside it:
+``.ci/run`` in fresh clones with an empty ``HOME`` (``env -i`` with ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
+``PYTHON_EXE`` alone), on 2026-12-22, each while a clean clone's ``make signoff NUM_CORES=8`` built release
+1.1's layout beside it. The first clean clone, of d3cf189, was stopped after 23 minutes for the runner's
+connection count of 517de8f; the second is runs/signoff-12.
 
 =========  ==============================  ================  ===============================================
 Commit     Result                          Time              Beside it
 =========  ==============================  ================  ===============================================
-d3cf189    29 passed, 0 failed (exit 0)    16 min 26 s       the clean clone's ``make signoff`` (8 threads)
+d3cf189    29 passed, 0 failed (exit 0)    16 min 26 s       a clean clone's ``make signoff`` (8 threads)
+517de8f    29 passed, 0 failed (exit 0)    15 min 51 s       the clean clone's ``make signoff`` (8 threads)
 =========  ==============================  ================  ===============================================
 
 .. code-block:: text
@@ -28,6 +30,8 @@ d3cf189    29 passed, 0 failed (exit 0)    16 min 26 s       the clean clone's `
    29 passed, 0 failed
 
 The two steps take about 20 seconds each, most of it in writing the delay file; the case runs the first step
-again as its prerequisite. ``build/`` held 3.1 GB at the end (``du -sh``), 0.6 GB more than in runs/ci-03,
-for the two delay files. Beside the sign-off run CI took 51 seconds more than runs/ci-03's 15 minutes 35
-seconds beside the same kind of run, inside the 20-minute aim. No run was made with nothing beside it.
+again as its prerequisite. ``build/`` held 3.1 GB at the end of each run (``du -sh``), 0.6 GB more than in runs/ci-03, for the two
+delay files. Beside a sign-off run CI took 16 seconds and 51 seconds more than runs/ci-03's 15 minutes 35
+seconds beside the same kind of run, inside the 20-minute aim. No run was made with nothing beside it. On
+517de8f the placed layout's count read "199331 connections from a driver to a load on 57816 nets", equal to
+its delay file's interconnects.
