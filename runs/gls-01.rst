@@ -206,7 +206,8 @@ The period case runs ``core_clk`` at 0.9 ns, 350 ps below the period, where sign
 the simulation holds the uncertainty and derates in hand. The hold case had to take the inverter
 ``rebuffer2979`` with the hold buffer ``hold10079``: timed without derates and uncertainty (laypnr, FF),
 that path holds 39.1 ps, and the buffer takes 32.0 ps of it, the most of any hold buffer of the layout against
-its path's margin. Zeroing ``hold10079`` alone passed. ``rebuffer2979`` also drives ``u_lane_0.u_context_0``,
+its path's margin. With ``hold10079`` alone made instant, the same run passed (40.4 s, no violation), run with
+the runner of ``make timed-sim`` alone. ``rebuffer2979`` also drives ``u_lane_0.u_context_0``,
 hence the second macro. The scan case makes ``u_fifo_15.read_select[5]`` instant, which launches the shift
 path with the least hold slack (11.9 ps at FF). Chain 7's lockup latch can't fail hold, because ``reg_clk``
 (72 ps at SS) reaches the flip-flops after it before ``core_clk`` (241 ps) reaches the latch.
