@@ -29,7 +29,12 @@ Release 1.7
 Release 1.7 runs the routed netlists of revision 4 on the compact layout and of revision 3 on the 900 MHz
 grade with their delays, and changes no RTL, layout, limit or locked file. The timed runs of runs/gls-01 were
 made on the sources of d3cf189, and 517de8f adds the runner's count of the netlist's connections, shown
-equal to the delay files' on both layouts in the same record. Its routed DEFs are those of
+equal to the delay files' on both layouts in the same record. ``make signoff NUM_CORES=8`` from a clean clone
+of 517de8f, with an empty ``HOME``, gave SIGNOFF PASS on all seven layouts, rebuilt the seven routed DEFs byte
+for byte as those of runs/signoff-11, passed every own check but the timed runs of revision 4, which gave
+10 of 16 again and are listed in ``signoff/pending``, and took 2 hours 31 minutes (runs/signoff-12). CI gave
+29 passed, 0 failed in 15 minutes 51 seconds (runs/ci-04). Commits after 517de8f change only documents and
+records. Its routed DEFs are those of
 releases 1.6 and 1.4. The method, the port budgets and what the simulation cannot show are in doc/plan.rst,
 Timed simulation, and the run record is runs/gls-01.
 

@@ -65,3 +65,4 @@ ci-02,7ddc0f2,ci,,,,,,,.ci/run in a fresh clone with the compact steps: 26 passe
 gls-01,d3cf189,timed simulation,,,,,,,timed runs of revision 4 on the compact layout (10 of 16 pass) and revision 3 on the 900 MHz grade (3 of 16 pass) at SS and FF; every cell with timing arcs and every interconnect annotated; scan shift passes on both; failures: core reset assertion at SS; chain 7 lockup latch at rdata_q SI; crossing edges of the sweeps; three cases fail as they must; 10 min 44 s on 14 threads
 ci-04,d3cf189,ci,,,,,,,.ci/run in a fresh clone with the timed annotation steps: 29 passed 0 failed in 16 min 26 s beside make signoff of eight threads; 3.1 GB in build/
 ci-04,517de8f,ci,,,,,,,.ci/run in a fresh clone of release 1.7 with the connection count: 29 passed 0 failed in 15 min 51 s beside make signoff of eight threads; 3.1 GB in build/
+signoff-12,517de8f,sign-off,160.2,0.0,10.6,0,0,10132.7,make signoff from a clean clone with an empty HOME: SIGNOFF PASS on all seven layouts (29 and 30 passed); every own check passed but the timed runs of revision 4 (10 of 16, listed in signoff/pending); the seven DEFs equal signoff-11; 2 h 31 min
