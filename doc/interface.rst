@@ -187,12 +187,14 @@ Sending fragments
 You may drive ``in<N>_valid`` and ``in<N>_desc`` at any time. The fragment is taken at the first rising
 edge at which ``in<N>_ready`` is also high. ``in<N>_ready`` does not depend on ``in<N>_valid``. Each port
 has its own FIFO, so fragments of one port are checked in the order in which they were taken. Fragments
-taken on different ports in the same cycle are checked in an order that the engine chooses, and you must
-not rely on it.
+taken on different ports are checked in an order that the engine chooses, also when they were taken in
+different cycles, and you must not rely on it.
 
 Each engine accepts up to two fragments per cycle in total, one for even handles and one for odd handles.
 The workload of even ports sending even handles and odd ports sending odd ones reaches 2,000 fragments per
-1,000 cycles.
+1,000 cycles. The rate holds for packets of four fragments, as in that workload. A fragment's slot write and
+its packet's release read share the single-port slot memory of its index, so packets of fewer than four
+fragments can be taken more slowly, single-fragment packets at no more than one every two cycles a lane.
 
 Packet completion
 ~~~~~~~~~~~~~~~~~
@@ -284,6 +286,15 @@ The register port is a four-phase handshake on ``reg_clk``:
 3. You drop ``csr_req``. ``csr_ack`` falls after it.
 4. You may raise ``csr_req`` for the next access once ``csr_ack`` is low.
 
+The port takes a request at the first ``reg_clk`` edge at which ``csr_req`` is high and at which the
+``core_clk`` side's answer to the previous access was low two edges before. That answer falls at the third
+``core_clk`` edge after the edge at which ``csr_ack`` rose, so with ``core_clk`` at four times the ``reg_clk``
+frequency the next access is taken no earlier than the seventh edge after the previous take.
+
+You may stop ``reg_clk`` while no access is in flight and ``csr_ack`` is low, outside a core reset. The
+engine does not use ``reg_clk``, and when it runs again the port takes the next request by the rule above,
+counting only the edges that ``reg_clk`` gives.
+
 An access takes about eight ``reg_clk`` cycles. It is performed once in the ``core_clk`` domain. Every
 address is acknowledged. Unmapped addresses read as zero and ignore writes.
 
@@ -354,9 +365,11 @@ resets).
      - 0
      - late packets dropped
 
-The counters are 32 bits wide and wrap. A write sets a counter to the written value. A read returns the
-value at the ``core_clk`` cycle in which the access is performed, so counters read while fragments are in
-flight may lag the ports. Read them with the engine idle to compare them with what you sent.
+Bits that the table does not name read 0, and writes to them are ignored.
+
+The counters are 32 bits wide and wrap. A write sets a counter to the written value. A read performed at a
+``core_clk`` edge returns the value that the register holds just before that edge, so counters read while
+fragments are in flight may lag the ports. Read them with the engine idle to compare them with what you sent.
 
 Concurrent events
 -----------------
@@ -367,7 +380,7 @@ Concurrent events
    * - Events in one cycle
      - Outcome
    * - two fragments of one handle taken on different ports
-     - checked one after the other, in an order the engine chooses
+     - checked one after the other, in an order the engine chooses (Sending fragments)
    * - fragments of two handles of one lane
      - checked one after the other, one per cycle, the order free
    * - a fragment and the release or drop of its handle's packet
@@ -380,7 +393,9 @@ Concurrent events
        packet, because a packet is complete only once all its fragment writes are in the memory or its
        write queue, and a read takes queued data for its address.
    * - a counter write and a counter increment
-     - the written value is kept and the increment is lost
+     - the written value is kept and the increment is lost. ``PACKETS`` counts a packet at the ``core_clk``
+       edge after the one at which it leaves, so a write performed at the leave edge is followed by that
+       packet's count, and a write at the next edge loses it.
    * - a status bit set by an event and cleared by a write
      - the bit stays set
    * - a ``FIRST_ERROR`` clear and a new error
@@ -445,7 +460,7 @@ write can be made during the clearing or after it, and ``in<N>_ready`` rises at 
 write taken 116 or more ``core_clk`` edges after ``core_rst_n`` rises, ``in<N>_ready`` is high no later than
 ``csr_ack`` rises (at the 116th edge both rise at the same edge), so you can send as soon as the write is
 acknowledged. For a write earlier in the clearing, ``csr_ack`` comes first and
-``in<N>_ready`` rises with the end of the clearing.
+``in<N>_ready`` rises two cycles after the clearing ends.
 A port whose FIFO is full stays low until it has room, as always. Writing 0 closes the ports two cycles after
 the write is performed, as in revision 1.
 
@@ -462,7 +477,7 @@ then holds 4.5 ``core_clk`` cycles, and the edges of both clocks align at every 
    * - the write is performed
      - fourth ``core_clk`` edge
    * - ``in<N>_ready`` is high
-     - from the sixth ``core_clk`` edge, or from the end of the clearing if that is later
+     - from the sixth ``core_clk`` edge, or from two cycles after the clearing ends if that is later
    * - the first fragment can be taken
      - seventh ``core_clk`` edge
    * - ``csr_ack`` rises
@@ -473,8 +488,8 @@ frequency. Four ``reg_clk`` cycles span 18 ``core_clk`` cycles at this grade, so
 the time ``csr_ack`` rises for a write taken at or after the 114th ``core_clk`` edge after ``core_rst_n``
 rises, two edges earlier than at four times the frequency. In the aligned phase, a write taken exactly at
 the 114th edge raises ``in<N>_ready`` and ``csr_ack`` at the same edge. For a write taken earlier,
-``csr_ack`` comes first and ``in<N>_ready`` rises with the end of the 132-cycle clearing. ``make ready-timing``
-checks these edges, and those at four times the frequency, in simulation.
+``csr_ack`` comes first and ``in<N>_ready`` rises 132 ``core_clk`` cycles after ``core_rst_n`` rises.
+``make ready-timing`` checks these edges, and those at four times the frequency, in simulation.
 
 Errors in revision 2
 ~~~~~~~~~~~~~~~~~~~~
@@ -526,9 +541,11 @@ discarded. A core reset discards every fragment and packet in flight, clears eve
 sequence 0. You must restart your sequences at 0 and treat every handle as free when you release the
 reset. Every register returns to its reset value.
 
-After the release the engine clears its packet contexts and group records in 128 cycles. ``in<N>_ready``
-rises two cycles after that ends (``STATUS.init_done``), 132 ``core_clk`` cycles after ``core_rst_n`` rises,
-and a fragment may be taken in that first cycle. Register accesses work during the clearing.
+After the release the engine clears its packet contexts and group records in 128 cycles. The clearing ends,
+and ``STATUS.init_done`` is set, at the 130th ``core_clk`` edge after ``core_rst_n`` rises, so that a read
+performed at the 131st edge or later returns 1. ``in<N>_ready`` rises two cycles after that, 132 ``core_clk``
+cycles after ``core_rst_n`` rises, and a fragment may be taken in that first cycle. Register accesses work
+during the clearing.
 
 A register access whose request has reached the ``core_clk`` side but has not been acknowledged when the
 core reset is asserted is performed after the core reset is released, on the reset register values. A write

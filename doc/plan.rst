@@ -18,8 +18,8 @@ ordering unit, which holds it in its group's eight-entry window until every earl
 has left. The release unit then reads the packet's slots in parallel, compacts them in fragment order and
 drives the chain descriptor.
 
-The engine accepts two fragments per cycle (one per lane) and releases one four-fragment packet every two
-cycles. The cores keep at most eight packets of a group in flight, which the window relies on.
+With packets of four fragments the engine accepts two fragments per cycle (one per lane) and releases one
+packet every two cycles. The cores keep at most eight packets of a group in flight, which the window relies on.
 
 Clocks and modes
 ----------------
