@@ -30,8 +30,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
 # Scan enabled
-# scan_en is held high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held high for the whole shift, at the SE pins of the scan flip-flops rather than at its port.
+# Held at the port, the constant reaches the test enable of every clock gate, and the timer then passes no
+# clock edge through the gates, so every flip-flop behind one would go untimed. The gates' SE pins stay
+# free, and their clocks pass as in the chip's test.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # Scan ports
 # Chains 0 to 6 begin and end on core_clk flip-flops. Chain 7 begins on core_clk and ends on reg_clk.
@@ -40,6 +43,10 @@ set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan_en comes from the tester with the scan inputs, and is timed to the clock gates' test enables, which
+# the case above leaves free.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set outside [at_mean_arrival reg_clk]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]

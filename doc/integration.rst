@@ -311,13 +311,13 @@ functional port keeps its functional budget. ``scan_en`` is a constant in each m
 1 in shift mode) and is not timed. ``core_rst_n`` and ``reg_rst_n`` have no budget. Inside the block each is
 bounded to 1.25 ns from its pin to the reset synchronizers, with no hold check.
 
-The shift constraints hold ``scan_en`` at its port. OpenSTA then passes no clock through a clock gate, because
-the gate's test enable is a constant 1, and every register behind the 105 gates goes untimed in shift mode,
-the first flip-flops of chains 0, 1, 2, 3, 6 and 7 and the last of chains 0, 1, 2, 5 and 6 among them. The
-shift constraints view (``alkaid_rob_shift.sdc``) therefore holds ``scan_en`` at the SE pins of the 15,830
-scan flip-flops instead, and leaves the gates' test enables free, so that the gated clocks pass as they do on
-the tester. If you time the block with OpenSTA, use the view, or source ``flow/shift_case.tcl`` after the
-shift constraints. A timer that passes the clock through such a gate times both forms alike.
+The shift constraints hold ``scan_en`` at 1 at the SE pins of the scan flip-flops rather than at its port,
+and leave the test enables of the 105 clock gates free, so that the gated clocks pass as they do on the
+tester. Held at the port, the constant reaches every gate's test enable, OpenSTA then passes no clock through
+the gates, and every register behind them goes untimed in shift mode, the first flip-flops of chains 0, 1,
+2, 3, 6 and 7 and the last of chains 0, 1, 2, 5 and 6 among them. The shift constraints view
+(``alkaid_rob_shift.sdc``) holds the same case, so time the block in shift mode with it. A timer that passes
+the clock through such a gate times both forms alike.
 
 Your side of every port must meet these conditions:
 
@@ -339,7 +339,7 @@ sign-off reads as 134.9 ps.
 
 ``make port-slack`` times the routed netlist of the views with their SPEF and the constraints of each mode,
 at SS and FF, one corner to a session, and gives the worst slack of every port class and of each scan port
-alone. The shift sessions source ``flow/shift_case.tcl``. The check fails when a slack is negative or a port
+alone. The check fails when a slack is negative or a port
 has no path, except ``csr_addr[1:0]``, which the interface specification ignores (section Ports) and which
 drive nothing. Each scan row covers the link from the port to the chain's first flip-flop or from its last
 flip-flop to the port.
@@ -1037,11 +1037,9 @@ What was not run or checked
   on the paths between ``core_clk`` and ``reg_clk``, and the switching of ``scan_en`` is not timed.
 - In the OpenSTA sessions of ``make port-slack`` the port delays count from a pin that the sign-off
   command's SDC procedure picks among the flip-flops and the SRAM clock pins, while sign-off leaves the SRAMs
-  out. In shift mode the pin is picked before ``flow/shift_case.tcl`` applies, from the registers outside the
-  clock gates alone. Re-measured on the layout of runs/signoff-04 with our own timer script, every pin
-  picked for ``core_clk`` is a flip-flop clock pin. The shift pins stand (midway between early and late)
-  0.5 ps before the mean over every flip-flop at SS and 1.2 ps before it at FF, so the shift rows count from
-  an edge that much early. The functional rows time the same first and last links against tighter budgets.
+  out. Re-measured on the layout of runs/signoff-04 with our own timer script, every pin picked for
+  ``core_clk`` is a flip-flop clock pin. In shift mode the pin is picked with the registers behind the clock
+  gates clocked, and its offset from the mean over every flip-flop has not been measured. The functional rows time the same first and last links against tighter budgets.
 - The scan description was read only by our own parser and simulation. No pattern generation tool read it.
 - DRC ran on 75 of the die's 374 windows, as sign-off does for a die of this size.
 - ``make model-compare`` compares the slack at every port of the timing models with the netlist, with a

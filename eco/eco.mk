@@ -118,7 +118,7 @@ $(REV2_NETLIST): $(REV2_RESULTS)/6_final.odb
 # Run the release's own checks on the revision 2 layout
 # Each check is the release's target, pointed at the revision 2 layout, its database and its views. The
 # chains are those of release 1.1, so the scan checks read the release's stitch log.
-REV2_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil
+REV2_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil reset-fall
 REV2_CHECK_SETTINGS = -o $(REV2_DEF) -o $(REV2_GDS) FINAL_DIR=$(REV2_FINAL) FINAL_DEF=$(REV2_DEF) FINAL_GDS=$(REV2_GDS) \
   FLOW_RESULTS=$(REV2_RESULTS) VIEWS_DIR=$(REV2_DIR)/views CASE_DIR=$(REV2_DIR)/cases \
   XCHECK_NETLIST=$(REV2_NETLIST) SCAN_NETLIST=$(REV2_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log \

@@ -109,7 +109,7 @@ $(REV3_NETLIST): $(REV3_RESULTS)/6_final.odb
 # Run the release's own checks on the revision 3 layout
 # The scan checks read the stitch log of the base layout, whose chains revision 3 keeps. The abstract must
 # equal release 1.1's.
-REV3_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil check-abstract
+REV3_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil check-abstract reset-fall
 REV3_CHECK_SETTINGS = -o $(REV3_DEF) -o $(REV3_DIR)/final/$(DESIGN_NAME).gds FINAL_DIR=$(REV3_DIR)/final FINAL_DEF=$(REV3_DEF) \
   FINAL_GDS=$(REV3_DIR)/final/$(DESIGN_NAME).gds FLOW_RESULTS=$(REV3_RESULTS) VIEWS_DIR=$(REV3_DIR)/views CASE_DIR=$(REV3_DIR)/cases \
   XCHECK_NETLIST=$(REV3_NETLIST) SCAN_NETLIST=$(REV3_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log \

@@ -95,7 +95,7 @@ $(REV4_NETLIST): $(REV4_RESULTS)/6_final.odb
 # Run the compact layout's own checks on the revision 4 layout
 # The scan checks read the stitch log of the compact layout, whose chains revision 4 keeps. The abstract must
 # equal release 1.5's compact abstract.
-REV4_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil check-abstract
+REV4_CHECKS := check-yield check-clock check-slvt spares xcheck scan-shift views-check port-slack check-scan-stil check-abstract reset-fall
 REV4_CHECK_SETTINGS = -o $(REV4_DEF) -o $(REV4_DIR)/final/$(DESIGN_NAME).gds FINAL_DIR=$(REV4_DIR)/final FINAL_DEF=$(REV4_DEF) \
   FINAL_GDS=$(REV4_DIR)/final/$(DESIGN_NAME).gds FLOW_RESULTS=$(REV4_RESULTS) VIEWS_DIR=$(REV4_DIR)/views CASE_DIR=$(REV4_DIR)/cases \
   XCHECK_NETLIST=$(REV4_NETLIST) SCAN_NETLIST=$(REV4_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log \

@@ -104,9 +104,6 @@ set output [open $::env(COMPARE_SDC) w]
 puts -nonewline $output $top_sdc
 close $output
 read_sdc $::env(COMPARE_SDC)
-if {$mode eq "shift"} {
-  source $::env(COMPARE_CASE_SCRIPT)
-}
 
 # Read the block's parasitics
 # They come after the constraints, because a load set after them is timed wrongly.

@@ -70,14 +70,12 @@ $(VIEWS_LIBERTY): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)
 	mv $@.new $@
 
 # Shift-mode timing models, one corner a session
-# The case script holds scan_en at the scan flip-flops rather than at its port, so that the registers
-# behind the clock gates are timed.
 $(VIEWS_SHIFT_LIBERTY): $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(SHIFT_MODEL_SDC) \
-  $(FINAL_DEF) $(TIMING_VIEW_SCRIPTS) flow/shift_case.tcl
+  $(FINAL_DEF) $(TIMING_VIEW_SCRIPTS)
 	$(call views_run,flow/write_timing_view.tcl,$(VIEWS_LOGS)/write_timing_view_shift_$*.log,VIEW_DB=$(VIEWS_DB) \
 	  VIEW_LIB_FILES="$(VIEWS_CELL_LIBS_$*)" VIEW_SPEF=$< VIEW_MODEL_SDC=$(SHIFT_MODEL_SDC) \
-	  VIEW_CASE_SCRIPT=flow/shift_case.tcl VIEW_LIBRARY=$(DESIGN_NAME)_shift_$* VIEW_LIBERTY=$@.new)
-	grep "^adjust: \|^shift case: " $(VIEWS_LOGS)/write_timing_view_shift_$*.log
+	  VIEW_LIBRARY=$(DESIGN_NAME)_shift_$* VIEW_LIBERTY=$@.new)
+	grep "^adjust: " $(VIEWS_LOGS)/write_timing_view_shift_$*.log
 	mv $@.new $@
 
 # Constraints of each mode
@@ -180,7 +178,7 @@ check-gds-case: $(VIEWS_GDS) $(VIEWS_LEF) $(FINAL_DEF)
 COMPARE_DIR := $(VIEWS_LOGS)/compare
 COMPARE_REPORT := $(VIEWS_LOGS)/model_compare.rpt
 COMPARE_RUNS := func_ss func_ff shift_ss shift_ff
-COMPARE_SCRIPTS := flow/compare_timing_model.tcl flow/shift_case.tcl
+COMPARE_SCRIPTS := flow/compare_timing_model.tcl
 COMPARE_RAMP := 20
 compare_liberty = $(VIEWS_DIR)/$(DESIGN_NAME)_$(if $(filter shift,$(1)),shift_)$(2).lib
 
@@ -190,7 +188,7 @@ define compare_side
 	@mkdir -p $(dir $(5))
 	@echo "model-compare: $(2) mode at $(3), $(1) run"
 	@COMPARE_RUN=$(1) COMPARE_MODE=$(2) COMPARE_MODE_SDC=$(CONSTRAINTS_PREFIX)_$(2).sdc \
-	  COMPARE_CASE_SCRIPT=flow/shift_case.tcl COMPARE_RAMP=$(COMPARE_RAMP) VIEW_LIB_FILES="$(VIEWS_CELL_LIBS_$(3))" \
+	  COMPARE_RAMP=$(COMPARE_RAMP) VIEW_LIB_FILES="$(VIEWS_CELL_LIBS_$(3))" \
 	  VIEW_LIBERTY=$(4) VIEW_NETLIST=$(VIEWS_NETLIST) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(3).spef \
 	  COMPARE_TOP=$(dir $(5))top.v COMPARE_SDC=$(5:.slack=.sdc) COMPARE_REFERENCE=$(dir $(5))model_$(2)_$(3).slack \
 	  COMPARE_SLACK=$(5).new $(STA) flow/compare_timing_model.tcl > $(6) 2>&1 \
@@ -198,7 +196,7 @@ define compare_side
 	@if sed -n '/^compare: reading the views/,/^compare: views read/p' $(6) | grep -i "warning\|error"; then \
 	  echo "model-compare: warnings while reading the views, see $(6)"; exit 1; \
 	fi
-	@grep "^compare: .*slacks\|^shift case: " $(6)
+	@grep "^compare: .*slacks" $(6)
 	@mv $(5).new $(5)
 endef
 
@@ -241,8 +239,7 @@ views-clean:
 clean: views-clean
 
 # Port slack of the routed netlist in both modes at SS and FF
-# The shift sessions source flow/shift_case.tcl after the shift constraints, so that the registers behind
-# clock gates are timed. The interface specification ignores csr_addr bits 1 and 0 (section Ports), so the
+# The interface specification ignores csr_addr bits 1 and 0 (section Ports), so the
 # netlist leaves them unconnected and they are the only ports allowed no path.
 PORT_SLACK_DIR = $(BUILD)/port_slack
 PORT_SLACK_INPUTS = --netlist $(VIEWS_NETLIST) --ss-spef $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef \
@@ -250,10 +247,10 @@ PORT_SLACK_INPUTS = --netlist $(VIEWS_NETLIST) --ss-spef $(VIEWS_DIR)/$(DESIGN_N
   --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --unloaded "csr_addr[0]" "csr_addr[1]"
 .PHONY: port-slack port-slack-case
 port-slack: $(VIEWS_NETLIST) $(VIEWS_SPEF)
-	$(PYTHON) scripts/port_slack $(PORT_SLACK_INPUTS) --shift-case flow/shift_case.tcl \
+	$(PYTHON) scripts/port_slack $(PORT_SLACK_INPUTS) \
 	  --jobs 2 --threads 2 --out $(PORT_SLACK_DIR)
 
-# The shift constraints without the case script, and a netlist whose chain 3 no longer starts at its port,
+# The shift constraints with scan_en held at its port, and a netlist whose chain 3 no longer starts at its port,
 # must each fail on exactly the scan ports that lose their paths
 PORT_SLACK_CASE_DIR = $(BUILD)/port_slack_case
 port-slack-case: $(VIEWS_NETLIST) $(VIEWS_SPEF)
@@ -261,7 +258,7 @@ port-slack-case: $(VIEWS_NETLIST) $(VIEWS_SPEF)
 	sed -f tests/cases/port_slack_cut_link.sed $(VIEWS_NETLIST) > $(PORT_SLACK_CASE_DIR)/cut_link.v
 	@test "$$(diff $(VIEWS_NETLIST) $(PORT_SLACK_CASE_DIR)/cut_link.v | grep -c '^>')" = 1 \
 	  || { echo "port-slack-case: the edit did not change exactly one line of the netlist"; exit 1; }
-	@$(PYTHON) scripts/port_slack $(PORT_SLACK_INPUTS) --modes shift --corners ss --jobs 1 --threads 2 \
+	@$(PYTHON) scripts/port_slack $(PORT_SLACK_INPUTS) --shift-case tests/cases/scan_en_at_port.tcl --modes shift --corners ss --jobs 1 --threads 2 \
 	  --out $(PORT_SLACK_CASE_DIR)/port_level > $(PORT_SLACK_CASE_DIR)/port_level.out 2>&1 & \
 	$(PYTHON) scripts/port_slack $(subst $(VIEWS_NETLIST),$(PORT_SLACK_CASE_DIR)/cut_link.v,$(PORT_SLACK_INPUTS)) \
 	  --modes func --corners ss --jobs 1 --threads 2 --out $(PORT_SLACK_CASE_DIR)/cut_link \
@@ -269,13 +266,65 @@ port-slack-case: $(VIEWS_NETLIST) $(VIEWS_SPEF)
 	cat $(PORT_SLACK_CASE_DIR)/port_level.out $(PORT_SLACK_CASE_DIR)/cut_link.out; \
 	missing() { grep -o "^port slack: .*: scan_[a-z]*\[[0-7]\] has no setup path" $$1 | grep -o "scan_[a-z]*\[[0-7]\]" | sort | tr '\n' ' '; }; \
 	if [ $$port_level -ne 1 ] || [ -z "$$(missing $(PORT_SLACK_CASE_DIR)/port_level.out)" ]; then \
-	  echo "port-slack-case: the check did not fail the shift constraints without the case script on the gated chain ends"; exit 1; \
+	  echo "port-slack-case: the check did not fail scan_en held at its port on the gated chain ends"; exit 1; \
 	fi; \
-	echo "port-slack-case: without the case script these scan ports had no path: $$(missing $(PORT_SLACK_CASE_DIR)/port_level.out)"; \
+	echo "port-slack-case: with scan_en held at its port these scan ports had no path: $$(missing $(PORT_SLACK_CASE_DIR)/port_level.out)"; \
 	if [ $$cut_link -ne 1 ] || [ "$$(missing $(PORT_SLACK_CASE_DIR)/cut_link.out)" != "scan_in[3] " ]; then \
 	  echo "port-slack-case: the check did not fail the cut first link of chain 3 on scan_in[3] alone"; exit 1; \
 	fi
 	@echo "port-slack-case: the check failed both broken inputs on the scan ports without a path, as it must"
+
+# Shift-mode endpoints and slack at SS and FF, with the shift constraints as they stand and with scan_en
+# also held at its port, which leaves the registers behind the clock gates unclocked
+SHIFT_TIMING_DIR = $(VIEWS_LOGS)/shift_timing
+.PHONY: shift-timing
+shift-timing: $(VIEWS_NETLIST) $(VIEWS_SPEF)
+	@mkdir -p $(SHIFT_TIMING_DIR)
+	for corner in ss ff; do \
+	  for form in pins port; do \
+	    DESIGN_NAME=$(DESIGN_NAME) SHIFT_NETLIST=$(VIEWS_NETLIST) SHIFT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef \
+	    SHIFT_LIB_FILES="$$( [ $$corner = ss ] && echo '$(CHECK_LIB_FILES)' || echo '$(FAST_CHECK_LIB_FILES)' )" \
+	    SHIFT_SDC=$(SHIFT_SDC) SHIFT_CASE="$$( [ $$form = port ] && echo tests/cases/scan_en_at_port.tcl )" \
+	    SHIFT_LABEL="$$form $$corner" $(STA) scripts/shift_timing.tcl > $(SHIFT_TIMING_DIR)/$${form}_$$corner.log 2>&1 \
+	      || { tail -20 $(SHIFT_TIMING_DIR)/$${form}_$$corner.log; exit 1; }; \
+	    test "$$(grep -c '^shift timing: ' $(SHIFT_TIMING_DIR)/$${form}_$$corner.log)" = 3 \
+	      || { tail -20 $(SHIFT_TIMING_DIR)/$${form}_$$corner.log; echo "shift-timing: $$form $$corner gave no figures"; exit 1; }; \
+	  done; \
+	done
+	grep -h "^shift timing: " $(SHIFT_TIMING_DIR)/*.log
+
+# Fall of the handshake outputs after each reset
+# in<N>_ready, out_valid and csr_ack fall through the set and clear arcs of the reset synchronizers, which
+# the mode constraints do not time. The interface specification bounds the fall at 1 ns (section Core reset).
+RESET_FALL_LIMIT_PS := 1000
+RESET_FALL_DIR = $(VIEWS_LOGS)/reset_fall
+RESET_FALL_INPUTS = DESIGN_NAME=$(DESIGN_NAME) RESET_LIB_FILES="$(CHECK_LIB_FILES)" RESET_NETLIST=$(VIEWS_NETLIST) \
+  RESET_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef
+.PHONY: reset-fall reset-fall-case
+reset-fall: $(VIEWS_NETLIST) $(VIEWS_SPEF)
+	@mkdir -p $(RESET_FALL_DIR)
+	$(RESET_FALL_INPUTS) RESET_LIMIT_PS=$(RESET_FALL_LIMIT_PS) RESET_ARCS=1 \
+	  $(STA) scripts/reset_fall.tcl > $(RESET_FALL_DIR)/reset_fall.log 2>&1; status=$$?; \
+	grep "^reset fall: " $(RESET_FALL_DIR)/reset_fall.log; \
+	grep -q "^reset fall: \(PASS\|FAIL: [0-9]* problems\)$$" $(RESET_FALL_DIR)/reset_fall.log \
+	  || { tail -20 $(RESET_FALL_DIR)/reset_fall.log; echo "reset-fall: the session did not finish"; exit 1; }; \
+	exit $$status
+
+# The timer with the set and clear arcs left out must find no path to any of the 18 outputs, and a bound of
+# 100 ps must fail every output
+reset-fall-case: $(VIEWS_NETLIST) $(VIEWS_SPEF)
+	@mkdir -p $(RESET_FALL_DIR)
+	@$(RESET_FALL_INPUTS) RESET_LIMIT_PS=$(RESET_FALL_LIMIT_PS) RESET_ARCS=0 \
+	  $(STA) scripts/reset_fall.tcl > $(RESET_FALL_DIR)/no_arcs.log 2>&1; no_arcs=$$?; \
+	$(RESET_FALL_INPUTS) RESET_LIMIT_PS=100 RESET_ARCS=1 \
+	  $(STA) scripts/reset_fall.tcl > $(RESET_FALL_DIR)/tight.log 2>&1; tight=$$?; \
+	grep "FAIL: [0-9]* problems" $(RESET_FALL_DIR)/no_arcs.log $(RESET_FALL_DIR)/tight.log; \
+	if [ $$no_arcs -eq 1 ] && [ "$$(grep -c '^reset fall: FAIL: no path from' $(RESET_FALL_DIR)/no_arcs.log)" = 19 ] \
+	  && [ $$tight -eq 1 ] && [ "$$(grep -c '^reset fall: FAIL: .* over the limit' $(RESET_FALL_DIR)/tight.log)" = 19 ]; then \
+	  echo "reset-fall-case: the check failed without the set and clear arcs and under a 100 ps bound, as it must"; \
+	else \
+	  echo "reset-fall-case: the check did not fail every output in both cases"; exit 1; \
+	fi
 
 # Scan chain description for pattern generation, traced from the routed netlist
 VIEWS_SCAN := $(VIEWS_DIR)/$(DESIGN_NAME)_scan.stil
@@ -284,6 +333,3 @@ $(VIEWS_SCAN): $(VIEWS_NETLIST) scripts/write_scan_stil scripts/scan_netlist.py
 	$(PYTHON) scripts/write_scan_stil --netlist $(VIEWS_NETLIST) --top $(DESIGN_NAME) --out $@.new
 	mv $@.new $@
 
-# Shift constraints view with scan_en held at the scan flip-flops
-$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: flow/shift_case.tcl
-$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: export VIEW_CASE := flow/shift_case.tcl

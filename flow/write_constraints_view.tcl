@@ -13,13 +13,4 @@ read_spef $::env(VIEW_SPEF)
 # file no longer sources that procedure.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODE_SDC)
-
-# Apply the mode's case scripts
-# The shift view holds scan_en at the scan flip-flops rather than at its port, so that a chip timed with
-# OpenSTA reaches the registers behind the clock gates, the gated chain ends among them.
-if {[info exists ::env(VIEW_CASE)]} {
-  foreach script $::env(VIEW_CASE) {
-    source $script
-  }
-}
 write_sdc $::env(VIEW_SDC)

@@ -10,13 +10,9 @@ read_db $::env(VIEW_DB)
 
 # Read the constraints, then the parasitics
 # The model's SDC has no set_driving_cell, because the model would count the driving cell into every arc.
-# In shift mode the case script moves scan_en from its port to the scan flip-flops, so that the gated
-# clocks pass the clock gates. The parasitics come last, because a load set after them is timed wrongly.
+# The parasitics come last, because a load set after them is timed wrongly.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODEL_SDC)
-if {[info exists ::env(VIEW_CASE_SCRIPT)] && $::env(VIEW_CASE_SCRIPT) ne ""} {
-  source $::env(VIEW_CASE_SCRIPT)
-}
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 report_parasitic_annotation
