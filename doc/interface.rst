@@ -192,7 +192,8 @@ different cycles, and you must not rely on it.
 
 Each engine accepts up to two fragments per cycle in total, one for even handles and one for odd handles.
 The workload of even ports sending even handles and odd ports sending odd ones reaches 2,000 fragments per
-1,000 cycles. The rate holds for packets of four fragments, as in that workload. A fragment's slot write and
+1,000 cycles, in revision 5 also with the four indexes of each packet in any order. The rate holds for
+packets of four fragments, as in that workload. A fragment's slot write and
 its packet's release read share the single-port slot memory of its index, so packets of fewer than four
 fragments can be taken more slowly, single-fragment packets at no more than one every two cycles a lane.
 
@@ -206,6 +207,9 @@ been taken. A complete packet is then released when it is the next one of its gr
 - A complete packet with sequence S is held if S - E, modulo 2\ :sup:`18`, is less than 8 and no held
   packet of the group has the same S. Otherwise it is dropped as a late packet.
 - While the group holds the packet with sequence E, that packet is released and E advances by one.
+
+In revision 5 a packet sent beyond its group's window has every fragment dropped as late (Errors), so only a
+second packet with a sequence that its group already holds is dropped as a late packet.
 
 You must keep at most eight packets of one group in flight, counted from the oldest packet not yet
 released. A packet that will be dropped as late counts against the eight until it is dropped. Packets of
@@ -238,8 +242,8 @@ handle's previous packet.
 Errors
 ------
 
-Every fragment is checked against its handle's packet context in the order given above. The first rule
-that applies decides.
+Every fragment is checked against its handle's packet context, and in revision 5 against its group's
+expected sequence E (Packet completion), in the order given below. The first rule that applies decides.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +252,9 @@ that applies decides.
      - Outcome
    * - the handle's packet is complete and has not yet been released or dropped (a packet is released
        when its slots are read, a few cycles before its descriptor appears at the output)
+     - late fragment
+   * - revision 5: the fragment's sequence S lies outside its group's window, that is S - E, modulo
+       2\ :sup:`18`, is 8 or more
      - late fragment
    * - the handle's previous packet has left or been dropped, and the fragment carries that packet's group
        and sequence
@@ -272,9 +279,20 @@ and is captured in ``FIRST_ERROR`` if that is empty. A late packet (see Packet c
 whole, sets ``STATUS.late_packet``, is counted in ``LATE_PACKETS``, is captured in ``FIRST_ERROR`` if that
 is empty, and frees its handle. The group does not advance, so its expected sequence must still arrive.
 
-A fragment is held against the handle's state at the time the engine checks it, about four cycles after
-it is taken. A stray fragment of a packet that has already left is caught only while the handle keeps that
-packet's group and sequence, that is until the next packet on the handle completes.
+A fragment is held against the handle's context and its group's E as they stand when the engine checks it,
+about four cycles after it is taken. E advances before the released packet's handle is free, so in revision
+5 a stray fragment of a packet that has left is late whenever it arrives, however many packets its handle
+has carried since, and so is every fragment of a packet sent beyond its group's window, which therefore
+never completes. A late packet is then a second packet with a sequence that its group already holds. A
+stray fragment of such a packet, taken while the group still holds the first one and after its handle has
+carried another packet, is stored, and keeps its handle busy until a core reset.
+
+Revisions 1 to 4 have no window rule. On them a stray fragment of a packet that has left is late only while
+its handle's next packet is open, or complete and not yet released, that is until that next packet is
+released. A stray fragment that comes later opens a packet that nothing completes, every later packet on
+the handle is then dropped as late, and the group of the first of them waits for that sequence until a core
+reset. On these revisions make sure that no copy of a fragment can reach the engine after its packet has
+left.
 
 Register access
 ---------------
@@ -307,7 +325,8 @@ Its differences are given after the concurrent events. ``ID`` tells the two apar
 revision 2's map. Revision 3, carried by the layouts of release 1.4 and the compact layout of release 1.5,
 reads ``ID`` as 0x524F4203 and mends the register port under a core reset (Core reset). Revision 4, carried
 by the compact layout of release 1.6, reads ``ID`` as 0x524F4204 and mends it under both resets (Both
-resets).
+resets). Revision 5, carried by the compact layout of release 1.8, reads ``ID`` as 0x524F4205 and adds the
+window rule to the fragment checks (Errors).
 
 .. list-table::
    :header-rows: 1

@@ -377,11 +377,11 @@ Late fragments and the closed context
 While a completed packet waits for release, its pending bit is set and any fragment of its handle is late. The
 release clears the bit at the end of the cycle in which its reads issue, and a fragment in stage B in that
 cycle still sees the bit set. After the release the context stays closed with the released packet's group and
-sequence, so a stray fragment of that packet is still late. A fragment with another group or sequence opens a
-new packet. Once a packet is open, a fragment whose group or sequence differs from the open packet's is late
-too. A stray fragment of a released packet is caught until the next packet on its handle completes, and the
-interface specification states that limit. A packet dropped by the ordering unit clears its pending bit over
-the release path, or its handle would stay busy.
+sequence, and a fragment with another group or sequence opens a new packet. Once a packet is open, a fragment
+whose group or sequence differs from the open packet's is late too. A packet dropped by the ordering unit
+clears its pending bit over the release path, or its handle would stay busy. The interface specification
+gives the rule, and the limit of revisions 1 to 4, under Errors. Revision 5 adds the group window check
+(Revision 5).
 
 Errors
 ~~~~~~
@@ -2013,6 +2013,64 @@ the windows of one pin differ under its conditions, and it moves some windows (l
 log, runs/gls-01: 95,667 of 197,056 check offsets on the compact layout looser than their limits, and 15,839
 cases it could not meet, the count of scan flip-flops). A violation within a few ps of those limits can therefore be missed, and static timing
 remains the measure of margin.
+
+Revision 5
+----------
+
+Revision 5 mends two faults of the fragment path that revisions 1 to 4 carry, and is laid out anew in the
+compact outline with release 1.5's outline and pins. A copy of a fragment of a packet that has left, taken
+after its handle has carried a later packet, opened a packet that nothing completes, and every later packet
+on the handle was then dropped as late (doc/interface.rst, Errors). And a lane could miss a fragment when
+the indexes of each packet came in a random order, so the workload then took up to 12 fewer than 24,000
+fragments in 12,000 cycles. ``eco/rev5.patch`` holds the RTL and reset-check bench changes and
+``eco/rev5_tb.patch`` the bench's, and ``make rev5-source`` applies them to a copy of revision 4's sources
+under build/rev5/src. ``make compact5-TARGET`` builds the layout from synthesis under build/compact5 with the
+compact layout's settings. ``ID`` reads 0x524F4205.
+
+Group window check
+~~~~~~~~~~~~~~~~~~
+
+The context of a handle keeps the group and sequence of its last packet only, so it cannot tell a copy of an
+older packet from a new packet. The group's expected sequence can: every packet that has left has a
+sequence below it. ``rob_expected`` holds the expected sequence of each of the 128 groups in 18 flip-flops,
+2,304 in all, behind one clock gate a group whose enable is ORed with the core reset. The ordering unit
+writes an entry from its update register one edge after each advance (``expected_write``), and the lanes'
+clearing after a core reset writes 0 to entry ``init_address`` in each of its 128 cycles. Each lane reads the
+entry of its stage A fragment's group, a 128-to-1 selection, and registers it with the pending bit
+(``check_expected``). Stage B drops the fragment as late when S - E, modulo 2\ :sup:`18`, is 8 or more, ahead
+of the context rules, so the context is left as it was.
+
+The window that stage B uses may be one or two cycles old, and that is safe in both directions. The ordering
+unit advances a group in cycle S. ``expected_write`` and the update register hold the advance from edge
+S + 1, and the table holds it from edge S + 2. The release request is a register set at edge S + 1, so the
+release issues its reads in cycle S + 1 at the earliest, ``clear_valid`` is high in cycle S + 2 and the
+pending bit clears at edge S + 3. Stage A's pending lookup already takes a clear of the same cycle, so the
+first stage A cycle that can see the handle free is S + 2, which is also the first that reads the new
+entry. A copy of the released packet therefore meets either the pending bit or the advanced window. A
+legal fragment with sequence E + 8 can only be sent after packet E has left the output, at cycle S + 4 or
+later, and is checked about four cycles after it is taken, so an old entry never drops it.
+
+Slot credits
+~~~~~~~~~~~~
+
+Stage A moves a fragment on only when the slot memory of its index has a credit left beyond the one kept for
+stage B. A credit returned by ``write_done`` counted only from the next cycle, and six credits covered the
+write queue and the writes still in the pipeline, so a run of one index while release reads held that memory
+could stop a lane for a cycle with all eight of its ports offering. In revision 5 stage A counts a credit in
+the cycle in which it returns, as it already did for completion credits, and ``SLOT_QUEUE_DEPTH`` is 7. The
+queue still cannot overflow: a fragment moves on only when the credits and the returning one exceed the one
+kept back, so the count never falls below zero, and the writes outstanding, in the bank's input register,
+the queue and ``write_done``, never exceed the depth. Over 400 random index orders the workload took 24,000
+fragments every time at depth 7, against 4 of 96 orders short with the credit change at depth 6 and 2 of 400
+short at depth 7 without it (runs/rev5-01).
+
+Shift mode and the port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift constraints hold ``scan_en`` at the scan flip-flops and time it as an input to the clock gates'
+test enables. The flow's port buffering leaves ``scan_en`` out, because the functional constraints hold it
+at 0, so the settings of revision 5's layout name a cell (``SCAN_ENABLE_BUFFER``) that the scan swap puts
+between the port and its loads.
 
 Protocol model
 --------------

@@ -2,7 +2,7 @@
 
 REV2_DIR := $(BUILD)/rev2
 REV2_SRC := $(REV2_DIR)/src
-REV2_PATCHES := $(sort $(filter-out eco/rev3% eco/rev4%,$(wildcard eco/*.patch)))
+REV2_PATCHES := $(sort $(filter-out eco/rev3% eco/rev4% eco/rev5%,$(wildcard eco/*.patch)))
 REV2_RTL_FILES := $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
 REV2_SYNTH_NETLIST := $(REV2_DIR)/synth/$(DESIGN_NAME).v
 

@@ -1,0 +1,287 @@
+--- a/design.json
++++ b/design.json
+@@ -12,6 +12,7 @@
+     "rtl/rob_lane.v",
+     "rtl/rob_slot_bank.v",
+     "rtl/rob_order.v",
++    "rtl/rob_expected.v",
+     "rtl/rob_release.v",
+     "rtl/rob_csr_bridge.v",
+     "rtl/rob_csr.v",
+--- a/rtl/alkaid_rob.v
++++ b/rtl/alkaid_rob.v
+@@ -69,7 +69,7 @@
+ );
+ 
+   // Queue depths shared by the units on either side of each credit loop
+-  localparam SLOT_QUEUE_DEPTH = 6;
++  localparam SLOT_QUEUE_DEPTH = 7;
+   localparam COMPLETION_QUEUE_DEPTH = 6;
+   localparam RELEASE_QUEUE_DEPTH = 3;
+ 
+@@ -141,6 +141,13 @@
+   wire [7:0]      read_address;
+   wire [1:0]      clear_valid;
+   wire [7:0]      clear_slot;
++  wire            expected_write;
++  wire [6:0]      expected_group;
++  wire [17:0]     expected_sequence;
++  wire [6:0]      lane0_window_group;
++  wire [17:0]     lane0_window_expected;
++  wire [6:0]      lane1_window_group;
++  wire [17:0]     lane1_window_expected;
+   wire            packet_event;
+   wire            late_packet_event;
+   wire [8:0]      late_packet_handle;
+@@ -483,6 +490,8 @@
+     .completion_credit   (completion_credit[0]),
+     .clear_valid         (clear_valid[0]),
+     .clear_slot          (clear_slot),
++    .window_group        (lane0_window_group),
++    .window_expected     (lane0_window_expected),
+     .stored_event        (lane0_stored_event),
+     .duplicate_event     (lane0_duplicate_event),
+     .late_event          (lane0_late_event),
+@@ -516,6 +525,8 @@
+     .completion_credit   (completion_credit[1]),
+     .clear_valid         (clear_valid[1]),
+     .clear_slot          (clear_slot),
++    .window_group        (lane1_window_group),
++    .window_expected     (lane1_window_expected),
+     .stored_event        (lane1_stored_event),
+     .duplicate_event     (lane1_duplicate_event),
+     .late_event          (lane1_late_event),
+@@ -582,7 +593,26 @@
+     .release_last              (release_last),
+     .release_group             (release_group),
+     .release_sequence          (release_sequence),
+-    .release_credit            (release_credit)
++    .release_credit            (release_credit),
++    .expected_write            (expected_write),
++    .expected_group            (expected_group),
++    .expected_sequence         (expected_sequence)
++  );
++
++  // Hold every group's expected sequence for the lanes' window check
++  rob_expected u_expected (
++    .clk            (core_clk),
++    .reset          (core_reset),
++    .scan_en        (scan_en),
++    .init_active    (init_active),
++    .init_address   (init_address),
++    .write_valid    (expected_write),
++    .write_group    (expected_group),
++    .write_sequence (expected_sequence),
++    .lane0_group    (lane0_window_group),
++    .lane0_expected (lane0_window_expected),
++    .lane1_group    (lane1_window_group),
++    .lane1_expected (lane1_window_expected)
+   );
+ 
+   // Release packets to the output
+--- a/rtl/rob_csr.v
++++ b/rtl/rob_csr.v
+@@ -28,7 +28,7 @@
+   output wire        ingress_open
+ );
+ 
+-  localparam [31:0] IDENTIFIER = 32'h524F4204;
++  localparam [31:0] IDENTIFIER = 32'h524F4205;
+ 
+   reg         ingress_enable;
+   reg         ingress_open_q;
+--- a/rtl/rob_expected.v
++++ b/rtl/rob_expected.v
+@@ -0,0 +1,49 @@
++// Expected sequence table
++module rob_expected (
++  input clk,
++  input reset,
++  input scan_en,
++  input init_active,
++  input [6:0] init_address,
++  input write_valid,
++  input [6:0] write_group,
++  input [17:0] write_sequence,
++  input [6:0] lane0_group,
++  output [17:0] lane0_expected,
++  input [6:0] lane1_group,
++  output [17:0] lane1_expected
++);
++
++  // Clear every group during the initialization, else take the ordering unit's write
++  wire write = init_active | write_valid;
++  wire [6:0] address = init_active ? init_address : write_group;
++  wire [17:0] data = init_active ? 18'd0 : write_sequence;
++  wire [18*128-1:0] entries;
++
++  genvar g;
++  generate
++    for (g = 0; g < 128; g = g + 1) begin : group
++      wire gated_clk;
++      reg [17:0] expected;
++
++      // Open the entry's clock only for its write
++      rob_clock_gate u_gate (
++        .clk(clk),
++        .enable(reset | (write & (address == g))),
++        .scan_en(scan_en),
++        .gated_clk(gated_clk)
++      );
++
++      always @(posedge gated_clk) begin
++        expected <= data;
++      end
++
++      assign entries[18*g+17:18*g] = expected;
++    end
++  endgenerate
++
++  // Read one entry for each lane
++  assign lane0_expected = entries[18*lane0_group+:18];
++  assign lane1_expected = entries[18*lane1_group+:18];
++
++endmodule
+--- a/rtl/rob_lane.v
++++ b/rtl/rob_lane.v
+@@ -26,6 +26,8 @@
+   input completion_credit,
+   input clear_valid,
+   input [7:0] clear_slot,
++  output [6:0] window_group,
++  input [17:0] window_expected,
+   output reg stored_event,
+   output reg duplicate_event,
+   output reg late_event,
+@@ -60,6 +62,8 @@
+   wire [7:0] head_slot = head[7:0];
+   wire [2:0] head_index = head[10:8];
+ 
++  assign window_group = head[52:46];
++
+   // Hold stage B
+   reg check_valid;
+   reg [70:0] check_entry;
+@@ -67,8 +71,8 @@
+ 
+   // Let a fragment move on only if its slot write and its completion will find room
+   // Credits are spent in stage B, by a stored fragment and by a completion, so stage A keeps one back for the
+-  // fragment in stage B. A completion credit counts in the cycle it returns, because the workload's bursts of
+-  // completions need it.
++  // fragment in stage B. A credit counts in the cycle it returns, because the workload's bursts of completions
++  // need it, and because a slot memory's write queue otherwise runs dry when fragment indexes come in any order.
+   reg [SLOT_WIDTH-1:0] slot_credits [0:7];
+   reg [COMPLETION_WIDTH-1:0] completion_credits;
+   wire [7:0] slot_room;
+@@ -76,8 +80,9 @@
+   genvar i;
+   generate
+     for (i = 0; i < 8; i = i + 1) begin : room
+-      wire [SLOT_WIDTH-1:0] kept = {{(SLOT_WIDTH-1){1'b0}}, check_valid & (check_index == i)};
+-      assign slot_room[i] = (slot_credits[i] > kept);
++      wire [SLOT_WIDTH:0] free = {1'b0, slot_credits[i]} + {{SLOT_WIDTH{1'b0}}, slot_write_done[i]};
++      wire [SLOT_WIDTH:0] kept = {{SLOT_WIDTH{1'b0}}, check_valid & (check_index == i)};
++      assign slot_room[i] = (free > kept);
+     end
+   endgenerate
+ 
+@@ -136,6 +141,7 @@
+ 
+   reg check_pending;
+   reg check_forward;
++  reg [17:0] check_expected;
+ 
+   wire [7:0] check_slot = check_entry[7:0];
+   wire check_last = check_entry[11];
+@@ -156,6 +162,7 @@
+       check_entry <= head;
+       check_pending <= head_pending;
+       check_forward <= check_valid & (check_slot == head_slot);
++      check_expected <= window_expected;
+     end
+   end
+ 
+@@ -202,12 +209,18 @@
+   wire [17:0] context_sequence = packet_context[36:19];
+   wire closed = packet_context[37];
+ 
++  // Drop a fragment whose sequence lies outside its group's window
++  // The window is the one that stood when the pending bit was looked up, because the ordering unit writes
++  // an advance one cycle before the release that clears the bit can show in stage A.
++  wire [17:0] distance = check_sequence - check_expected;
++  wire outside = (distance >= 18'd8);
++
+   // Check the fragment against its context
+   wire [7:0] index_bit = 8'd1 << check_index;
+   wire [7:0] above_index = ~((index_bit << 1) - 8'd1);
+   wire same_packet = (context_group == check_group) & (context_sequence == check_sequence);
+   wire pending_now = check_pending | (check_forward & completion_valid);
+-  wire late = pending_now | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
++  wire late = pending_now | outside | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
+   // A second last flag needs no rule of its own, because a known last index is always in the bitmap
+   wire duplicate = ((bitmap & index_bit) != 8'd0)
+                  | (last_known & (check_index > last_index))
+--- a/rtl/rob_order.v
++++ b/rtl/rob_order.v
+@@ -29,7 +29,10 @@
+   output reg [2:0] release_last,
+   output reg [6:0] release_group,
+   output reg [17:0] release_sequence,
+-  input release_credit
++  input release_credit,
++  output reg expected_write,
++  output [6:0] expected_group,
++  output [17:0] expected_sequence
+ );
+ 
+   function integer count_width;
+@@ -275,6 +278,18 @@
+     end
+   end
+ 
++  // Write each advance of the expected sequence to the lanes' table from the update register
++  always @(posedge clk) begin
++    if (reset) begin
++      expected_write <= 1'b0;
++    end else begin
++      expected_write <= step & release_now;
++    end
++  end
++
++  assign expected_group = update_group;
++  assign expected_sequence = update_record[17:0];
++
+   // Send one request per step, a release or a drop
+   wire request = step & (release_now | drop);
+ 
+--- a/tests/lane_context.v
++++ b/tests/lane_context.v
+@@ -23,6 +23,8 @@
+   input  wire        completion_credit,
+   input  wire        clear_valid,
+   input  wire [7:0]  clear_slot,
++  output wire [6:0]  window_group,
++  input  wire [17:0] window_expected,
+   output wire        stored_event,
+   output wire        duplicate_event,
+   output wire        late_event,
+@@ -72,6 +74,8 @@
+     .completion_credit   (completion_credit),
+     .clear_valid         (clear_valid),
+     .clear_slot          (clear_slot),
++    .window_group        (window_group),
++    .window_expected     (window_expected),
+     .stored_event        (stored_event),
+     .duplicate_event     (duplicate_event),
+     .late_event          (late_event),
+--- a/tests/xcheck_tb.sv
++++ b/tests/xcheck_tb.sv
+@@ -259,7 +259,7 @@
+     $display("XCHECK %s: reg_rst_n low for 4 reg_clk cycles", phase);
+     wait_reg(4);
+     register_read(12'h000, data);
+-    if (data !== 32'h524f4204) report_error($sformatf("ID reads %h after the register-port reset", data));
++    if (data !== 32'h524f4205) report_error($sformatf("ID reads %h after the register-port reset", data));
+     $display("XCHECK %s: ID = %h", phase, data);
+     wait_core(16);
+ 

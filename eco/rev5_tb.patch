@@ -1,0 +1,540 @@
+--- a/tb/alkaid_rob_tb.sv
++++ b/tb/alkaid_rob_tb.sv
+@@ -23,6 +23,7 @@
+   localparam int TRAFFIC_WORKLOAD = 1;
+   localparam int TRAFFIC_RANDOM = 2;
+   localparam int TRAFFIC_SINGLE = 3;
++  localparam int TRAFFIC_ANY_ORDER = 4;
+ 
+   localparam int READY_HIGH = 0;
+   localparam int READY_RANDOM = 1;
+@@ -40,6 +41,7 @@
+   string test_name;
+   string pressure;
+   int    seed;
++  int    repetitions;
+   real   core_period;
+   longint max_cycles;
+ 
+@@ -160,6 +162,7 @@
+   int        lane_mask;
+   int        port_mask;
+   int        single_group;
++  int        group_turn [PORTS];
+   int        out_ready_mode;
+   int        out_ready_percent;
+   int        heavy_low_left;
+@@ -186,6 +189,11 @@
+   longint    last_take [int];
+   int        latency_of [int];
+ 
++  // Edges at which packets left, by group and sequence, and their order
++  bit        record_leaves;
++  longint    left_edge [int];
++  int        left_order [$];
++
+   // First offset of each concurrency sweep with the later outcome
+   int        crossing [3];
+ 
+@@ -413,6 +421,25 @@
+         end
+       end
+ 
++      TRAFFIC_ANY_ORDER: begin
++        for (int p = 0; p < PORTS; p++) begin
++          if (port_queue[p].size() < 2) begin
++            int h;
++            int g;
++            h = free_handle(-1, 16, p);
++            g = -1;
++            for (int i = 0; i < 8 && g < 0; i++) begin
++              if (group_has_room(8 * p + (group_turn[p] + i) % 8))
++                g = 8 * p + (group_turn[p] + i) % 8;
++            end
++            if (h >= 0 && g >= 0) begin
++              send_packet(h, g, 4, 1, p);
++              group_turn[p] = (g % 8 + 1) % 8;
++            end
++          end
++        end
++      end
++
+       TRAFFIC_SINGLE: begin
+         for (int p = 0; p < PORTS; p++) begin
+           if (lane_mask[p % 2] && port_queue[p].size() < 2) begin
+@@ -564,6 +591,10 @@
+     if (judge_core && core_rst_n === 1'b1 && out_valid === 1'b1 && out_ready) begin
+       bit [8:0] handle;
+       string    why;
++      if (record_leaves) begin
++        left_edge[sequence_key(chain_group(out_desc), chain_seq(out_desc))] = edge_count + 1;
++        left_order.push_back(sequence_key(chain_group(out_desc), chain_seq(out_desc)));
++      end
+       if (!model.take_output(out_desc, handle, why)) begin
+         fail($sformatf("unexpected descriptor: %s; %s", chain_text(out_desc), why));
+       end
+@@ -1276,6 +1307,9 @@
+     ports_phase("twelve ports", 16'h7777);
+     port_mask = 16'hFFFF;
+     check_registers("ports");
++
++    // Every port valid with the indexes of each packet in a random order
++    test_any_order(repetitions);
+   endtask
+ 
+   // Late fragments against held packets on every handle
+@@ -1345,6 +1379,9 @@
+       expect_outcomes(0, 0, 64, $sformatf("held round %0d, stray fragments", round));
+       check_registers($sformatf("held round %0d", round));
+     end
++
++    // Copies of fragments of packets that have left, at the edges of the interface's example
++    test_stray_copy();
+   endtask
+ 
+   // Register map checks
+@@ -1502,35 +1539,35 @@
+ 
+     $display("errors: late packets");
+ 
+-    // Outside the window, then the dropped handle is reused
++    // Outside the window: every fragment is late and the handle stays free
+     f = '{fragment_of(112, 0, 0, 106, 8), fragment_of(112, 1, 1, 106, 8)};
+     send_in_order(0, f);
+     wait_idle(40);
+-    expect_outcomes(2, 0, 0, "packet eight ahead of the expected sequence");
+-    csr_expect(ADDR_LATE_PACKETS, 1, "LATE_PACKETS after a packet outside the window");
+-    csr_expect(ADDR_FIRST_ERROR, {1'b1, 5'd0, 2'd3, 1'b0, 7'd106, 7'd0, 9'd112}, "FIRST_ERROR after a late packet");
+-    csr_expect(ADDR_STATUS, 32'h104, "STATUS after a late packet");
+-    model.dropped.delete();
++    expect_outcomes(0, 0, 2, "packet eight ahead of the expected sequence");
++    csr_expect(ADDR_LATE_FRAGMENTS, model.late_fragments, "LATE_FRAGMENTS after a packet outside the window");
++    csr_expect(ADDR_LATE_PACKETS, 0, "LATE_PACKETS after a packet outside the window");
++    csr_expect(ADDR_FIRST_ERROR, first_error_of(KIND_LATE_FRAGMENT, 106, 0, 112),
++               "FIRST_ERROR after a packet outside the window");
++    csr_expect(ADDR_STATUS, 32'h102, "STATUS after a packet outside the window");
+     push_fragment(3, fragment_of(112, 1, 1, 106, 8));
+     wait_idle(30);
+-    expect_outcomes(0, 0, 1, "stray fragment of a dropped packet");
++    expect_outcomes(0, 0, 1, "copy of a fragment outside the window");
+     f = '{fragment_of(112, 1, 1, 106, 0), fragment_of(112, 0, 0, 106, 0)};
+     send_in_order(12, f);
+     wait_idle(30);
+-    expect_outcomes(2, 0, 0, "dropped handle reused");
++    expect_outcomes(2, 0, 0, "handle of the late fragments reused");
+     check_registers("packet outside the window");
+ 
+     // One behind the expected sequence, which wraps
+     f = '{fragment_of(113, 0, 1, 107, 18'h3FFFF)};
+     send_in_order(1, f);
+     wait_idle(40);
+-    model.dropped.delete();
+     for (int s = 0; s < 8; s++) begin
+       f = '{fragment_of(114 + 2 * s, 0, 1, 107, 7 - s)};
+       send_in_order(s, f);
+     end
+     wait_idle(40);
+-    expect_outcomes(9, 0, 0, "sequence behind the window, then a full window");
++    expect_outcomes(8, 0, 1, "sequence behind the window, then a full window");
+     check_registers("sequence behind the window");
+ 
+     // A second packet with a held sequence
+@@ -2402,14 +2439,26 @@
+     wait_idle(30);
+     expect_first_error(KIND_LATE_FRAGMENT, g + 3, 7, h + 8, {where, ": index 7 of another sequence"});
+ 
++    // Late by the window rule: the sequence lies beyond the window
++    clear_first_error({where, ", beyond the window"});
++    f = '{fragment_of(h + 10, 2, 0, g + 4, 8), fragment_of(h + 10, 3, 1, g + 4, 8)};
++    send_in_order(lane, f);
++    wait_idle(30);
++    expect_first_error(KIND_LATE_FRAGMENT, g + 4, 2, h + 10, {where, ": index 2 beyond the window"});
++
+     // Late packet completed by a fragment of a non-zero index
++    // A packet is late only where its group already holds another of its sequence.
+     clear_first_error({where, ", late packet"});
+-    f = '{fragment_of(h + 10, 0, 0, g + 4, 8), fragment_of(h + 10, 3, 1, g + 4, 8), fragment_of(h + 10, 2, 0, g + 4, 8),
+-          fragment_of(h + 10, 1, 0, g + 4, 8)};
++    push_fragment(lane + 2, fragment_of(h + 12, 0, 1, g + 4, 1));
++    wait_idle(30);
++    f = '{fragment_of(h + 10, 0, 0, g + 4, 1), fragment_of(h + 10, 3, 1, g + 4, 1), fragment_of(h + 10, 2, 0, g + 4, 1),
++          fragment_of(h + 10, 1, 0, g + 4, 1)};
+     send_in_order(lane, f);
+     wait_idle(40);
+     model.dropped.delete();
+     expect_first_error(KIND_LATE_PACKET, g + 4, 0, h + 10, {where, ": late packet completed by index 1"});
++    push_fragment(lane + 4, fragment_of(h + 14, 0, 1, g + 4, 0));
++    wait_idle(30);
+     clear_first_error({where, ", end of the cases"});
+     check_registers({"first_error: ", where});
+   endtask
+@@ -2473,25 +2522,34 @@
+   // As in the lane sweep, the offset counts core_clk edges between the two fragments, after FIRST_ERROR was
+   // cleared and read back, so the phase of reg_clk does not enter.
+   // The lane error wins up to the cycle in which the late packet is caught, and the late packet after it.
++  // Each late packet repeats the sequence of a packet held on handle 232, and the group is then released from
++  // handle 234, so the next offset uses the next two sequences.
+   task automatic late_packet_sweep();
+     bit [31:0] lane_value;
+     bit [31:0] packet_value;
+     bit [31:0] data;
+     bit        packet_seen;
+     string     holder;
++    bit [17:0] base;
+     lane_value = first_error_of(KIND_DUPLICATE, 93, 5, 231);
+     packet_seen = 0;
++    base = next_seq[92];
+     for (int offset = 0; offset <= 12; offset++) begin
+       packet_value = first_error_of(KIND_LATE_PACKET, 92, 0, 230);
++      push_fragment(2, fragment_of(232, 0, 1, 92, base + 1));
++      wait_idle(20);
+       clear_first_error("late packet sweep");
+-      push_fragment(4, fragment_of(230, 0, 0, 92, 8 + offset));
++      push_fragment(4, fragment_of(230, 0, 0, 92, base + 1));
+       wait_idle(20);
+-      push_fragment(6, fragment_of(230, 1, 1, 92, 8 + offset));
++      push_fragment(6, fragment_of(230, 1, 1, 92, base + 1));
+       wait_cycles(offset);
+       push_fragment(1, fragment_of(231, 5, 0, 93, 0));
+       wait_idle(40);
+       model.dropped.delete();
+       csr_read(ADDR_FIRST_ERROR, data);
++      push_fragment(8, fragment_of(234, 0, 1, 92, base));
++      wait_idle(20);
++      base += 2;
+       holder = data == lane_value ? "duplicate" : data == packet_value ? "late packet" : "neither";
+       $display("first_error: duplicate %0d edges after the fragment that completes a late packet: 0x%08h (%s)",
+                offset, data, holder);
+@@ -2545,6 +2603,273 @@
+     check_registers("first_error");
+   endtask
+ 
++  // Copies of fragments of packets that have left
++  // Each case starts from a core reset and counts its edges from the rise of core_rst_n, as the clearing does, so
++  // the engine is idle with the ports open well before edge 170. Handle 461 carries every packet of a case.
++  typedef struct {
++    int        at;
++    int        port;
++    bit [71:0] fragment;
++  } timed_fragment_t;
++
++  // Counts and FIRST_ERROR that a case must leave
++  typedef struct {
++    int        fragments;
++    int        packets;
++    int        late_fragments;
++    int        late_packets;
++    bit [31:0] first_error;
++  } stray_expect_t;
++
++  function automatic timed_fragment_t timed(int at, int port, bit [71:0] fragment);
++    timed_fragment_t item;
++    item.at = at;
++    item.port = port;
++    item.fragment = fragment;
++    return item;
++  endfunction
++
++  // Start a case from a core reset with the ports open
++  task automatic stray_reset();
++    traffic_mode = TRAFFIC_NONE;
++    out_ready_mode = READY_HIGH;
++    assert_core_reset();
++    wait_cycles(24);
++    release_core_reset();
++    open_ingress();
++    wait_init();
++    @(posedge core_clk);
++    #0.01;
++    left_edge.delete();
++    left_order.delete();
++    for (int i = 0; i < 3; i++)
++      outcome_count[i] = 0;
++  endtask
++
++  // Present each fragment so that it is taken at its edge, counted from the rise of core_rst_n
++  // The fragment goes into its port's queue just after the edge before, so the driver presents it at the falling
++  // edge between, where the idle port is ready.
++  task automatic take_schedule(string what, timed_fragment_t schedule [$]);
++    foreach (schedule[i]) begin
++      longint at;
++      at = release_edge + schedule[i].at;
++      if (edge_count >= at)
++        fail($sformatf("%s: edge %0d has passed before its fragment was queued", what, schedule[i].at));
++      while (edge_count < at - 1) begin
++        @(posedge core_clk);
++        #0.01;
++      end
++      first_take_edge = -1;
++      push_fragment(schedule[i].port, schedule[i].fragment);
++      @(posedge core_clk);
++      #0.01;
++      if (first_take_edge != at)
++        fail($sformatf("%s: the fragment meant for edge %0d on port %0d was taken at edge %0d", what,
++                       schedule[i].at, schedule[i].port, first_take_edge < 0 ? -1 : first_take_edge - release_edge));
++    end
++  endtask
++
++  // Check where packets left and that every complete packet did, then the counters by register reads
++  task automatic stray_check(string what, int last_at, stray_expect_t expected, int leaves [$], int keys [$]);
++    bit [31:0] data;
++    string     mismatch;
++    while (edge_count < release_edge + last_at + 60)
++      @(posedge core_clk);
++    foreach (keys[i]) begin
++      if (!left_edge.exists(keys[i]))
++        fail($sformatf("%s: group %0d sequence %0d never left", what, keys[i] >> 18, keys[i] & 18'h3FFFF));
++      else if (leaves[i] > 0 && left_edge[keys[i]] != release_edge + leaves[i])
++        fail($sformatf("%s: group %0d sequence %0d left at edge %0d, expected edge %0d", what, keys[i] >> 18,
++                       keys[i] & 18'h3FFFF, left_edge[keys[i]] - release_edge, leaves[i]));
++    end
++    $write("%s: packets left in order", what);
++    foreach (left_order[i])
++      $write(" %0d/%0d at %0d", left_order[i] >> 18, left_order[i] & 18'h3FFFF, left_edge[left_order[i]] - release_edge);
++    $write("\n");
++    if (left_order.size() != keys.size())
++      fail($sformatf("%s: %0d packets left, expected %0d", what, left_order.size(), keys.size()));
++    else
++      foreach (keys[i])
++        if (left_order[i] != keys[i])
++          fail($sformatf("%s: packet %0d to leave was group %0d sequence %0d, expected group %0d sequence %0d", what,
++                         i, left_order[i] >> 18, left_order[i] & 18'h3FFFF, keys[i] >> 18, keys[i] & 18'h3FFFF));
++    if (model.released.size() != 0)
++      fail($sformatf("%s: %0d complete packets never left", what, model.released.size()));
++
++    // Compare the registers with the case's own figures, then with the model
++    mismatch = "";
++    csr_read(ADDR_FRAGMENTS, data);
++    if (data != expected.fragments)
++      mismatch = {mismatch, $sformatf(" FRAGMENTS %0d (expected %0d)", data, expected.fragments)};
++    csr_read(ADDR_PACKETS, data);
++    if (data != expected.packets)
++      mismatch = {mismatch, $sformatf(" PACKETS %0d (expected %0d)", data, expected.packets)};
++    csr_read(ADDR_LATE_FRAGMENTS, data);
++    if (data != expected.late_fragments)
++      mismatch = {mismatch, $sformatf(" LATE_FRAGMENTS %0d (expected %0d)", data, expected.late_fragments)};
++    csr_read(ADDR_LATE_PACKETS, data);
++    if (data != expected.late_packets)
++      mismatch = {mismatch, $sformatf(" LATE_PACKETS %0d (expected %0d)", data, expected.late_packets)};
++    csr_read(ADDR_DUPLICATES, data);
++    if (data != 0)
++      mismatch = {mismatch, $sformatf(" DUPLICATES %0d (expected 0)", data)};
++    csr_read(ADDR_STATUS, data);
++    if (data != 32'h102)
++      mismatch = {mismatch, $sformatf(" STATUS 0x%08h (expected 0x00000102)", data)};
++    csr_read(ADDR_FIRST_ERROR, data);
++    if (data != expected.first_error)
++      mismatch = {mismatch, $sformatf(" FIRST_ERROR 0x%08h (expected 0x%08h)", data, expected.first_error)};
++    if (mismatch != "")
++      fail($sformatf("%s: registers read%s", what, mismatch));
++    else
++      $display("%s: FRAGMENTS %0d, PACKETS %0d, LATE_FRAGMENTS %0d, LATE_PACKETS %0d, STATUS 0x102, FIRST_ERROR 0x%08h",
++               what, expected.fragments, expected.packets, expected.late_fragments, expected.late_packets,
++               expected.first_error);
++    if (model.fragments != expected.fragments || model.packets != expected.packets ||
++        model.late_fragments != expected.late_fragments || model.late_packets != expected.late_packets ||
++        model.first_error != expected.first_error)
++      fail($sformatf("%s: the model gives fragments %0d, packets %0d, late fragments %0d, late packets %0d, FIRST_ERROR 0x%08h",
++                     what, model.fragments, model.packets, model.late_fragments, model.late_packets,
++                     model.first_error));
++  endtask
++
++  task automatic test_stray_copy();
++    timed_fragment_t schedule [$];
++    stray_expect_t   expected;
++    bit [71:0]       p0;
++    bit [71:0]       q0;
++    string           what;
++
++    $display("stray_copy: copies of fragments of packets that have left, edges counted from the rise of core_rst_n");
++    measure_latency = 0;
++    record_leaves = 1;
++
++    // Copy of fragment 0 of a two-fragment packet after the handle's next packet
++    what = "stray_copy, two-fragment packet";
++    $display("%s", what);
++    stray_reset();
++    p0 = fragment_of(461, 0, 0, 31, 0);
++    schedule = '{timed(170, 15, fragment_of(461, 1, 1, 31, 0)), timed(171, 13, p0),
++                 timed(183, 13, fragment_of(461, 0, 1, 43, 0)), timed(195, 8, p0),
++                 timed(215, 3, fragment_of(300, 0, 0, 116, 1)), timed(216, 5, fragment_of(300, 1, 1, 116, 1)),
++                 timed(225, 12, fragment_of(461, 0, 1, 116, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 6, packets: 4, late_fragments: 1, late_packets: 0,
++                 first_error: first_error_of(KIND_LATE_FRAGMENT, 31, 0, 461)};
++    stray_check(what, 225, expected, '{181, 193, 235, 0},
++                '{sequence_key(31, 0), sequence_key(43, 0), sequence_key(116, 0), sequence_key(116, 1)});
++
++    // The same with a single-fragment packet, whose copy would complete a packet of its own
++    what = "stray_copy, single-fragment packet";
++    $display("%s", what);
++    stray_reset();
++    p0 = fragment_of(461, 0, 1, 31, 0);
++    schedule = '{timed(171, 13, p0), timed(183, 13, fragment_of(461, 0, 1, 43, 0)), timed(195, 8, p0),
++                 timed(215, 3, fragment_of(300, 0, 0, 116, 1)), timed(216, 5, fragment_of(300, 1, 1, 116, 1)),
++                 timed(225, 12, fragment_of(461, 0, 1, 116, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 5, packets: 4, late_fragments: 1, late_packets: 0,
++                 first_error: first_error_of(KIND_LATE_FRAGMENT, 31, 0, 461)};
++    stray_check(what, 225, expected, '{181, 193, 235, 0},
++                '{sequence_key(31, 0), sequence_key(43, 0), sequence_key(116, 0), sequence_key(116, 1)});
++
++    // Copies after two and three later packets on the handle
++    what = "stray_copy, copies after later packets";
++    $display("%s", what);
++    stray_reset();
++    p0 = fragment_of(461, 0, 0, 31, 0);
++    q0 = fragment_of(461, 0, 1, 43, 0);
++    schedule = '{timed(170, 15, fragment_of(461, 1, 1, 31, 0)), timed(171, 13, p0), timed(183, 13, q0),
++                 timed(195, 7, fragment_of(461, 0, 1, 44, 0)), timed(207, 9, fragment_of(461, 0, 1, 45, 0)),
++                 timed(219, 8, p0), timed(221, 10, q0),
++                 timed(230, 3, fragment_of(300, 0, 0, 116, 1)), timed(231, 5, fragment_of(300, 1, 1, 116, 1)),
++                 timed(240, 12, fragment_of(461, 0, 1, 116, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 8, packets: 6, late_fragments: 2, late_packets: 0,
++                 first_error: first_error_of(KIND_LATE_FRAGMENT, 31, 0, 461)};
++    stray_check(what, 240, expected, '{181, 193, 205, 217, 250, 0},
++                '{sequence_key(31, 0), sequence_key(43, 0), sequence_key(44, 0), sequence_key(45, 0),
++                  sequence_key(116, 0), sequence_key(116, 1)});
++
++    // A packet beyond its group's window, then a copy after the handle's next packet
++    // Group 31 expects sequence 0, so sequence 8 lies beyond the window. The group still takes sequence 0
++    // afterwards, because no late fragment advances it.
++    what = "stray_copy, packet beyond the window";
++    $display("%s", what);
++    stray_reset();
++    p0 = fragment_of(461, 0, 0, 31, 8);
++    schedule = '{timed(170, 15, fragment_of(461, 1, 1, 31, 8)), timed(171, 13, p0),
++                 timed(183, 13, fragment_of(461, 0, 1, 43, 0)), timed(195, 8, p0),
++                 timed(215, 3, fragment_of(300, 0, 0, 116, 1)), timed(216, 5, fragment_of(300, 1, 1, 116, 1)),
++                 timed(225, 12, fragment_of(461, 0, 1, 116, 0)), timed(240, 4, fragment_of(302, 0, 1, 31, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 5, packets: 4, late_fragments: 3, late_packets: 0,
++                 first_error: first_error_of(KIND_LATE_FRAGMENT, 31, 1, 461)};
++    stray_check(what, 240, expected, '{193, 235, 0, 250},
++                '{sequence_key(43, 0), sequence_key(116, 0), sequence_key(116, 1), sequence_key(31, 0)});
++    record_leaves = 0;
++    check_registers("stray_copy");
++  endtask
++
++  // Fragment rate with the indexes of every packet in a random order
++  // Each repetition starts from a core reset with a seed of its own, fills for 600 cycles and counts the fragments
++  // taken in the next 12,000. Both lanes must take a fragment in every counted cycle.
++  task automatic test_any_order(int repetitions);
++    longint counted [$];
++    int     short_runs;
++    int     run_seed;
++    int     first_seed;
++
++    $display("any_order: workload with the four indexes of each packet in a random order, %0d repetitions",
++             repetitions);
++    short_runs = 0;
++    first_seed = 1000 * seed;
++    for (int r = 0; r < repetitions; r++) begin
++      longint start;
++      longint lane_start [2];
++      int     fragments;
++
++      // Restart the engine and the sender from a seed of the repetition's own
++      traffic_mode = TRAFFIC_NONE;
++      out_ready_mode = READY_HIGH;
++      wait_idle(20);
++      assert_core_reset();
++      wait_cycles(24);
++      release_core_reset();
++      run_seed = first_seed + r;
++      seed = run_seed;
++      core_seeded = 0;
++      for (int p = 0; p < PORTS; p++)
++        group_turn[p] = 0;
++      open_ingress();
++      wait_init();
++
++      // Fill, then count
++      traffic_mode = TRAFFIC_ANY_ORDER;
++      wait_cycles(600);
++      start = fragments_taken;
++      lane_start[0] = lane_fragments[0];
++      lane_start[1] = lane_fragments[1];
++      port_idle_cycles = 0;
++      wait_cycles(12000);
++      fragments = int'(fragments_taken - start);
++      $display("any_order: repetition %0d, seed %0d: %0d fragments in 12000 cycles (%0d even handles, %0d odd), port cycles with nothing to offer %0d",
++               r, run_seed, fragments, lane_fragments[0] - lane_start[0], lane_fragments[1] - lane_start[1],
++               port_idle_cycles);
++      if (fragments < 24000) begin
++        short_runs++;
++        fail($sformatf("any_order: repetition %0d, seed %0d took %0d fragments in 12000 cycles, the specification asks 24000",
++                       r, run_seed, fragments));
++      end
++      traffic_mode = TRAFFIC_NONE;
++      wait_idle(40);
++      if (packets_outstanding != 0)
++        fail($sformatf("any_order: repetition %0d: %0d packets never left", r, packets_outstanding));
++      check_registers($sformatf("any_order, repetition %0d", r));
++    end
++    $display("any_order: %0d of %0d repetitions took fewer than 24000 fragments", short_runs, repetitions);
++  endtask
++
+   // Core reset sweeps over one register access
+   // Offset k places the fall of core_rst_n 0.37 of a cycle after core_clk edge k - RESET_SWEEP_LEAD, counted from the
+   // edge that first samples the access, as in the concurrency sweeps. The outcome depends on a reg_clk edge, the one
+@@ -3389,6 +3714,8 @@
+     void'($value$plusargs("pressure=%s", pressure));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("period_ns=%f", core_period));
++    repetitions = 32;
++    void'($value$plusargs("repetitions=%d", repetitions));
+     void'($urandom(seed));
+ 
+     model = new();
+@@ -3419,6 +3746,7 @@
+       port_fragments[p] = 0;
+     last_progress = 0;
+     measure_latency = 0;
++    record_leaves = 0;
+     reg_edge = 0;
+     reg_low_seen = 0;
+     reg_reset_left = 0;
+@@ -3483,6 +3811,10 @@
+       "first_error": max_cycles = 30000;
+       "core_reset": max_cycles = 60000;
+       "core_reset_sweep": max_cycles = 60000;
++      "held": max_cycles = 40000;
++      "ports": max_cycles = 14000 * repetitions + 10000;
++      "stray_copy": max_cycles = 20000;
++      "any_order": max_cycles = 14000 * repetitions + 2000;
+       default: max_cycles = 40000;
+     endcase
+     $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
+@@ -3521,6 +3853,8 @@
+       "first_error": test_first_error();
+       "core_reset_sweep": test_core_reset_sweep();
+       "both_resets": test_both_resets();
++      "stray_copy": test_stray_copy();
++      "any_order": test_any_order(repetitions);
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+--- a/tb/rob_model.sv
++++ b/tb/rob_model.sv
+@@ -24,7 +24,7 @@
+   localparam bit [11:0] ADDR_LATE_FRAGMENTS = 12'h01C;
+   localparam bit [11:0] ADDR_LATE_PACKETS = 12'h020;
+ 
+-  localparam bit [31:0] ID_VALUE = 32'h524F4204;
++  localparam bit [31:0] ID_VALUE = 32'h524F4205;
+ 
+   // Fragment descriptor fields
+   function automatic bit [8:0] fragment_handle(bit [71:0] d);
+@@ -188,7 +188,10 @@
+       seq = fragment_seq(d);
+ 
+       // Apply the late rules
++      // A fragment outside its group's window is late, so a copy of a packet that has left is late however many
++      // packets its handle has carried since.
+       if (complete[h] ||
++          18'(seq - expected_seq[group]) >= WINDOW ||
+           (!open_packet[h] && previous_valid[h] && previous_group[h] == group && previous_seq[h] == seq) ||
+           (open_packet[h] && (context_group[h] != group || context_seq[h] != seq))) begin
+         late_fragments++;
