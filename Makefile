@@ -12,6 +12,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # settings and a build folder of its own. make grade-TARGET runs TARGET for it.
 # GRADE=compact builds revision 3 at 800 MHz in the compact outline from the sources that rev3-source writes,
 # with the 800 MHz constraints, its own flow settings and build folder. make compact-TARGET runs TARGET for it.
+# GRADE=compact5 builds revision 5 in the compact outline from the sources that rev5-source writes, with the
+# compact layout's constraints and flow settings and a build folder of its own. make compact5-TARGET runs
+# TARGET for it.
 GRADE ?= 800
 GRADE_SOURCE := build/rev2/src
 ifeq ($(GRADE),900)
@@ -36,6 +39,18 @@ FLOW_CONFIG := flow/config_compact.mk
 PLACED_PICTURE := runs/compact_placed_layout.png
 ROUTED_PICTURE := runs/compact_layout.png
 CORE_PERIOD_PS := 1250
+else ifeq ($(GRADE),compact5)
+BUILD := build/compact5
+SIGNOFF_NAME := alkaid_rob_compact_rev5
+RTL_FILES := $(sort $(wildcard build/rev5/src/rtl/*.v))
+CONSTRAINTS_PREFIX := constraints/alkaid_rob
+FUNC_SDC := $(CONSTRAINTS_PREFIX)_func.sdc
+SHIFT_SDC := $(CONSTRAINTS_PREFIX)_shift.sdc
+FLOW_CONFIG := flow/config_compact.mk
+PLACED_PICTURE := runs/compact_rev5_placed_layout.png
+ROUTED_PICTURE := runs/alkaid_rob_compact_rev5_layout.png
+CORE_PERIOD_PS := 1250
+export SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
 else
 BUILD := build
 SIGNOFF_NAME := alkaid_rob
@@ -117,7 +132,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(RTL_FILES) $(SYNTH_DONT_USE))
 
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOOR_SCRIPTS) $(CHECK_SCRIPTS) tools/tools.mk)
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOOR_SCRIPTS) $(CHECK_SCRIPTS) tools/tools.mk,$(SCAN_ENABLE_BUFFER))
 
 $(STAMPS)/place.sha: $(FLOOR_DIR)/$(DESIGN_NAME).def FORCE
 	$(call stamp,$(FLOOR_DIR)/$(DESIGN_NAME).def $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS) $(CHECK_SCRIPTS) tools/tools.mk)
@@ -465,6 +480,7 @@ include eco/rev3.mk
 include eco/rev3_layout.mk
 include eco/rev4.mk
 include eco/rev4_layout.mk
+include eco/rev5.mk
 include tools/eco.mk
 
 # Whole sign-off, then the project's own checks
@@ -474,7 +490,7 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 # Every check runs. A missed one fails the target unless signoff/pending lists its key.
 OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case \
-  check-gds-case model-compare-case
+  check-gds-case model-compare-case reset-fall reset-fall-case
 # Release 1.1 first, then revision 2 on its layout: sign-off, the edit and layout checks, the proof and
 # the release's own checks on the revision 2 layout. The 900 MHz grade shares nothing with them but the
 # revision 2 sources and release 1.1's views, so it builds and signs off in a make of its own beside them,
@@ -483,6 +499,7 @@ OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck s
 GRADE_SIGNOFF_LOG := $(BUILD)/grade_signoff.log
 COMPACT_SIGNOFF_LOG := $(BUILD)/compact_signoff.log
 REV4_SIGNOFF_LOG := $(BUILD)/compact_rev4_signoff.log
+REV5_SIGNOFF_LOG := $(BUILD)/compact_rev5_signoff.log
 TIMED_SIGNOFF_LOG := $(BUILD)/timed_signoff.log
 REV3_SIGNOFF_LOG := $(BUILD)/rev3_signoff.log
 REV2_SIGNOFF_DIR := $(BUILD)/signoff_rev2
@@ -490,11 +507,12 @@ REV2_OWN_CHECKS := eco-edits-check eco-edits-case eco-layout-case eco-mutant-pro
 ifeq ($(GRADE),800)
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR) $(REV2_SIGNOFF_DIR)
-	$(MAKE) --no-print-directory eco-source rev3-source rev4-source
+	$(MAKE) --no-print-directory eco-source rev3-source rev4-source rev5-source
 	status=0; \
 	{ $(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; grade_status=$$?; \
 	  $(MAKE) --no-print-directory compact-signoff > $(COMPACT_SIGNOFF_LOG) 2>&1 || grade_status=1; \
 	  $(MAKE) --no-print-directory compact-rev4-signoff > $(REV4_SIGNOFF_LOG) 2>&1 || grade_status=1; \
+	  $(MAKE) --no-print-directory compact5-signoff > $(REV5_SIGNOFF_LOG) 2>&1 || grade_status=1; \
 	  if ! $(MAKE) --no-print-directory timed-sim-compact_rev4 > $(TIMED_SIGNOFF_LOG) 2>&1; then \
 	    if grep -q "^timed-sim-compact_rev4\b" signoff/pending 2>/dev/null; then \
 	      echo "signoff: timed-sim-compact_rev4 missed, listed in signoff/pending" >> $(TIMED_SIGNOFF_LOG); \
@@ -503,7 +521,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	    fi; \
 	  fi; \
 	  exit $$grade_status; } & grade=$$!; \
-	echo "signoff: the 900 MHz grade, the compact layout and its revision 4 build and sign off beside release 1.1, and revision 4 then runs its timed simulations, logs $(GRADE_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG), $(REV4_SIGNOFF_LOG) and $(TIMED_SIGNOFF_LOG)"; \
+	echo "signoff: the 900 MHz grade, the compact layout, its revision 4 and revision 5 build and sign off beside release 1.1, and revision 4 then runs its timed simulations, logs $(GRADE_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG), $(REV4_SIGNOFF_LOG), $(REV5_SIGNOFF_LOG) and $(TIMED_SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
@@ -530,7 +548,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 	wait $$rev3 || status=1; \
 	cat $(REV3_SIGNOFF_LOG); \
 	wait $$grade || status=1; \
-	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(REV4_SIGNOFF_LOG) $(TIMED_SIGNOFF_LOG); \
+	cat $(GRADE_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(REV4_SIGNOFF_LOG) $(REV5_SIGNOFF_LOG) $(TIMED_SIGNOFF_LOG); \
 	exit $$status
 endif
 
@@ -556,14 +574,20 @@ rev4-function-checks: rev4-source
 	$(MAKE) --no-print-directory compact-rev4-design
 	signoff run signoff/$(DESIGN_NAME)_compact_rev4.toml --only lock,design,bench --out $(BUILD)/function_rev4 -j $(NUM_CORES)
 
+# Lock, design and bench checks of revision 5, with its layout's design file
+rev5-function-checks: rev5-source
+	$(MAKE) --no-print-directory compact5-design
+	signoff run signoff/$(DESIGN_NAME)_compact_rev5.toml --only lock,design,bench --out $(BUILD)/function_rev5 -j $(NUM_CORES)
+
 # Continuous integration
 # Each step runs in order and a failed step does not stop the later ones, so that one run shows every
 # failure. The last line counts the steps that passed and failed.
-CI_STEPS := function-checks eco-function-checks rev3-function-checks rev4-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
+CI_STEPS := function-checks eco-function-checks rev3-function-checks rev4-function-checks rev5-function-checks place check-flow-cases equivalence early check-floorplan check-floorplan-case \
   spares-placed spares-case spares-near-case check-yield-case check-slvt-case xcheck-case scan-shift-case model-case \
   ready-timing ready-timing-case grade-place grade-equivalence grade-early grade-check-floorplan \
-  compact-place compact-early compact-check-floorplan timed-annotation-placed timed-annotation-case
-.PHONY: ci function-checks eco-function-checks rev3-function-checks rev4-function-checks
+  compact-place compact-early compact-check-floorplan compact5-place compact5-early compact5-check-floorplan \
+  timed-annotation-placed timed-annotation-case
+.PHONY: ci function-checks eco-function-checks rev3-function-checks rev4-function-checks rev5-function-checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -584,7 +608,7 @@ XCHECK_BENCH = $(GRADE_SOURCE)/tests/xcheck_tb.sv
 GRADE_DESIGN := $(BUILD)/design.json
 GRADE_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
-  check-abstract check-abstract-case
+  check-abstract check-abstract-case reset-fall
 
 # Design file of the grade: revision 2's with the core_clk period and the flow entries of the grade
 design: $(GRADE_DESIGN)
@@ -620,7 +644,7 @@ XCHECK_BENCH = $(REV3_SRC)/tests/xcheck_tb.sv
 COMPACT_DESIGN := $(BUILD)/design.json
 COMPACT_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
-  check-abstract-order check-abstract-order-case final-equivalence
+  check-abstract-order check-abstract-order-case final-equivalence reset-fall
 
 # Design file of the compact layout: revision 3's with the flow entries of the compact outline
 design: $(COMPACT_DESIGN)
@@ -646,10 +670,48 @@ signoff: $(COMPACT_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
 	  fi; \
 	done; \
 	exit $$status
+else ifeq ($(GRADE),compact5)
+.PHONY: design
+XCHECK_BENCH = $(REV5_SRC)/tests/xcheck_tb.sv
+COMPACT5_DESIGN := $(BUILD)/design.json
+# The abstract must equal the compact layout's, outline and pins, so that revision 5 takes its place in the chip.
+COMPACT5_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
+  check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
+  check-abstract check-abstract-order check-abstract-order-case final-equivalence reset-fall reset-fall-case
+COMPACT5_ABSTRACT := ABSTRACT_REFERENCE_LEF=build/compact/views/$(DESIGN_NAME).lef \
+  ABSTRACT_REFERENCE_DEF=build/compact/final/$(DESIGN_NAME).def
+
+# Design file of revision 5: its own with the flow entries of the compact outline
+design: $(COMPACT5_DESIGN)
+$(COMPACT5_DESIGN): $(REV5_SRC)/design.json scripts/grade_design $(FLOW_CONFIG) FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_design --design $< --clock core_clk=$(CORE_PERIOD_PS) --flow-config $(FLOW_CONFIG) \
+	  --sdc $(FUNC_SDC) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+early function-checks: $(COMPACT5_DESIGN)
+
+signoff: $(COMPACT5_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
+	rm -rf $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory -C . GRADE=compact views
+	status=0; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for check in $(COMPACT5_OWN_CHECKS); do \
+	  if ! $(MAKE) --no-print-directory $$check $(COMPACT5_ABSTRACT) XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) STITCH_LOG=$(FLOW_LOGS)/4_1_cts.log; then \
+	    if grep -q "^compact5-$$check\b" signoff/pending 2>/dev/null; then \
+	      echo "signoff: compact5 $$check missed, listed in signoff/pending"; \
+	    else \
+	      echo "signoff: compact5 $$check failed"; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	exit $$status
 else
 .PHONY: design
 grade-%: eco-source
 	$(MAKE) --no-print-directory GRADE=900 $*
 compact-%: rev3-source
 	$(MAKE) --no-print-directory GRADE=compact $*
+compact5-%: rev5-source
+	$(MAKE) --no-print-directory GRADE=compact5 $*
 endif

@@ -57,6 +57,13 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]
 load_ff = 4
 
+# scan_en in shift mode reaches the clock gates' test enables, timed with the scan inputs' budget
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 # functional ports during shift, held to their functional budgets
 [[timing.port]]
 name = "in*"
