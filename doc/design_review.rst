@@ -345,3 +345,65 @@ corrected for each.
      - minor
      - Corrected. Hold at FF is judged on the compact layout's own repair.
      - sign-off's slack check at FF
+
+Revision 5 review
+-----------------
+
+The window check, the slot credit change and the shift-mode ``scan_en`` of revision 5 were read separately,
+with only the requirements and the plan's and interface's sections on the pipeline, errors, handles, reset
+and revision 5, and nothing run. The reading found one serious fault and five minor points. The fault was
+mended before the layout of release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - A second packet of a sequence that its group holds opens while the sequence is in the window, and its
+       last fragment is checked after the first packet has left. With the window rule on every fragment, the
+       last fragment was late, the packet never completed, and its handle stayed busy until a core reset,
+       where revision 4 completes it and drops it as a late packet.
+     - serious
+     - The window rule applies only to a fragment that would open a packet. The packet completes, is dropped
+       as a late packet and frees its handle.
+     - ``test=held`` (stray copies), the straddling late packet
+   * - W2
+     - A stray fragment taken after a core reset, or after its group has advanced 2\ :sup:`18` - 8 or more
+       sequences past it, passes the window and opens a packet that nothing completes.
+     - minor
+     - Stated as a limit in the interface (Errors). The window cannot tell such a copy from a new packet.
+     - none
+   * - W3
+     - The rate of 2 fragments a cycle was claimed for any order of indexes, but measured on random orders
+       only. Every port of a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step gives runs of 16
+       writes to one slot memory.
+     - minor
+     - Measured: 2 of 8 such runs fall short at depth 7 (21,943 and 22,421 fragments), and every run at depth
+       8 (23,273). The interface states the rate for random orders and gives these figures. Open.
+     - runs/rev5-01
+   * - W4
+     - The plan gave the pending bit's clear at the end of the read cycle in one section and at edge S + 3 in
+       another.
+     - minor
+     - Revision 5's argument now gives only what the release request's register fixes: ``clear_valid`` in
+       cycle S + 2 at the earliest.
+     - none needed
+   * - W5
+     - A fragment taken within two cycles of its group's advance is checked against the old or the new
+       expected sequence, and no concurrent-events row says which.
+     - minor
+     - The interface checks against E "as it stands when the engine checks it"; for legal traffic the two
+       cases agree, because a fragment of sequence E + 8 can only be sent after packet E has left. Only
+       strays and late packets near the advance differ, and both outcomes drop them. No row added.
+     - none
+   * - W6
+     - The interface's chain lengths (1,979 and 1,978) cannot hold for revision 5, which adds 2,304 table
+       flip-flops.
+     - minor
+     - The interface gives revision 5's chains from its stitched netlist.
+     - ``make compact5-check-scan-stil``, the scan shift of the routed netlist

@@ -192,7 +192,10 @@ different cycles, and you must not rely on it.
 
 Each engine accepts up to two fragments per cycle in total, one for even handles and one for odd handles.
 The workload of even ports sending even handles and odd ports sending odd ones reaches 2,000 fragments per
-1,000 cycles, in revision 5 also with the four indexes of each packet in any order. The rate holds for
+1,000 cycles, in revision 5 also with the four indexes of each packet in a random order. Orders that keep
+the eight ports of a lane in step on one index for longer, such as every port alternating the orders 1, 2, 3,
+0 and 0, 3, 2, 1, can be taken more slowly: 2 of 8 such runs took 21,943 and 22,421 fragments in 12,000
+cycles (runs/rev5-01). The rate holds for
 packets of four fragments, as in that workload. A fragment's slot write and
 its packet's release read share the single-port slot memory of its index, so packets of fewer than four
 fragments can be taken more slowly, single-fragment packets at no more than one every two cycles a lane.
@@ -208,8 +211,8 @@ been taken. A complete packet is then released when it is the next one of its gr
   packet of the group has the same S. Otherwise it is dropped as a late packet.
 - While the group holds the packet with sequence E, that packet is released and E advances by one.
 
-In revision 5 a packet sent beyond its group's window has every fragment dropped as late (Errors), so only a
-second packet with a sequence that its group already holds is dropped as a late packet.
+In revision 5 a packet sent beyond its group's window has every fragment dropped as late (Errors), so a packet
+is dropped as a late packet when its group already holds its sequence or has released it while it was open.
 
 You must keep at most eight packets of one group in flight, counted from the oldest packet not yet
 released. A packet that will be dropped as late counts against the eight until it is dropped. Packets of
@@ -253,8 +256,8 @@ expected sequence E (Packet completion), in the order given below. The first rul
    * - the handle's packet is complete and has not yet been released or dropped (a packet is released
        when its slots are read, a few cycles before its descriptor appears at the output)
      - late fragment
-   * - revision 5: the fragment's sequence S lies outside its group's window, that is S - E, modulo
-       2\ :sup:`18`, is 8 or more
+   * - revision 5: the handle has no open packet, and the fragment's sequence S lies outside its group's
+       window, that is S - E, modulo 2\ :sup:`18`, is 8 or more
      - late fragment
    * - the handle's previous packet has left or been dropped, and the fragment carries that packet's group
        and sequence
@@ -282,10 +285,19 @@ is empty, and frees its handle. The group does not advance, so its expected sequ
 A fragment is held against the handle's context and its group's E as they stand when the engine checks it,
 about four cycles after it is taken. E advances before the released packet's handle is free, so in revision
 5 a stray fragment of a packet that has left is late whenever it arrives, however many packets its handle
-has carried since, and so is every fragment of a packet sent beyond its group's window, which therefore
-never completes. A late packet is then a second packet with a sequence that its group already holds. A
-stray fragment of such a packet, taken while the group still holds the first one and after its handle has
-carried another packet, is stored, and keeps its handle busy until a core reset.
+has carried since, and so is every fragment of a packet sent beyond its group's window. A fragment of an
+open packet is judged by the other rules alone, so that a packet whose sequence leaves the window while it
+is open still completes, is dropped as a late packet and frees its handle. In revision 5 the window rule
+does not catch:
+
+- a stray fragment taken after a core reset, or after its group has advanced 2\ :sup:`18` - 8 or more
+  sequences past it, which opens a packet that nothing completes
+- a stray fragment of a second packet with a sequence that its group holds, taken while the group still
+  holds the first one and after its handle has carried another packet, which is stored
+- a packet sent beyond its group's window, against the rule of eight packets in flight, whose group
+  advances into reach between its fragments, so that its later fragments are stored without the earlier
+
+Each keeps its handle busy until a core reset.
 
 Revisions 1 to 4 have no window rule. On them a stray fragment of a packet that has left is late only while
 its handle's next packet is open, or complete and not yet released, that is until that next packet is

@@ -2037,14 +2037,17 @@ sequence below it. ``rob_expected`` holds the expected sequence of each of the 1
 writes an entry from its update register one edge after each advance (``expected_write``), and the lanes'
 clearing after a core reset writes 0 to entry ``init_address`` in each of its 128 cycles. Each lane reads the
 entry of its stage A fragment's group, a 128-to-1 selection, and registers it with the pending bit
-(``check_expected``). Stage B drops the fragment as late when S - E, modulo 2\ :sup:`18`, is 8 or more, ahead
-of the context rules, so the context is left as it was.
+(``check_expected``). Stage B drops the fragment as late when the handle has no open packet and S - E,
+modulo 2\ :sup:`18`, is 8 or more, ahead of the context rules, so the context is left as it was. A fragment of
+an open packet is left to the context rules, because a second packet of a sequence that its group holds can
+open while that sequence is in the window and see it leave before its last fragment. Dropping that fragment
+would leave the packet open for good, while completing it lets the ordering unit drop it as a late packet
+and free its handle.
 
 The window that stage B uses may be one or two cycles old, and that is safe in both directions. The ordering
 unit advances a group in cycle S. ``expected_write`` and the update register hold the advance from edge
-S + 1, and the table holds it from edge S + 2. The release request is a register set at edge S + 1, so the
-release issues its reads in cycle S + 1 at the earliest, ``clear_valid`` is high in cycle S + 2 and the
-pending bit clears at edge S + 3. Stage A's pending lookup already takes a clear of the same cycle, so the
+S + 1, and the table holds it from edge S + 2. The release request is a register set at edge S + 1, so
+``clear_valid`` is high in cycle S + 2 at the earliest and the pending bit clears at edge S + 3. Stage A's pending lookup already takes a clear of the same cycle, so the
 first stage A cycle that can see the handle free is S + 2, which is also the first that reads the new
 entry. A copy of the released packet therefore meets either the pending bit or the advanced window. A
 legal fragment with sequence E + 8 can only be sent after packet E has left the output, at cycle S + 4 or
@@ -2062,7 +2065,10 @@ queue still cannot overflow: a fragment moves on only when the credits and the r
 kept back, so the count never falls below zero, and the writes outstanding, in the bank's input register,
 the queue and ``write_done``, never exceed the depth. Over 400 random index orders the workload took 24,000
 fragments every time at depth 7, against 4 of 96 orders short with the credit change at depth 6 and 2 of 400
-short at depth 7 without it (runs/rev5-01).
+short at depth 7 without it (runs/rev5-01). The mend is measured on random orders only. With every port of
+a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step, runs of 16 writes to one memory meet the
+release reads, and 2 of 8 runs took 21,943 and 22,421 fragments at depth 7, and every run 23,273 at depth 8.
+Holding the rate for every order needs more than a deeper queue, and is open.
 
 Shift mode and the port
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -201,13 +201,15 @@
      end
    end
  
-@@ -202,12 +209,18 @@
+@@ -202,12 +209,20 @@
    wire [17:0] context_sequence = packet_context[36:19];
    wire closed = packet_context[37];
  
-+  // Drop a fragment whose sequence lies outside its group's window
++  // Drop a fragment that would open a packet outside its group's window
 +  // The window is the one that stood when the pending bit was looked up, because the ordering unit writes
-+  // an advance one cycle before the release that clears the bit can show in stage A.
++  // an advance one cycle before the release that clears the bit can show in stage A. A fragment of an open
++  // packet is left to the context rules, so that a packet whose sequence leaves the window while it is open
++  // still completes and is dropped whole as a late packet, freeing its handle.
 +  wire [17:0] distance = check_sequence - check_expected;
 +  wire outside = (distance >= 18'd8);
 +
@@ -217,7 +219,7 @@
    wire same_packet = (context_group == check_group) & (context_sequence == check_sequence);
    wire pending_now = check_pending | (check_forward & completion_valid);
 -  wire late = pending_now | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
-+  wire late = pending_now | outside | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
++  wire late = pending_now | (outside & (bitmap == 8'd0)) | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
    // A second last flag needs no rule of its own, because a known last index is always in the bitmap
    wire duplicate = ((bitmap & index_bit) != 8'd0)
                   | (last_known & (check_index > last_index))

@@ -205,7 +205,7 @@
        holder = data == lane_value ? "duplicate" : data == packet_value ? "late packet" : "neither";
        $display("first_error: duplicate %0d edges after the fragment that completes a late packet: 0x%08h (%s)",
                 offset, data, holder);
-@@ -2545,6 +2603,273 @@
+@@ -2545,6 +2603,292 @@
      check_registers("first_error");
    endtask
  
@@ -278,6 +278,7 @@
 +  // Check where packets left and that every complete packet did, then the counters by register reads
 +  task automatic stray_check(string what, int last_at, stray_expect_t expected, int leaves [$], int keys [$]);
 +    bit [31:0] data;
++    bit [31:0] status;
 +    string     mismatch;
 +    while (edge_count < release_edge + last_at + 60)
 +      @(posedge core_clk);
@@ -319,17 +320,18 @@
 +    csr_read(ADDR_DUPLICATES, data);
 +    if (data != 0)
 +      mismatch = {mismatch, $sformatf(" DUPLICATES %0d (expected 0)", data)};
++    status = 32'h100 | (expected.late_fragments != 0 ? 32'h2 : 32'h0) | (expected.late_packets != 0 ? 32'h4 : 32'h0);
 +    csr_read(ADDR_STATUS, data);
-+    if (data != 32'h102)
-+      mismatch = {mismatch, $sformatf(" STATUS 0x%08h (expected 0x00000102)", data)};
++    if (data != status)
++      mismatch = {mismatch, $sformatf(" STATUS 0x%08h (expected 0x%08h)", data, status)};
 +    csr_read(ADDR_FIRST_ERROR, data);
 +    if (data != expected.first_error)
 +      mismatch = {mismatch, $sformatf(" FIRST_ERROR 0x%08h (expected 0x%08h)", data, expected.first_error)};
 +    if (mismatch != "")
 +      fail($sformatf("%s: registers read%s", what, mismatch));
 +    else
-+      $display("%s: FRAGMENTS %0d, PACKETS %0d, LATE_FRAGMENTS %0d, LATE_PACKETS %0d, STATUS 0x102, FIRST_ERROR 0x%08h",
-+               what, expected.fragments, expected.packets, expected.late_fragments, expected.late_packets,
++      $display("%s: FRAGMENTS %0d, PACKETS %0d, LATE_FRAGMENTS %0d, LATE_PACKETS %0d, STATUS 0x%03h, FIRST_ERROR 0x%08h",
++               what, expected.fragments, expected.packets, expected.late_fragments, expected.late_packets, status,
 +               expected.first_error);
 +    if (model.fragments != expected.fragments || model.packets != expected.packets ||
 +        model.late_fragments != expected.late_fragments || model.late_packets != expected.late_packets ||
@@ -413,6 +415,23 @@
 +                 first_error: first_error_of(KIND_LATE_FRAGMENT, 31, 1, 461)};
 +    stray_check(what, 240, expected, '{193, 235, 0, 250},
 +                '{sequence_key(43, 0), sequence_key(116, 0), sequence_key(116, 1), sequence_key(31, 0)});
++
++    // A second packet of a held sequence, open before the first one leaves
++    // Group 9 expects sequence 2 when packet B (handle 461) opens with sequence 2. Packet A (handle 463)
++    // carries the same sequence and leaves first, so B's last fragment is checked with sequence 2 behind the
++    // window. B is open, so only the context rules apply to that fragment, and B completes as a late packet
++    // that frees its handle.
++    what = "stray_copy, open packet behind the window";
++    $display("%s", what);
++    stray_reset();
++    schedule = '{timed(170, 3, fragment_of(301, 0, 1, 9, 0)), timed(172, 5, fragment_of(303, 0, 1, 9, 1)),
++                 timed(185, 15, fragment_of(461, 0, 0, 9, 2)), timed(187, 13, fragment_of(463, 0, 1, 9, 2)),
++                 timed(200, 8, fragment_of(461, 1, 1, 9, 2)), timed(215, 12, fragment_of(461, 0, 1, 116, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 6, packets: 4, late_fragments: 0, late_packets: 1,
++                 first_error: first_error_of(KIND_LATE_PACKET, 9, 0, 461)};
++    stray_check(what, 215, expected, '{180, 182, 197, 225},
++                '{sequence_key(9, 0), sequence_key(9, 1), sequence_key(9, 2), sequence_key(116, 0)});
 +    record_leaves = 0;
 +    check_registers("stray_copy");
 +  endtask
@@ -479,7 +498,7 @@
    // Core reset sweeps over one register access
    // Offset k places the fall of core_rst_n 0.37 of a cycle after core_clk edge k - RESET_SWEEP_LEAD, counted from the
    // edge that first samples the access, as in the concurrency sweeps. The outcome depends on a reg_clk edge, the one
-@@ -3389,6 +3714,8 @@
+@@ -3389,6 +3733,8 @@
      void'($value$plusargs("pressure=%s", pressure));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -488,7 +507,7 @@
      void'($urandom(seed));
  
      model = new();
-@@ -3419,6 +3746,7 @@
+@@ -3419,6 +3765,7 @@
        port_fragments[p] = 0;
      last_progress = 0;
      measure_latency = 0;
@@ -496,7 +515,7 @@
      reg_edge = 0;
      reg_low_seen = 0;
      reg_reset_left = 0;
-@@ -3483,6 +3811,10 @@
+@@ -3483,6 +3830,10 @@
        "first_error": max_cycles = 30000;
        "core_reset": max_cycles = 60000;
        "core_reset_sweep": max_cycles = 60000;
@@ -507,7 +526,7 @@
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -3521,6 +3853,8 @@
+@@ -3521,6 +3872,8 @@
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();
        "both_resets": test_both_resets();
@@ -531,10 +550,10 @@
        seq = fragment_seq(d);
  
        // Apply the late rules
-+      // A fragment outside its group's window is late, so a copy of a packet that has left is late however many
-+      // packets its handle has carried since.
++      // A fragment that would open a packet outside its group's window is late, so a copy of a packet that has
++      // left is late however many packets its handle has carried since.
        if (complete[h] ||
-+          18'(seq - expected_seq[group]) >= WINDOW ||
++          (!open_packet[h] && 18'(seq - expected_seq[group]) >= WINDOW) ||
            (!open_packet[h] && previous_valid[h] && previous_group[h] == group && previous_seq[h] == seq) ||
            (open_packet[h] && (context_group[h] != group || context_seq[h] != seq))) begin
          late_fragments++;
