@@ -2070,6 +2070,14 @@ a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step, runs of 16 writ
 release reads, and 2 of 8 runs took 21,943 and 22,421 fragments at depth 7, and every run 23,273 at depth 8.
 Holding the rate for every order needs more than a deeper queue, and is open.
 
+Outline
+~~~~~~~
+
+Revision 5 keeps the compact outline, its pins and its settings. The table's 2,304 flip-flops, its 128 clock
+gates and the two selections, with the deeper slot queues, fill the same core to 70.8% after placement, so
+the floorplan check holds revision 5 to 70% within 5%, where it holds the compact layout to 65%. The locked
+die limit is met as before, and the start departs further from the specification's 50%.
+
 Shift mode and the port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
