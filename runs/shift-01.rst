@@ -88,9 +88,11 @@ constrained, clocks and exceptions, and failed two items, both on ``scan_en``:
 
 The first is mended by the budget in every configuration. The second is a fault of the layouts: the flow's
 port buffering skips an input held by case analysis, and the functional constraints hold ``scan_en`` at 0, so
-on every layout up to release 1.7 the port drives a rebuffer and one scan flip-flop's SE pin directly
-(``u_csr_bridge.rdata_q[26]`` on release 1.1). The old shift constraints hid it by holding the port too. The
-released layouts are kept as they are, and the item stands in ``signoff/pending`` for each of them.
+on the 800 MHz layouts of releases 1.1, 1.2 and 1.4 and on the compact layouts of releases 1.5 and 1.6 the
+port drives a rebuffer and one scan flip-flop's SE pin directly (``u_csr_bridge.rdata_q[26]`` on release 1.1).
+On the 900 MHz grade's layout the port drives one inverter alone, and the rule passes. The old shift
+constraints hid it by holding the port too. The released layouts are kept as they are, and the item stands
+in ``signoff/pending`` for each of the five (runs/signoff-13 gives sign-off's verdicts).
 Revision 5's layout puts a ``BUFx4`` between the port and its loads (runs/rev5-01).
 
 Sign-off before and after
