@@ -135,7 +135,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(RTL_FILES) $(SYNTH_DONT_USE))
 
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOOR_SCRIPTS) $(CHECK_SCRIPTS) tools/tools.mk,$(SCAN_ENABLE_BUFFER))
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOOR_SCRIPTS) $(CHECK_SCRIPTS) tools/tools.mk)
 
 $(STAMPS)/place.sha: $(FLOOR_DIR)/$(DESIGN_NAME).def FORCE
 	$(call stamp,$(FLOOR_DIR)/$(DESIGN_NAME).def $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS) $(CHECK_SCRIPTS) tools/tools.mk)
@@ -272,7 +272,7 @@ $(STAMPS)/cts.sha: $(PLACED_DEF) FORCE
 	$(call stamp,$(PLACED_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)
 
 $(STAMPS)/route.sha: $(CTS_DEF) FORCE
-	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)
+	$(call stamp,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk,$(SCAN_ENABLE_BUFFER))
 
 $(STAMPS)/eco.sha: $(ROUTED_DEF) FORCE
 	$(call stamp,$(ROUTED_DEF) $(FUNC_SDC) $(ECO_SCRIPTS) $(STAGE_SCRIPTS) tools/tools.mk)

@@ -2083,8 +2083,9 @@ Shift mode and the port
 
 The shift constraints hold ``scan_en`` at the scan flip-flops and time it as an input to the clock gates'
 test enables. The flow's port buffering leaves ``scan_en`` out, because the functional constraints hold it
-at 0, so the settings of revision 5's layout name a cell (``SCAN_ENABLE_BUFFER``) that the scan swap puts
-between the port and its loads.
+at 0, and the timing repairs keep one load on the port net, so the settings of revision 5's layout name a
+cell (``SCAN_ENABLE_BUFFER``) that the routing preparation puts between the port and its loads, once the
+repairs before routing are done.
 
 Protocol model
 --------------

@@ -41,12 +41,3 @@ foreach inst $plain {
   incr swapped
 }
 puts "scan swap: $swapped flip-flops now SDFH, $kept asynchronous flip-flops kept"
-
-# Buffer scan_en at its port where the settings name a cell
-# The flow's port buffering leaves scan_en out, because the functional constraints hold it at 0, while the
-# shift constraints time it as an input. Only the layouts whose settings name the cell get the buffer.
-if {[info exists ::env(SCAN_ENABLE_BUFFER)] && $::env(SCAN_ENABLE_BUFFER) ne ""} {
-  insert_buffer -net scan_en -buffer_cell $::env(SCAN_ENABLE_BUFFER) -buffer_name scan_en_port_buffer \
-    -net_name scan_en_buffered
-  puts "scan swap: scan_en buffered at its port by $::env(SCAN_ENABLE_BUFFER)"
-}
