@@ -385,7 +385,7 @@ mended before the layout of release 1.8.
      - minor
      - Measured: 2 of 8 such runs fall short at depth 7 (21,943 and 22,421 fragments), and every run at depth
        8 (23,273). The interface states the rate for random orders and gives these figures. Open.
-     - runs/rev5-01
+     - runs/rev5-tests
    * - W4
      - The plan gave the pending bit's clear at the end of the read cycle in one section and at edge S + 3 in
        another.

@@ -1047,8 +1047,8 @@ the block on those layouts, as on every port.
 
 ``make reset-fall`` times the fall of ``in<N>_ready``, ``out_valid`` and ``csr_ack`` after each reset through
 the reset synchronizers' set and clear arcs, at SS with sign-off's late derates, against the interface's 1 ns.
-The worst on the released layouts is 646.5 ps after ``core_rst_n`` on revision 4 (runs/reset-01), and
-revision 5's figure is in runs/signoff-13.
+The worst on the released layouts is 646.5 ps after ``core_rst_n`` on revision 4 (runs/reset-01), and on
+revision 5's layout 413.2 ps (runs/rev5-01).
 
 What was not run or checked
 ---------------------------

@@ -2065,7 +2065,7 @@ queue still cannot overflow: a fragment moves on only when the credits and the r
 kept back, so the count never falls below zero, and the writes outstanding, in the bank's input register,
 the queue and ``write_done``, never exceed the depth. Over 400 random index orders the workload took 24,000
 fragments every time at depth 7, against 4 of 96 orders short with the credit change at depth 6 and 2 of 400
-short at depth 7 without it (runs/rev5-01). The mend is measured on random orders only. With every port of
+short at depth 7 without it (runs/rev5-tests). The mend is measured on random orders only. With every port of
 a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step, runs of 16 writes to one memory meet the
 release reads, and 2 of 8 runs took 21,943 and 22,421 fragments at depth 7, and every run 23,273 at depth 8.
 Holding the rate for every order needs more than a deeper queue, and is open.

@@ -1,7 +1,7 @@
 Alkaid-ROB releases
 ===================
 
-Alkaid-ROB has nine releases. A release is named by its commit, and the repository carries no tags.
+Alkaid-ROB has ten releases. A release is named by its commit, and the repository carries no tags.
 Releases 1.1 to 1.5 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-11).
 The figures of each product layout against its targets stand in the README's results table (README.rst,
 Results).
@@ -9,6 +9,7 @@ Results).
 =======  =======  =======================================================  =====================================
 Release  Commit   Layouts                                                  Sign-off
 =======  =======  =======================================================  =====================================
+1.8      9df93f2  revision 5, own layout in the compact outline            SIGNOFF PASS
 1.7      517de8f  layouts of 1.6 and 1.4, with timed simulation            SIGNOFF PASS, timed runs open
 1.6      bd689ad  revision 4 on the compact layout                         SIGNOFF PASS
 1.5      8afc9d5  compact layout, revision 3 at 800 MHz                    SIGNOFF PASS
@@ -19,6 +20,84 @@ Release  Commit   Layouts                                                  Sign-
 1.1      1bff69a  register map revision 1, with spare cells                SIGNOFF PASS
 1.0      6160743  register map revision 1                                  SIGNOFF PASS
 =======  =======  =======================================================  =====================================
+
+Release 1.8
+-----------
+
+:Commit: 9df93f2
+:Runs: runs/rev5-tests, runs/rev5-01, runs/shift-01, runs/reset-01, runs/signoff-13, runs/ci-05
+
+Release 1.8 carries revision 5 on a new layout in the compact outline, with release 1.5's outline, pins and
+pin order. Revision 5 mends two faults of the fragment path that revisions 1 to 4 carry: a stray copy of a
+fragment of a packet that has left, taken after its handle had carried a later packet, opened a packet that
+nothing completed and stopped its handle and group until a core reset; and a lane could miss a fragment
+when each packet's indexes came in a random order. The release also times every layout's shift mode with
+``scan_en`` held at the scan flip-flops, and bounds the outputs' fall after a reset on every layout.
+
+Changes
+~~~~~~~
+
+- ``eco/rev5.patch`` adds every group's expected sequence in flip-flops (``rob_expected``), written by the
+  ordering unit and read by both lanes, and a lane drops as late a fragment that would open a packet outside
+  its group's window. Stage A counts a slot credit in its return cycle, and ``SLOT_QUEUE_DEPTH`` is 7.
+  ``ID`` reads 0x524F4205 (doc/plan.rst, Revision 5).
+- ``eco/rev5_tb.patch`` adds the stray-copy cases to ``test=held`` and 32 random index orders of the workload
+  to ``test=ports``. On revision 4 both fail (runs/rev5-tests).
+- ``make compact5-TARGET`` builds revision 5 from synthesis under build/compact5, and
+  ``signoff/alkaid_rob_compact_rev5.toml`` signs it off with the compact layout's outline, pins and pin order
+  frozen. ``make signoff`` builds and signs it off after revision 4, and CI runs its function checks and its
+  flow through placement.
+- Both shift constraint files hold ``scan_en`` at the SE pins of the scan flip-flops and time it as an input
+  to the clock gates' test enables. The case script is gone, and the views and the port-slack sessions take
+  the case from the mode file (runs/shift-01).
+- ``make reset-fall`` times the fall of ``in<N>_ready``, ``out_valid`` and ``csr_ack`` after each reset through
+  the synchronizers' set and clear arcs against 1 ns, on every layout, with its broken cases
+  (runs/reset-01).
+- Revision 5's settings put a buffer between the ``scan_en`` port and its loads. The released layouts keep
+  theirs as they are, and ``signoff/pending`` lists sign-off's port buffer rule for each.
+- The interface names the bits that no field names, the next take of the register port, the value that a
+  read at an edge returns, the edge of ``STATUS.init_done`` and of a ``PACKETS`` count, the check order of
+  ports, a stopped ``reg_clk`` and the rate of smaller packets, and states the stray-fragment rule once,
+  beside the error table.
+
+Results
+~~~~~~~
+
+The stray-copy cases and 32 random index orders fail on revision 4 and pass on revision 5, and 400 random
+orders all take 24,000 fragments in 12,000 cycles (runs/rev5-tests). Revision 5's layout in the compact
+outline has setup +178.1 ps at SS, hold +25.8 ps at SS and +10.1 ps at FF, 70,210 cells at 72.5% after
+routing, clock insertion 275.6 ps with 33.3 ps of skew, 1.69% of drop and 120.2 mW on the workload, and its
+routed netlist is equivalent to its RTL (runs/rev5-01). Sign-off passed every check on it but the record of a
+new configuration's figures (SIGNOFF PASS, 29 passed, in runs/signoff-13). With the new shift constraints the grade and its revision 3 give
+SIGNOFF PASS, and release 1.1, revisions 2 and 3 at 800 MHz, the compact layout and revision 4 give SIGNOFF
+OPEN with the ``scan_en`` port buffer rule alone open. Their routed DEFs equal runs/signoff-12's, and every
+own check of the eight layouts passed (runs/signoff-13). CI gave 33 passed, 0 failed (runs/ci-05).
+
+Open items
+~~~~~~~~~~
+
+- The rate is measured on random index orders only. With every port of a lane alternating the orders 1, 2,
+  3, 0 and 0, 3, 2, 1 in step, 2 of 8 runs took 21,943 and 22,421 fragments in 12,000 cycles at depth 7, and
+  every run 23,273 at depth 8 (runs/rev5-tests). Holding the rate for every order needs more than a deeper
+  queue.
+- The window rule does not catch a stray taken after a core reset or after its group has advanced
+  2\ :sup:`18` - 8 sequences past it, a stray of a second packet of a sequence that its group holds taken while
+  the first is held, or a packet sent beyond its window whose group advances into reach between its fragments
+  (doc/interface.rst, Errors; doc/design_review.rst, Revision 5 review).
+- On the 800 MHz layouts of releases 1.1, 1.2 and 1.4 and the compact layouts of releases 1.5 and 1.6 the
+  ``scan_en`` port drives a scan flip-flop's SE pin directly, which sign-off's port buffer rule fails now that
+  the shift constraints leave the port free. Those layouts are kept as released and listed in
+  ``signoff/pending``, so they are not signed off under the new constraints.
+- Mutant 5 of revision 5's sign-off, group 68's clock gate in ``rob_expected`` without the core reset in its
+  enable, survives with neither a proof nor a test (runs/rev5-01).
+- Revision 5 has 58,372 cells after synthesis against the specification's about 50,000, and fills the compact
+  core to 70.8% after placement. The floorplan check holds it to 70% within 5%.
+- The handshake and pipeline models of ``make model`` do not hold the window check, and revision 5 has no
+  timed simulation. Release 1.7's timed-run findings are not mended by it.
+- A layout rebuilt from a stage in a build folder that has run before can differ from a clean build: the
+  released DEF of release 1.1 came back byte for byte from a clean build (1f245133), and not from a rerun of
+  placement in a used folder (d4aa9b48). Releases are therefore judged from clean builds.
+- Carried from release 1.7: its timed-run findings and every open item listed there.
 
 Release 1.7
 -----------

@@ -42,6 +42,9 @@ runs/signoff-12.
    * - revision 4, compact (release 1.6)
      - 646.5 (``out_valid``)
      - 231.2
+   * - revision 5, compact (release 1.8, runs/signoff-13)
+     - 413.2 (``out_valid``)
+     - 222.9
 
 Every layout meets the bound with at least 350 ps to spare. The timed simulation of revision 4 at SS, without
 derates, saw the outputs fall at most 608 ps after ``core_rst_n`` (runs/gls-01), against 646.5 ps here for

@@ -66,3 +66,10 @@ gls-01,d3cf189,timed simulation,,,,,,,timed runs of revision 4 on the compact la
 ci-04,d3cf189,ci,,,,,,,.ci/run in a fresh clone with the timed annotation steps: 29 passed 0 failed in 16 min 26 s beside make signoff of eight threads; 3.1 GB in build/
 ci-04,517de8f,ci,,,,,,,.ci/run in a fresh clone of release 1.7 with the connection count: 29 passed 0 failed in 15 min 51 s beside make signoff of eight threads; 3.1 GB in build/
 signoff-12,517de8f,sign-off,160.2,0.0,10.6,0,0,10132.7,make signoff from a clean clone with an empty HOME: SIGNOFF PASS on all seven layouts (29 and 30 passed); every own check passed but the timed runs of revision 4 (10 of 16, listed in signoff/pending); the seven DEFs equal signoff-11; 2 h 31 min
+shift-01,99400d0,timing,,,,,,,shift mode with scan_en held at the scan flip-flops on the seven released layouts: 33332 to 33350 endpoints with a setup check against 16129 to 16500 with it held at the port; worst setup and hold unchanged; sign-off's shift slacks on release 1.1 unchanged and its timed endpoints 66454 to 66559; scan_en port buffer rule fails on five layouts
+reset-01,99400d0,timing,,,,,,,outputs' fall after a reset through the synchronizers' set and clear arcs at SS with late derates: at most 646.5 ps after core_rst_n and 323.5 ps after reg_rst_n on the seven released layouts against 1000 ps; broken cases fail
+rev5-tests,a29d542,simulation,,,,,,,stray-copy cases and 32 random index orders fail on revision 4 and pass on revision 5; 400 random orders at 24000 fragments; alternating in-step orders 2 of 8 runs short (21943 and 22421)
+ci-05,5faf4ef,ci,,,,,,,.ci/run in a fresh clone: 32 passed 1 failed (compact5-check-floorplan at 70.8% against 65% within 5%) in 28 min 45 s beside make signoff
+ci-05,9df93f2,ci,,,,,,,.ci/run in a fresh clone: 33 passed 0 failed in 18 min 53 s beside sign-off runs; 4.0 GB in build/
+rev5-01,9df93f2,sign-off,178.1,0.0,10.1,0,0,11995,revision 5 laid out anew in the compact outline: 58372 cells synthesized; 70210 placed at 72.5% routed; every sign-off check but record passed and every own check; mutants 28 of 30 with a new survivor in rob_expected
+signoff-13,5faf4ef to 9df93f2,sign-off,178.1,0.0,10.1,0,0,11995,clean clone completed by hand: grade and grade revision 3 SIGNOFF PASS; five layouts SIGNOFF OPEN on the scan_en port buffer rule; revision 5 all but record; six released DEFs and revision 4's equal signoff-12; every own check passed
