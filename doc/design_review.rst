@@ -383,9 +383,11 @@ mended before the layout of release 1.8.
        only. Every port of a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step gives runs of 16
        writes to one slot memory.
      - minor
-     - Measured: 2 of 8 such runs fall short at depth 7 (21,943 and 22,421 fragments), and every run at depth
-       8 (23,273). The interface states the rate for random orders and gives these figures. Open.
-     - runs/rev5-tests
+     - A deeper queue does not mend it: 2 of 8 such runs fell short at depth 7 (21,943 and 22,421 fragments),
+       and every run at depth 8 (23,273). Release reads now wait while a slot memory that they read has four
+       queued writes, so that a lane never waits for a slot credit (the plan, Revision 5, Slot credits and
+       release reads). Eight lists of orders in step then take 24,000 fragments each.
+     - ``test=ports`` and ``test=in_step_order`` (orders in step), runs/rev5-tests
    * - W4
      - The plan gave the pending bit's clear at the end of the read cycle in one section and at edge S + 3 in
        another.

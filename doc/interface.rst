@@ -192,10 +192,9 @@ different cycles, and you must not rely on it.
 
 Each engine accepts up to two fragments per cycle in total, one for even handles and one for odd handles.
 The workload of even ports sending even handles and odd ports sending odd ones reaches 2,000 fragments per
-1,000 cycles, in revision 5 also with the four indexes of each packet in a random order. Orders that keep
-the eight ports of a lane in step on one index for longer, such as every port alternating the orders 1, 2, 3,
-0 and 0, 3, 2, 1, can be taken more slowly: 2 of 8 such runs took 21,943 and 22,421 fragments in 12,000
-cycles (runs/rev5-tests). The rate holds for
+1,000 cycles, in revision 5 also with the four indexes of each packet in any order. This was measured with
+random orders and with eight lists of orders sent in step on every port (runs/rev5-tests), not proved for
+every order. Revisions 1 to 4 can take that workload more slowly when the indexes are not in order. The rate holds for
 packets of four fragments, as in that workload. A fragment's slot write and
 its packet's release read share the single-port slot memory of its index, so packets of fewer than four
 fragments can be taken more slowly, single-fragment packets at no more than one every two cycles a lane.

@@ -111,9 +111,13 @@ Units
      - 6 (2 to 6)
      - entries per port FIFO, set at the first synthesis to come nearest 50,000 cells (runs/synth-01)
    * - ``SLOT_QUEUE_DEPTH``
-     - 6
+     - 6, in revision 5 4
      - write queue entries and slot credits for each slot SRAM. Four entries gave 1,642 fragments per
        1,000 cycles in the workload run, because the credits also cover writes still in the pipeline.
+       Revision 5 counts the credits apart and holds release reads while a queue is full (Revision 5).
+   * - ``SLOT_CREDITS``
+     - 7, revision 5 only
+     - slot credits for each slot SRAM
    * - ``COMPLETION_QUEUE_DEPTH``
      - 6
      - completion intake entries and completion credits for each lane
@@ -325,8 +329,9 @@ with its data held.
 Slot conflicts and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A release read always wins its slot SRAM. A slot write goes straight into its SRAM when the SRAM has no read
-and its queue is empty, and into the queue otherwise. The queue drains one entry in each cycle without a
+A release read always wins its slot SRAM. Revision 5 holds a read while a slot SRAM that it reads has four
+queued writes (Revision 5, Slot credits and release reads). A slot write goes straight into its SRAM when the
+SRAM has no read and its queue is empty, and into the queue otherwise. The queue drains one entry in each cycle without a
 read, in order. A read returns the youngest queued write to its address, captured in the read cycle, in
 place of the SRAM data.
 
@@ -2022,7 +2027,7 @@ compact outline with release 1.5's outline and pins. A copy of a fragment of a p
 after its handle has carried a later packet, opened a packet that nothing completes, and every later packet
 on the handle was then dropped as late (doc/interface.rst, Errors). And a lane could miss a fragment when
 the indexes of each packet came in a random order, so the workload then took up to 12 fewer than 24,000
-fragments in 12,000 cycles. ``eco/rev5.patch`` holds the RTL and reset-check bench changes and
+fragments in 12,000 cycles, and up to 2,057 fewer with every port sending the same orders in step. ``eco/rev5.patch`` holds the RTL and reset-check bench changes and
 ``eco/rev5_tb.patch`` the bench's, and ``make rev5-source`` applies them to a copy of revision 4's sources
 under build/rev5/src. ``make compact5-TARGET`` builds the layout from synthesis under build/compact5 with the
 compact layout's settings. ``ID`` reads 0x524F4205.
@@ -2053,22 +2058,44 @@ entry. A copy of the released packet therefore meets either the pending bit or t
 legal fragment with sequence E + 8 can only be sent after packet E has left the output, at cycle S + 4 or
 later, and is checked about four cycles after it is taken, so an old entry never drops it.
 
-Slot credits
-~~~~~~~~~~~~
+Slot credits and release reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stage A moves a fragment on only when the slot memory of its index has a credit left beyond the one kept for
-stage B. A credit returned by ``write_done`` counted only from the next cycle, and six credits covered the
-write queue and the writes still in the pipeline, so a run of one index while release reads held that memory
-could stop a lane for a cycle with all eight of its ports offering. In revision 5 stage A counts a credit in
-the cycle in which it returns, as it already did for completion credits, and ``SLOT_QUEUE_DEPTH`` is 7. The
-queue still cannot overflow: a fragment moves on only when the credits and the returning one exceed the one
-kept back, so the count never falls below zero, and the writes outstanding, in the bank's input register,
-the queue and ``write_done``, never exceed the depth. Over 400 random index orders the workload took 24,000
-fragments every time at depth 7, against 4 of 96 orders short with the credit change at depth 6 and 2 of 400
-short at depth 7 without it (runs/rev5-tests). The mend is measured on random orders only. With every port of
-a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step, runs of 16 writes to one memory meet the
-release reads, and 2 of 8 runs took 21,943 and 22,421 fragments at depth 7, and every run 23,273 at depth 8.
-Holding the rate for every order needs more than a deeper queue, and is open.
+stage B. In revisions 1 to 4 a release read always won its slot memory, so every read that met a run of
+writes to one memory added an entry to its queue, and six credits covered the queue and the writes still in
+the pipeline. A lane then stopped for a cycle, with all eight of its ports offering, whenever a run of one
+index met enough release reads. Random index orders gave such a run in a few runs of the workload, and every
+port sending the same orders in step gives one in every run: the ports of a lane complete their packets
+together, the release reads follow at one a cycle, and the next run of writes to the index that completed
+them meets all of them.
+
+Revision 5 makes the reads wait instead of the writes. The slot bank tells the release unit which of its
+write queues are full, and a read waits while any slot memory that it reads has a full queue. A queue without
+a read pops an entry in every cycle and takes at most one, so it never overflows, and ``SLOT_QUEUE_DEPTH`` is
+4 entries. The slot credits are counted apart from the queue (``SLOT_CREDITS``, 7 for each slot memory). The
+writes outstanding on one memory are at most the four queued and the one in the bank's input register, and
+with the one kept for stage B six of the seven credits are ever in use, so stage A never waits for a slot
+credit, whatever the order of the indexes. Stage A also counts a credit in the cycle in which it returns, as
+it already did for completion credits.
+
+The wait moves to the release reads, which have room for it: a lane writes one fragment a cycle and, with
+packets of four fragments, needs one release every four cycles, while the release unit reads one packet a
+cycle. A read waits while writes keep a queue full, that is while the lane writes that memory in every
+cycle, and for one cycle more when a read and a write filled it. Such a run ends within 256 writes, because
+each handle's slot of an index is written once before its packet is released or dropped, and nothing behind
+the waiting read is released. A drop at the head of the release queue reads nothing and never waits, while a
+drop behind a waiting read waits with it, as it already did behind a read short of output credits. The read
+mask covers fragments 0 to last, so a packet waits only for the memories that it reads.
+
+The rate was measured, not proved: the workload took 24,000 fragments in 12,000 cycles in every run with
+random orders and with eight lists of orders sent in step, where revision 5 as first released took 21,943 to
+23,538 with the lists in step (runs/rev5-tests). The argument above removes the slot credit as a cause of a
+lost cycle; it does not bound the completion credits, which a long wait of the reads could spend. Every
+packet reads memory 0 and the release queue serves both lanes in order, so a run of writes to one lane's
+index 0 holds the other lane's releases too. Traffic that opens up to 255 packets on one lane and completes
+them all with index 0 can hold every release for about 256 cycles. This was found by a reading of the RTL
+and not simulated.
 
 Outline
 ~~~~~~~

@@ -10,16 +10,19 @@
      "rtl/rob_csr.v",
 --- a/rtl/alkaid_rob.v
 +++ b/rtl/alkaid_rob.v
-@@ -69,7 +69,7 @@
+@@ -69,7 +69,10 @@
  );
  
    // Queue depths shared by the units on either side of each credit loop
 -  localparam SLOT_QUEUE_DEPTH = 6;
-+  localparam SLOT_QUEUE_DEPTH = 7;
++  // A release read waits while a slot SRAM that it reads has a full write queue, so the slot credits need to
++  // cover only the queue, the bank's input register and the fragment in stage B, with one to spare.
++  localparam SLOT_QUEUE_DEPTH = 4;
++  localparam SLOT_CREDITS = 7;
    localparam COMPLETION_QUEUE_DEPTH = 6;
    localparam RELEASE_QUEUE_DEPTH = 3;
  
-@@ -141,6 +141,13 @@
+@@ -141,6 +144,13 @@
    wire [7:0]      read_address;
    wire [1:0]      clear_valid;
    wire [7:0]      clear_slot;
@@ -33,7 +36,16 @@
    wire            packet_event;
    wire            late_packet_event;
    wire [8:0]      late_packet_handle;
-@@ -483,6 +490,8 @@
+@@ -460,7 +470,7 @@
+   // Check fragments against their packet contexts
+   rob_lane #(
+     .LANE                   (0),
+-    .SLOT_QUEUE_DEPTH       (SLOT_QUEUE_DEPTH),
++    .SLOT_CREDITS           (SLOT_CREDITS),
+     .COMPLETION_QUEUE_DEPTH (COMPLETION_QUEUE_DEPTH)
+   ) u_lane_0 (
+     .clk                 (core_clk),
+@@ -483,6 +493,8 @@
      .completion_credit   (completion_credit[0]),
      .clear_valid         (clear_valid[0]),
      .clear_slot          (clear_slot),
@@ -42,7 +54,16 @@
      .stored_event        (lane0_stored_event),
      .duplicate_event     (lane0_duplicate_event),
      .late_event          (lane0_late_event),
-@@ -516,6 +525,8 @@
+@@ -493,7 +505,7 @@
+ 
+   rob_lane #(
+     .LANE                   (1),
+-    .SLOT_QUEUE_DEPTH       (SLOT_QUEUE_DEPTH),
++    .SLOT_CREDITS           (SLOT_CREDITS),
+     .COMPLETION_QUEUE_DEPTH (COMPLETION_QUEUE_DEPTH)
+   ) u_lane_1 (
+     .clk                 (core_clk),
+@@ -516,6 +528,8 @@
      .completion_credit   (completion_credit[1]),
      .clear_valid         (clear_valid[1]),
      .clear_slot          (clear_slot),
@@ -51,7 +72,37 @@
      .stored_event        (lane1_stored_event),
      .duplicate_event     (lane1_duplicate_event),
      .late_event          (lane1_late_event),
-@@ -582,7 +593,26 @@
+@@ -525,6 +539,9 @@
+   );
+ 
+   // Store fragment slots
++  wire [7:0] bank0_queue_full;
++  wire [7:0] bank1_queue_full;
++
+   rob_slot_bank #(
+     .SLOT_QUEUE_DEPTH (SLOT_QUEUE_DEPTH)
+   ) u_slot_bank_0 (
+@@ -537,7 +554,8 @@
+     .write_done    (lane0_slot_write_done),
+     .read_enable   (bank0_read_enable),
+     .read_address  (read_address),
+-    .read_data     (bank0_read_data)
++    .read_data     (bank0_read_data),
++    .queue_full    (bank0_queue_full)
+   );
+ 
+   rob_slot_bank #(
+@@ -552,7 +570,8 @@
+     .write_done    (lane1_slot_write_done),
+     .read_enable   (bank1_read_enable),
+     .read_address  (read_address),
+-    .read_data     (bank1_read_data)
++    .read_data     (bank1_read_data),
++    .queue_full    (bank1_queue_full)
+   );
+ 
+   // Order completed packets per group
+@@ -582,7 +601,26 @@
      .release_last              (release_last),
      .release_group             (release_group),
      .release_sequence          (release_sequence),
@@ -79,6 +130,15 @@
    );
  
    // Release packets to the output
+@@ -604,6 +642,8 @@
+     .read_address       (read_address),
+     .bank0_read_data    (bank0_read_data),
+     .bank1_read_data    (bank1_read_data),
++    .bank0_queue_full   (bank0_queue_full),
++    .bank1_queue_full   (bank1_queue_full),
+     .clear_valid        (clear_valid),
+     .clear_slot         (clear_slot),
+     .out_valid          (out_valid),
 --- a/rtl/rob_csr.v
 +++ b/rtl/rob_csr.v
 @@ -28,7 +28,7 @@
@@ -144,6 +204,15 @@
 +endmodule
 --- a/rtl/rob_lane.v
 +++ b/rtl/rob_lane.v
+@@ -1,7 +1,7 @@
+ // Lane
+ module rob_lane #(
+   parameter LANE = 0,
+-  parameter SLOT_QUEUE_DEPTH = 6,
++  parameter SLOT_CREDITS = 6,
+   parameter COMPLETION_QUEUE_DEPTH = 6
+ ) (
+   input clk,
 @@ -26,6 +26,8 @@
    input completion_credit,
    input clear_valid,
@@ -153,6 +222,18 @@
    output reg stored_event,
    output reg duplicate_event,
    output reg late_event,
+@@ -45,9 +47,9 @@
+     end
+   endfunction
+ 
+-  localparam SLOT_WIDTH = count_width(SLOT_QUEUE_DEPTH);
++  localparam SLOT_WIDTH = count_width(SLOT_CREDITS);
+   localparam COMPLETION_WIDTH = count_width(COMPLETION_QUEUE_DEPTH);
+-  localparam [SLOT_WIDTH-1:0] SLOT_FULL = SLOT_QUEUE_DEPTH;
++  localparam [SLOT_WIDTH-1:0] SLOT_FULL = SLOT_CREDITS;
+   localparam [COMPLETION_WIDTH-1:0] COMPLETION_FULL = COMPLETION_QUEUE_DEPTH;
+   localparam [0:0] LANE_BIT = LANE;
+ 
 @@ -60,6 +62,8 @@
    wire [7:0] head_slot = head[7:0];
    wire [2:0] head_index = head[10:8];
@@ -162,18 +243,19 @@
    // Hold stage B
    reg check_valid;
    reg [70:0] check_entry;
-@@ -67,8 +71,8 @@
+@@ -67,8 +71,9 @@
  
    // Let a fragment move on only if its slot write and its completion will find room
    // Credits are spent in stage B, by a stored fragment and by a completion, so stage A keeps one back for the
 -  // fragment in stage B. A completion credit counts in the cycle it returns, because the workload's bursts of
 -  // completions need it.
 +  // fragment in stage B. A credit counts in the cycle it returns, because the workload's bursts of completions
-+  // need it, and because a slot memory's write queue otherwise runs dry when fragment indexes come in any order.
++  // need it. The release unit holds its reads of a slot SRAM whose write queue is full, so that a slot credit is
++  // always left for a stored fragment, whatever the order of its packet's indexes.
    reg [SLOT_WIDTH-1:0] slot_credits [0:7];
    reg [COMPLETION_WIDTH-1:0] completion_credits;
    wire [7:0] slot_room;
-@@ -76,8 +80,9 @@
+@@ -76,8 +81,9 @@
    genvar i;
    generate
      for (i = 0; i < 8; i = i + 1) begin : room
@@ -185,7 +267,7 @@
      end
    endgenerate
  
-@@ -136,6 +141,7 @@
+@@ -136,6 +142,7 @@
  
    reg check_pending;
    reg check_forward;
@@ -193,7 +275,7 @@
  
    wire [7:0] check_slot = check_entry[7:0];
    wire check_last = check_entry[11];
-@@ -156,6 +162,7 @@
+@@ -156,6 +163,7 @@
        check_entry <= head;
        check_pending <= head_pending;
        check_forward <= check_valid & (check_slot == head_slot);
@@ -201,7 +283,7 @@
      end
    end
  
-@@ -202,12 +209,20 @@
+@@ -202,12 +210,20 @@
    wire [17:0] context_sequence = packet_context[36:19];
    wire closed = packet_context[37];
  
@@ -256,6 +338,62 @@
    // Send one request per step, a release or a drop
    wire request = step & (release_now | drop);
  
+--- a/rtl/rob_release.v
++++ b/rtl/rob_release.v
+@@ -18,6 +18,8 @@
+   output [7:0] read_address,
+   input [271:0] bank0_read_data,
+   input [271:0] bank1_read_data,
++  input [7:0] bank0_queue_full,
++  input [7:0] bank1_queue_full,
+   output reg [1:0] clear_valid,
+   output reg [7:0] clear_slot,
+   output out_valid,
+@@ -64,14 +66,18 @@
+   wire [6:0] head_group = head[24:18];
+   wire [17:0] head_sequence = head[17:0];
+ 
+-  wire go = head_valid & (head_drop | credit_available);
++  // Build the mask of fragments 0 to last
++  wire [7:0] fill = 8'hff >> (3'd7 - head_last);
++
++  // Hold a read while a slot SRAM that it reads has a full write queue, so that the lane's writes never wait
++  // for a slot credit. The queue drains in any cycle without a write to it.
++  wire crowded = |(fill & (head_handle[0] ? bank1_queue_full : bank0_queue_full));
++
++  wire go = head_valid & (head_drop | (credit_available & ~crowded));
+   wire issue = go & ~head_drop;
+   wire pop = queue_valid[0] & go;
+   wire push = release_valid & (queue_valid[0] | ~go);
+ 
+-  // Build the mask of fragments 0 to last
+-  wire [7:0] fill = 8'hff >> (3'd7 - head_last);
+-
+   assign bank0_read_enable = {8{issue & ~head_handle[0]}} & fill;
+   assign bank1_read_enable = {8{issue & head_handle[0]}} & fill;
+   assign read_address = head_handle[8:1];
+--- a/rtl/rob_slot_bank.v
++++ b/rtl/rob_slot_bank.v
+@@ -11,7 +11,8 @@
+   output reg [7:0] write_done,
+   input [7:0] read_enable,
+   input [7:0] read_address,
+-  output [271:0] read_data
++  output [271:0] read_data,
++  output [7:0] queue_full
+ );
+ 
+   localparam DEPTH = SLOT_QUEUE_DEPTH;
+@@ -40,6 +41,9 @@
+       wire [DEPTH-1:0] match;
+       wire [DEPTH-1:0] youngest;
+ 
++      // Hold release reads while the queue is full. Without a read it pops every cycle and never grows.
++      assign queue_full[i] = entry_valid[DEPTH-1];
++
+       // Route the incoming write
+       assign write_here = write_valid & (write_index == i);
+       assign pop = entry_valid[0] & ~read_enable[i];
 --- a/tests/lane_context.v
 +++ b/tests/lane_context.v
 @@ -23,6 +23,8 @@

@@ -1,14 +1,15 @@
 --- a/tb/alkaid_rob_tb.sv
 +++ b/tb/alkaid_rob_tb.sv
-@@ -23,6 +23,7 @@
+@@ -23,6 +23,8 @@
    localparam int TRAFFIC_WORKLOAD = 1;
    localparam int TRAFFIC_RANDOM = 2;
    localparam int TRAFFIC_SINGLE = 3;
 +  localparam int TRAFFIC_ANY_ORDER = 4;
++  localparam int IN_STEP_PACKETS = 1024;
  
    localparam int READY_HIGH = 0;
    localparam int READY_RANDOM = 1;
-@@ -40,6 +41,7 @@
+@@ -40,6 +42,7 @@
    string test_name;
    string pressure;
    int    seed;
@@ -16,15 +17,18 @@
    real   core_period;
    longint max_cycles;
  
-@@ -160,6 +162,7 @@
+@@ -160,6 +163,10 @@
    int        lane_mask;
    int        port_mask;
    int        single_group;
 +  int        group_turn [PORTS];
++  bit        in_step;
++  int        in_step_order [IN_STEP_PACKETS][4];
++  int        port_packets [PORTS];
    int        out_ready_mode;
    int        out_ready_percent;
    int        heavy_low_left;
-@@ -186,6 +189,11 @@
+@@ -186,6 +193,11 @@
    longint    last_take [int];
    int        latency_of [int];
  
@@ -36,7 +40,21 @@
    // First offset of each concurrency sweep with the later outcome
    int        crossing [3];
  
-@@ -413,6 +421,25 @@
+@@ -363,7 +375,12 @@
+       fragment[i] = make_fragment(9'(handle), 3'(i), i == size - 1, 18'($urandom), 16'($urandom), 7'(group), seq);
+       order[i] = i;
+     end
+-    if (shuffle)
++    if (shuffle && in_step && size == 4 && port >= 0) begin
++      // Every port sends its k-th packet in the same order
++      for (int i = 0; i < 4; i++)
++        order[i] = in_step_order[port_packets[port] % IN_STEP_PACKETS][i];
++      port_packets[port]++;
++    end else if (shuffle)
+       for (int i = size - 1; i > 0; i--) begin
+         int j;
+         int t;
+@@ -413,6 +430,25 @@
          end
        end
  
@@ -62,7 +80,7 @@
        TRAFFIC_SINGLE: begin
          for (int p = 0; p < PORTS; p++) begin
            if (lane_mask[p % 2] && port_queue[p].size() < 2) begin
-@@ -564,6 +591,10 @@
+@@ -564,6 +600,10 @@
      if (judge_core && core_rst_n === 1'b1 && out_valid === 1'b1 && out_ready) begin
        bit [8:0] handle;
        string    why;
@@ -73,17 +91,18 @@
        if (!model.take_output(out_desc, handle, why)) begin
          fail($sformatf("unexpected descriptor: %s; %s", chain_text(out_desc), why));
        end
-@@ -1276,6 +1307,9 @@
+@@ -1276,6 +1316,10 @@
      ports_phase("twelve ports", 16'h7777);
      port_mask = 16'hFFFF;
      check_registers("ports");
 +
-+    // Every port valid with the indexes of each packet in a random order
++    // Every port valid with the indexes of each packet in a random order, then in the same orders in step
 +    test_any_order(repetitions);
++    test_in_step_order();
    endtask
  
    // Late fragments against held packets on every handle
-@@ -1345,6 +1379,9 @@
+@@ -1345,6 +1389,9 @@
        expect_outcomes(0, 0, 64, $sformatf("held round %0d, stray fragments", round));
        check_registers($sformatf("held round %0d", round));
      end
@@ -93,7 +112,7 @@
    endtask
  
    // Register map checks
-@@ -1502,35 +1539,35 @@
+@@ -1502,35 +1549,35 @@
  
      $display("errors: late packets");
  
@@ -139,7 +158,7 @@
      check_registers("sequence behind the window");
  
      // A second packet with a held sequence
-@@ -2402,14 +2439,26 @@
+@@ -2402,14 +2449,26 @@
      wait_idle(30);
      expect_first_error(KIND_LATE_FRAGMENT, g + 3, 7, h + 8, {where, ": index 7 of another sequence"});
  
@@ -168,7 +187,7 @@
      clear_first_error({where, ", end of the cases"});
      check_registers({"first_error: ", where});
    endtask
-@@ -2473,25 +2522,34 @@
+@@ -2473,25 +2532,34 @@
    // As in the lane sweep, the offset counts core_clk edges between the two fragments, after FIRST_ERROR was
    // cleared and read back, so the phase of reg_clk does not enter.
    // The lane error wins up to the cycle in which the late packet is caught, and the late packet after it.
@@ -205,7 +224,7 @@
        holder = data == lane_value ? "duplicate" : data == packet_value ? "late packet" : "neither";
        $display("first_error: duplicate %0d edges after the fragment that completes a late packet: 0x%08h (%s)",
                 offset, data, holder);
-@@ -2545,6 +2603,292 @@
+@@ -2545,6 +2613,355 @@
      check_registers("first_error");
    endtask
  
@@ -440,65 +459,128 @@
 +  // Each repetition starts from a core reset with a seed of its own, fills for 600 cycles and counts the fragments
 +  // taken in the next 12,000. Both lanes must take a fragment in every counted cycle.
 +  task automatic test_any_order(int repetitions);
-+    longint counted [$];
-+    int     short_runs;
-+    int     run_seed;
-+    int     first_seed;
++    int short_runs;
++    int first_seed;
 +
 +    $display("any_order: workload with the four indexes of each packet in a random order, %0d repetitions",
 +             repetitions);
 +    short_runs = 0;
 +    first_seed = 1000 * seed;
++    in_step = 0;
 +    for (int r = 0; r < repetitions; r++) begin
-+      longint start;
-+      longint lane_start [2];
-+      int     fragments;
-+
-+      // Restart the engine and the sender from a seed of the repetition's own
-+      traffic_mode = TRAFFIC_NONE;
-+      out_ready_mode = READY_HIGH;
-+      wait_idle(20);
-+      assert_core_reset();
-+      wait_cycles(24);
-+      release_core_reset();
-+      run_seed = first_seed + r;
-+      seed = run_seed;
-+      core_seeded = 0;
-+      for (int p = 0; p < PORTS; p++)
-+        group_turn[p] = 0;
-+      open_ingress();
-+      wait_init();
-+
-+      // Fill, then count
-+      traffic_mode = TRAFFIC_ANY_ORDER;
-+      wait_cycles(600);
-+      start = fragments_taken;
-+      lane_start[0] = lane_fragments[0];
-+      lane_start[1] = lane_fragments[1];
-+      port_idle_cycles = 0;
-+      wait_cycles(12000);
-+      fragments = int'(fragments_taken - start);
-+      $display("any_order: repetition %0d, seed %0d: %0d fragments in 12000 cycles (%0d even handles, %0d odd), port cycles with nothing to offer %0d",
-+               r, run_seed, fragments, lane_fragments[0] - lane_start[0], lane_fragments[1] - lane_start[1],
-+               port_idle_cycles);
-+      if (fragments < 24000) begin
++      int fragments;
++      order_run($sformatf("any_order: repetition %0d", r), first_seed + r, fragments);
++      if (fragments < 24000)
 +        short_runs++;
-+        fail($sformatf("any_order: repetition %0d, seed %0d took %0d fragments in 12000 cycles, the specification asks 24000",
-+                       r, run_seed, fragments));
-+      end
-+      traffic_mode = TRAFFIC_NONE;
-+      wait_idle(40);
-+      if (packets_outstanding != 0)
-+        fail($sformatf("any_order: repetition %0d: %0d packets never left", r, packets_outstanding));
-+      check_registers($sformatf("any_order, repetition %0d", r));
 +    end
 +    $display("any_order: %0d of %0d repetitions took fewer than 24000 fragments", short_runs, repetitions);
++  endtask
++
++  // Fragment rate with every port sending its packets' indexes in the same orders in step
++  // The k-th packet of every port takes the k-th order of a list, so that all ports of a lane write one slot
++  // SRAM together and their packets complete together. The first four lists repeat a few orders; the last four
++  // draw an order for each k from a seed. Each run counts as in test_any_order.
++  task automatic test_in_step_order();
++    int cycles [4][3][4];
++    int lengths [4];
++    int short_runs;
++    int first_seed;
++
++    cycles = '{'{'{1, 2, 3, 0}, '{0, 3, 2, 1}, '{0, 0, 0, 0}},
++               '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{0, 0, 0, 0}},
++               '{'{1, 2, 3, 0}, '{0, 1, 2, 3}, '{0, 0, 0, 0}},
++               '{'{1, 2, 3, 0}, '{0, 3, 2, 1}, '{1, 0, 2, 3}}};
++    lengths = '{2, 2, 2, 3};
++    $display("in_step_order: every port sends its packets' indexes in the same orders in step, 8 runs");
++    short_runs = 0;
++    first_seed = 2000 * seed;
++    for (int r = 0; r < 8; r++) begin
++      string what;
++      int    run_seed;
++      int    fragments;
++      run_seed = first_seed + r;
++      if (r < 4) begin
++        for (int k = 0; k < IN_STEP_PACKETS; k++)
++          for (int i = 0; i < 4; i++)
++            in_step_order[k][i] = cycles[r][k % lengths[r]][i];
++        what = $sformatf("in_step_order: run %0d, orders %0d%0d%0d%0d then %0d%0d%0d%0d%s", r,
++                         cycles[r][0][0], cycles[r][0][1], cycles[r][0][2], cycles[r][0][3],
++                         cycles[r][1][0], cycles[r][1][1], cycles[r][1][2], cycles[r][1][3],
++                         lengths[r] == 3 ? $sformatf(" then %0d%0d%0d%0d", cycles[r][2][0], cycles[r][2][1],
++                                                     cycles[r][2][2], cycles[r][2][3]) : "");
++      end else begin
++        // Orders drawn from the run's seed, the same for every port
++        void'($urandom(run_seed));
++        for (int k = 0; k < IN_STEP_PACKETS; k++) begin
++          for (int i = 0; i < 4; i++)
++            in_step_order[k][i] = i;
++          for (int i = 3; i > 0; i--) begin
++            int j;
++            int t;
++            j = $urandom_range(i, 0);
++            t = in_step_order[k][i];
++            in_step_order[k][i] = in_step_order[k][j];
++            in_step_order[k][j] = t;
++          end
++        end
++        what = $sformatf("in_step_order: run %0d, an order drawn for each packet", r);
++      end
++      in_step = 1;
++      order_run(what, run_seed, fragments);
++      if (fragments < 24000)
++        short_runs++;
++      in_step = 0;
++    end
++    $display("in_step_order: %0d of 8 runs took fewer than 24000 fragments", short_runs);
++  endtask
++
++  // One counted run of the workload with shuffled indexes
++  // It restarts the engine and the sender, fills for 600 cycles, counts 12,000 and returns the fragments taken.
++  task automatic order_run(string what, int run_seed, output int fragments);
++    longint start;
++    longint lane_start [2];
++
++    traffic_mode = TRAFFIC_NONE;
++    out_ready_mode = READY_HIGH;
++    wait_idle(20);
++    assert_core_reset();
++    wait_cycles(24);
++    release_core_reset();
++    seed = run_seed;
++    core_seeded = 0;
++    for (int p = 0; p < PORTS; p++) begin
++      group_turn[p] = 0;
++      port_packets[p] = 0;
++    end
++    open_ingress();
++    wait_init();
++
++    // Fill, then count
++    traffic_mode = TRAFFIC_ANY_ORDER;
++    wait_cycles(600);
++    start = fragments_taken;
++    lane_start[0] = lane_fragments[0];
++    lane_start[1] = lane_fragments[1];
++    port_idle_cycles = 0;
++    wait_cycles(12000);
++    fragments = int'(fragments_taken - start);
++    $display("%s, seed %0d: %0d fragments in 12000 cycles (%0d even handles, %0d odd), port cycles with nothing to offer %0d",
++             what, run_seed, fragments, lane_fragments[0] - lane_start[0], lane_fragments[1] - lane_start[1],
++             port_idle_cycles);
++    if (fragments < 24000)
++      fail($sformatf("%s, seed %0d took %0d fragments in 12000 cycles, the specification asks 24000",
++                     what, run_seed, fragments));
++    traffic_mode = TRAFFIC_NONE;
++    wait_idle(40);
++    if (packets_outstanding != 0)
++      fail($sformatf("%s: %0d packets never left", what, packets_outstanding));
++    check_registers(what);
 +  endtask
 +
    // Core reset sweeps over one register access
    // Offset k places the fall of core_rst_n 0.37 of a cycle after core_clk edge k - RESET_SWEEP_LEAD, counted from the
    // edge that first samples the access, as in the concurrency sweeps. The outcome depends on a reg_clk edge, the one
-@@ -3389,6 +3733,8 @@
+@@ -3389,6 +3806,8 @@
      void'($value$plusargs("pressure=%s", pressure));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -507,7 +589,7 @@
      void'($urandom(seed));
  
      model = new();
-@@ -3419,6 +3765,7 @@
+@@ -3419,6 +3838,7 @@
        port_fragments[p] = 0;
      last_progress = 0;
      measure_latency = 0;
@@ -515,23 +597,25 @@
      reg_edge = 0;
      reg_low_seen = 0;
      reg_reset_left = 0;
-@@ -3483,6 +3830,10 @@
+@@ -3483,6 +3903,11 @@
        "first_error": max_cycles = 30000;
        "core_reset": max_cycles = 60000;
        "core_reset_sweep": max_cycles = 60000;
 +      "held": max_cycles = 40000;
-+      "ports": max_cycles = 14000 * repetitions + 10000;
++      "ports": max_cycles = 14000 * (repetitions + 8) + 10000;
 +      "stray_copy": max_cycles = 20000;
 +      "any_order": max_cycles = 14000 * repetitions + 2000;
++      "in_step_order": max_cycles = 14000 * 8 + 2000;
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -3521,6 +3872,8 @@
+@@ -3521,6 +3946,9 @@
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();
        "both_resets": test_both_resets();
 +      "stray_copy": test_stray_copy();
 +      "any_order": test_any_order(repetitions);
++      "in_step_order": test_in_step_order();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
