@@ -51,9 +51,6 @@ PLACED_PICTURE := runs/compact_rev5_placed_layout.png
 ROUTED_PICTURE := runs/alkaid_rob_compact_rev5_layout.png
 CORE_PERIOD_PS := 1250
 export SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
-# Revision 5 adds 2,304 table flip-flops and their selection to the compact core, so its placed utilization
-# is held to 70% rather than the compact layout's 65% (doc/plan.rst, Revision 5)
-FLOORPLAN_CHECK_ARGS := --utilization-target 70
 else
 BUILD := build
 SIGNOFF_NAME := alkaid_rob

@@ -2101,9 +2101,10 @@ Outline
 ~~~~~~~
 
 Revision 5 keeps the compact outline, its pins and its settings. The table's 2,304 flip-flops, its 128 clock
-gates and the two selections, with the deeper slot queues, fill the same core to 70.8% after placement, so
-the floorplan check holds revision 5 to 70% within 5%, where it holds the compact layout to 65%. The locked
-die limit is met as before, and the start departs further from the specification's 50%.
+gates and the two selections are offset by the three queue entries of each slot write queue that the read
+hold makes unnecessary, so revision 5 has 47,839 cells after synthesis and fills the same core to 65.0% after
+placement, and the floorplan check holds it to the compact layout's 65% (runs/rev5-02). The locked die limit is met
+as before, and the start departs from the specification's 50% as the compact layout's does.
 
 Shift mode and the port
 ~~~~~~~~~~~~~~~~~~~~~~~
