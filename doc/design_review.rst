@@ -409,3 +409,41 @@ mended before the layout of release 1.8.
      - minor
      - The interface gives revision 5's chains from its stitched netlist.
      - ``make compact5-check-scan-stil``, the scan shift of the routed netlist
+
+Release read hold review
+------------------------
+
+The release read hold of release 1.9 was read separately, with only the requirements, the plan's sections on
+the pipeline, slot conflicts and credits, back-pressure and revision 5, and the RTL change, and nothing run.
+The reading found no deadlock, overflow, stale read or change of release order, and checked the plan's four
+bounds (queue, writes outstanding, credits in use, length of a run while a read waits) against the RTL. It
+found two minor points and left one open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - With the hold, no slot write queue ever holds more than four entries, so three of the seven entries of
+       each of the 16 queues, with their forwarding logic, could never be written.
+     - minor
+     - The queues have 4 entries (``SLOT_QUEUE_DEPTH``), and the 7 slot credits are counted apart
+       (``SLOT_CREDITS``).
+     - ``test=in_step_order``, ``test=ports``, runs/rev5-02
+   * - H2
+     - The plan said that a drop never waits. A drop behind a waiting read waits with it.
+     - minor
+     - The plan says so, as it already held behind a read short of output credits.
+     - none needed
+   * - H3
+     - Every packet reads slot memory 0 and the release queue serves both lanes in order, so traffic that
+       opens up to 255 packets on one lane and completes them with index 0 can hold every release for about
+       256 cycles.
+     - open
+     - Stated in the plan as a limit of the argument. Not simulated.
+     - none

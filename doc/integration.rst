@@ -602,7 +602,7 @@ build/compact/rev4/views and compares their abstract with release 1.5's. ``ID`` 
      - 4
      - 0x524F4204
      - mended under both resets
-   * - release 1.8, compact (own layout, release 1.5's outline and pins)
+   * - releases 1.8 and 1.9, compact (own layouts, release 1.5's outline and pins)
      - 5
      - 0x524F4205
      - mended under both resets
@@ -1028,17 +1028,18 @@ clock 13 ps earlier at SS. Its timing models are written and compared with its r
 Revision 5 in the compact outline
 ---------------------------------
 
-Release 1.8 carries revision 5, laid out anew from synthesis in the compact outline. Its outline, pins and
-pin order are those of release 1.5's compact layout, which sign-off's frozen check holds to that layout's DEF
+Release 1.9 carries revision 5, laid out anew from synthesis in the compact outline, and takes the place of
+release 1.8's layout of it. Both read the same ``ID``, and differ only in the fragment rate when the indexes
+of each packet are not in order. Its outline, pins and pin order are those of release 1.5's compact layout, which sign-off's frozen check holds to that layout's DEF
 and ``make compact5-check-abstract`` compares in the LEF abstract, so you place it where the compact layout
 stands and route to the same pins. ``make compact5-views`` writes its hand-off views under
 build/compact5/views, with the same file and cell names. ``ID`` reads 0x524F4205.
 
 Revision 5 changes what the block does with stray fragments and with packets beyond their group's window
-(interface specification, Errors), and holds two fragments a cycle with random index orders (Sending
-fragments). Its register map, ports and timing budgets are those of revision 4. Its inside differs: 18,884
-scan flip-flops in eight chains of 2,360 and 2,361 (interface specification, Scan), its own spare cells, and
-a ``BUFx4_ASAP7_75t_L`` between the ``scan_en`` port and its loads.
+(interface specification, Errors), and holds two fragments a cycle with the indexes of each packet in any
+order (Sending fragments). Its register map, ports and timing budgets are those of revision 4. Its inside
+differs: 16,772 scan flip-flops in eight chains of 2,096 and 2,097 (interface specification, Scan), its own
+spare cells, and a ``BUFx4_ASAP7_75t_L`` between the ``scan_en`` port and its loads.
 
 On the 800 MHz layouts of releases 1.1, 1.2 and 1.4 and the compact layouts of releases 1.5 and 1.6,
 ``scan_en`` drives a buffer and one scan flip-flop's SE pin straight from its port, and sign-off's port buffer
@@ -1048,7 +1049,7 @@ the block on those layouts, as on every port.
 ``make reset-fall`` times the fall of ``in<N>_ready``, ``out_valid`` and ``csr_ack`` after each reset through
 the reset synchronizers' set and clear arcs, at SS with sign-off's late derates, against the interface's 1 ns.
 The worst on the released layouts is 646.5 ps after ``core_rst_n`` on revision 4 (runs/reset-01), and on
-revision 5's layout 413.2 ps (runs/rev5-01).
+revision 5's layout of release 1.9 613.7 ps (runs/rev5-02).
 
 What was not run or checked
 ---------------------------

@@ -336,7 +336,7 @@ Its differences are given after the concurrent events. ``ID`` tells the two apar
 revision 2's map. Revision 3, carried by the layouts of release 1.4 and the compact layout of release 1.5,
 reads ``ID`` as 0x524F4203 and mends the register port under a core reset (Core reset). Revision 4, carried
 by the compact layout of release 1.6, reads ``ID`` as 0x524F4204 and mends it under both resets (Both
-resets). Revision 5, carried by the compact layout of release 1.8, reads ``ID`` as 0x524F4205 and adds the
+resets). Revision 5, carried by the compact layouts of releases 1.8 and 1.9, reads ``ID`` as 0x524F4205 and adds the
 window rule to the fragment checks (Errors).
 
 .. list-table::

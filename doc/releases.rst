@@ -1,7 +1,7 @@
 Alkaid-ROB releases
 ===================
 
-Alkaid-ROB has ten releases. A release is named by its commit, and the repository carries no tags.
+Alkaid-ROB has eleven releases. A release is named by its commit, and the repository carries no tags.
 Releases 1.1 to 1.5 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-11).
 The figures of each product layout against its targets stand in the README's results table (README.rst,
 Results).
@@ -9,6 +9,7 @@ Results).
 =======  =======  =======================================================  =====================================
 Release  Commit   Layouts                                                  Sign-off
 =======  =======  =======================================================  =====================================
+1.9      e568cdb  revision 5 with the read hold, own compact layout        SIGNOFF PASS
 1.8      9df93f2  revision 5, own layout in the compact outline            SIGNOFF PASS
 1.7      517de8f  layouts of 1.6 and 1.4, with timed simulation            SIGNOFF PASS, timed runs open
 1.6      bd689ad  revision 4 on the compact layout                         SIGNOFF PASS
@@ -20,6 +21,53 @@ Release  Commit   Layouts                                                  Sign-
 1.1      1bff69a  register map revision 1, with spare cells                SIGNOFF PASS
 1.0      6160743  register map revision 1                                  SIGNOFF PASS
 =======  =======  =======================================================  =====================================
+
+Release 1.9
+-----------
+
+:Commit: e568cdb
+:Runs: runs/rev5-tests, runs/rev5-02, runs/signoff-14, runs/ci-06
+
+Release 1.9 carries revision 5 with one more change, on a layout of its own in the compact outline that
+takes the place of release 1.8's. A release read now waits while a slot write queue that it reads is full,
+so that a lane never waits for a slot credit, whatever the order of each packet's indexes. Release 1.8 took
+21,943 to 23,496 fragments in 12,000 cycles when every port sent the same orders in step. ``ID`` still reads
+0x524F4205, and the other layouts are those of release 1.8.
+
+Changes
+~~~~~~~
+
+- ``eco/rev5.patch``: the slot bank reports its full write queues, the release unit holds a read that needs
+  one, the queues have 4 entries (``SLOT_QUEUE_DEPTH``) and each lane counts 7 slot credits for each slot
+  SRAM apart from them (``SLOT_CREDITS``). The plan gives the argument and its limits (doc/plan.rst, Revision
+  5, Slot credits and release reads).
+- ``eco/rev5_tb.patch`` adds ``test=in_step_order``, eight lists of orders sent in step on every port, also
+  run at the end of ``test=ports``. It fails on release 1.8's RTL in all eight runs (runs/rev5-tests).
+- The floorplan check holds revision 5 to the compact layout's 65% placed utilization, and the interface
+  gives its chains of 16,772 flip-flops.
+
+Results
+~~~~~~~
+
+The eight lists in step and 232 random orders all take 24,000 fragments in 12,000 cycles, and every bench
+run passes (runs/rev5-tests). The layout has 47,839 cells after synthesis and 59,094 after routing at 66.6%,
+setup +84.3 ps at SS, hold +30.5 ps at SS and +11.4 ps at FF, clock insertion 272.0 ps with 32.3 ps of skew,
+1.69% of drop and 116.8 mW on the workload, and its routed netlist is equivalent to its RTL (runs/rev5-02).
+Sign-off gave SIGNOFF PASS (runs/signoff-14), and every own check passed. CI gave 33 passed, 0 failed
+(runs/ci-06).
+
+Open items
+~~~~~~~~~~
+
+- The rate for any index order is measured, not proved. The read hold removes the slot credit as a cause of
+  a lost cycle, but not the completion credits, and traffic that opens up to 255 packets on one lane and
+  completes them all with index 0 can hold every release for about 256 cycles (doc/plan.rst, Revision 5).
+- Mutant 5 of revision 5's sign-off, group 68's clock gate without the core reset in its enable, survives
+  with neither a proof nor a test (runs/rev5-02).
+- The handshake and pipeline models of ``make model`` hold neither the window check nor the read hold, and
+  revision 5 has no timed simulation.
+- Carried from release 1.8: the window rule's limits, the port buffer rule on the five older 800 MHz layouts
+  (``signoff/pending``), and every open item listed there but the rate and the cell count.
 
 Release 1.8
 -----------

@@ -1,9 +1,10 @@
-rev5-tests: the stray copy and the rate for random index orders, on revisions 4 and 5
-=====================================================================================
+rev5-tests: the stray copy and the rate for any index order, on revisions 4 and 5
+=================================================================================
 
-Commits 9dec795 and a29d542 (``eco/rev5.patch`` and ``eco/rev5_tb.patch``). The simulations below are the
-four-state simulator's, on the sources that ``make rev5-source`` writes, and on a copy of revision 4's
-sources with revision 5's bench patch applied. Sign-off's bench check runs the same bench in Verilator.
+Commits 9dec795 and a29d542 (``eco/rev5.patch`` and ``eco/rev5_tb.patch``), and aa34a34 for the orders sent in
+step. The simulations of the first two sections are the four-state simulator's, on the sources that ``make
+rev5-source`` writes, and on a copy of revision 4's sources with revision 5's bench patch applied. Sign-off's
+bench check runs the same bench in Verilator.
 
 Stray copies
 ------------
@@ -78,18 +79,65 @@ every cycle, 600 cycles to fill and 12,000 counted, once a seed from 1000 up, an
      - 0
 
 The trials of depths and credit forms ran on copies of the sources with one line changed, before the window
-rule's final form, which touches no credit. Revision 5 as released passed 96 seeds in the same way.
+rule's final form, which touches no credit. Release 1.8's revision 5 passed 96 seeds in the same way.
 
-Orders that are not random
---------------------------
+Orders sent in step
+-------------------
 
-With every port of a lane alternating the orders 1, 2, 3, 0 and 0, 3, 2, 1 in step, a copy of the bench
-(not kept) gave runs of 16 writes to one slot memory, and revision 5 took 21,943 and 22,421 fragments in 2
-of 8 runs, with the other 6 at 24,000. At depth 8 every run took 23,273. The rate therefore holds for random
-orders and not for every order. The interface says so, and the item is open.
+Commit aa34a34 (release 1.9). With every port sending its k-th packet in the same order as every other port,
+a lane's ports write one slot memory together and complete their packets together, and the release reads
+then meet the next run of writes to the memory that completed them. A first copy of the bench, not kept,
+alternated the orders 1, 2, 3, 0 and 0, 3, 2, 1 and gave runs of 16 writes to one memory: release 1.8's
+revision 5 took 21,943 fragments in 12,000 cycles, a copy with ``SLOT_QUEUE_DEPTH`` 8 took 23,273, and one with
+12 took 24,000 with five such lists, at the cost of five more entries in each of the 16 queues.
+
+Revision 5 now holds a release read while a slot memory that it reads has a full write queue (doc/plan.rst,
+Revision 5, Slot credits and release reads), with 4 queue entries and 7 slot credits. ``test_in_step_order``
+runs eight lists at the end of ``test=ports`` and alone as ``test=in_step_order``: four lists that repeat
+fixed orders, and four that draw an order for each packet number from a seed. The runs below are Verilator
+builds of the bench with the sources that ``make rev5-source`` writes, and of the same bench on release
+1.8's RTL.
+
+.. list-table:: Fragments taken in 12,000 cycles (test=in_step_order)
+   :header-rows: 1
+
+   * - Orders
+     - Release 1.8's RTL
+     - Release 1.9
+   * - 1230 then 0321
+     - 21,943
+     - 24,000
+   * - 0123 then 3210
+     - 21,943
+     - 24,000
+   * - 1230 then 0123
+     - 22,592
+     - 24,000
+   * - 1230, 0321, 1023
+     - 22,157
+     - 24,000
+   * - drawn, seeds 2004 to 2007
+     - 23,496, 23,328, 23,375, 23,370
+     - 24,000 each
+
+.. code-block:: text
+
+   release 1.8's RTL:  in_step_order: 8 of 8 runs took fewer than 24000 fragments
+                       BENCH FAIL
+   release 1.9:        in_step_order: 0 of 8 runs took fewer than 24000 fragments
+                       BENCH PASS
+
+On release 1.9 every bench run of sign-off's list passed, ``test=stray_copy`` passed, and ``test=any_order``
+took 24,000 fragments in each of 200 further random orders (seeds 2000 to 2049, 3000 to 3049, 4000 to 4049 and
+5000 to 5049) as well as
+the 32 of ``test=ports``. The rate was measured, not proved. The plan gives the argument that a lane never
+waits for a slot credit and what it leaves open: the completion credits, and a wait of every release of
+about 256 cycles that traffic opening 255 packets on one lane and completing them with index 0 can cause,
+found by a separate reading of the change and not simulated.
 
 What was not run
 ----------------
 
-The handshake and pipeline models of ``make model`` do not hold the group window check. The bench runs at
-``FIFO_DEPTH`` 6 only.
+The handshake and pipeline models of ``make model`` do not hold the group window check or the release
+read's hold. The bench runs at ``FIFO_DEPTH`` 6 only. The runs of orders in step were not repeated in the
+four-state simulator.
