@@ -7,7 +7,8 @@ under build/compact5 and signed it off. The run took its environment from the wo
 -i`` with an empty ``HOME``. The compact layout, the reference of the frozen check and of ``make
 compact5-check-abstract``, was not built again, because none of its inputs changed. Commit e568cdb, release
 1.9, changes only the floorplan check's target for revision 5 and documents, so the layout's inputs are the
-same.
+same: with the clone then brought to c26d713, ``make compact5-final`` reran no stage and the routed DEF stayed
+45f9ef02...0236f8d8.
 
 Verdicts
 --------
