@@ -447,3 +447,60 @@ found two minor points and left one open.
      - open
      - Stated in the plan as a limit of the argument. Not simulated.
      - none
+
+Held-sequence rule review
+-------------------------
+
+The held-sequence rule of release 1.10 was read separately, with only the requirements, the plan, the
+interface's Packet completion, Handles and Errors sections and the RTL change. The reading stepped cases
+through the RTL and ran its own simulations: 232 placements of a copy of a dropped second packet's fragment
+(the copy never opened a packet, where release 1.9's RTL opened one in 42), 74 copies of a released packet's
+fragment around the release, and 24 random runs of legal traffic with ``out_ready`` low 40% of the time and
+across the sequence wrap, with no fragment or packet dropped. It timed the routed layout at SS: the new
+path into ``check_held`` has 188.5 ps to spare. It found no serious fault and six minor points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The interface gave 5 cycles from the held packet's last fragment, but a held packet of four fragments
+       taken in one cycle is recorded only for a fragment taken 8 cycles after them, because one lane
+       checks one fragment a cycle.
+     - minor
+     - The interface gives T + n + 4 for n fragments taken at the last edge T, as the Latency section does.
+     - ``test=stray_copy``, the boundary sweep with one and four fragments
+   * - R2
+     - The plan's outline figures were those of release 1.9's layout, 1,024 flip-flops fewer.
+     - minor
+     - The plan gives release 1.10's figures.
+     - runs/rev5-03
+   * - R3
+     - ``ID`` reads 0x524F4205 on releases 1.8, 1.9 and 1.10, but only release 1.10 counts a second packet of
+       a held sequence as late fragments, so software cannot tell which rule it meets.
+     - open
+     - Stated in the interface (Registers). A new value would rename the revision, which the change does not
+       ask for.
+     - none
+   * - R4
+     - The revision 2 ``FIRST_ERROR`` table named three late rules, where revision 5 has five.
+     - minor
+     - The row now reads any late rule of the error table.
+     - ``test=first_error``
+   * - R5
+     - A packet whose fragments are all dropped as late fragments was left by the Handles and Packet
+       completion sections to keep its handle busy and to count against the eight in flight for good.
+     - minor
+     - The interface says that such a packet never opens, keeps no handle and does not count.
+     - none needed
+   * - R6
+     - The protocol models hold no part of revision 5's group window table or its checks, and the plan did not
+       say so.
+     - open
+     - The plan lists it under Protocol model. The models are not extended in this change.
+     - none

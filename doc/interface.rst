@@ -210,12 +210,13 @@ been taken. A complete packet is then released when it is the next one of its gr
   packet of the group has the same S. Otherwise it is dropped as a late packet.
 - While the group holds the packet with sequence E, that packet is released and E advances by one.
 
-In revision 5 a packet sent beyond its group's window has every fragment dropped as late (Errors), so a packet
-is dropped as a late packet when its group already holds its sequence or has released it while it was open.
+In revision 5 a fragment that would open a packet beyond its group's window, or with a sequence that its
+group holds, is dropped as late (Errors). A packet is then dropped as a late packet only when it was already
+open as its group came to hold or release its sequence.
 
 You must keep at most eight packets of one group in flight, counted from the oldest packet not yet
-released. A packet that will be dropped as late counts against the eight until it is dropped. Packets of
-different groups leave in any order.
+released. A packet that will be dropped as late counts against the eight until it is dropped, and one whose
+fragments are all dropped as late fragments does not count. Packets of different groups leave in any order.
 
 Receiving packets
 ~~~~~~~~~~~~~~~~~
@@ -239,13 +240,15 @@ Handles
 A handle is busy from its packet's first fragment until the packet leaves (the edge at which ``out_valid``
 and ``out_ready`` are both high) or is dropped as a late packet (the drop is counted in ``LATE_PACKETS``).
 You may send a new packet on the handle after that. Its group and sequence must differ from those of the
-handle's previous packet.
+handle's previous packet. A packet whose fragments are all dropped as late fragments (Errors) never opens and
+leaves its handle as it was.
 
 Errors
 ------
 
 Every fragment is checked against its handle's packet context, and in revision 5 against its group's
-expected sequence E (Packet completion), in the order given below. The first rule that applies decides.
+expected sequence E and held packets (Packet completion), in the order given below. The first rule that
+applies decides.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +260,9 @@ expected sequence E (Packet completion), in the order given below. The first rul
      - late fragment
    * - revision 5: the handle has no open packet, and the fragment's sequence S lies outside its group's
        window, that is S - E, modulo 2\ :sup:`18`, is 8 or more
+     - late fragment
+   * - revision 5 from release 1.10: the handle has no open packet, and its group holds a complete packet
+       with the fragment's sequence S
      - late fragment
    * - the handle's previous packet has left or been dropped, and the fragment carries that packet's group
        and sequence
@@ -281,18 +287,25 @@ and is captured in ``FIRST_ERROR`` if that is empty. A late packet (see Packet c
 whole, sets ``STATUS.late_packet``, is counted in ``LATE_PACKETS``, is captured in ``FIRST_ERROR`` if that
 is empty, and frees its handle. The group does not advance, so its expected sequence must still arrive.
 
-A fragment is held against the handle's context and its group's E as they stand when the engine checks it,
-about four cycles after it is taken. E advances before the released packet's handle is free, so in revision
-5 a stray fragment of a packet that has left is late whenever it arrives, however many packets its handle
-has carried since, and so is every fragment of a packet sent beyond its group's window. A fragment of an
-open packet is judged by the other rules alone, so that a packet whose sequence leaves the window while it
-is open still completes, is dropped as a late packet and frees its handle. In revision 5 the window rule
-does not catch:
+A fragment is held against the handle's context and its group's E and held packets as they stand when the
+engine checks it, about four cycles after it is taken. E advances before the released packet's handle is
+free, so in revision 5 a stray fragment of a packet that has left is late whenever it arrives, however many
+packets its handle has carried since, and so is every fragment of a packet sent beyond its group's window.
+
+A complete packet counts as held once the ordering unit has recorded it. In an idle engine, where the held
+packet's fragments end with n of them taken at edge T (n is 1 when they come one per cycle), a fragment taken
+at edge T + n + 4 or later is checked against it, and one taken earlier is not. Recording takes longer while
+completions wait for the ordering unit, for example while ``out_ready`` is low. A second packet with the same
+sequence is then late fragment by fragment, and so is a stray copy of a fragment of a second packet that was
+dropped as late, whatever its handle has carried since. A second packet whose first fragment is checked
+before the first packet is recorded opens, completes and is dropped as a late packet.
+
+A fragment of an open packet is judged by the context rules alone, so that a packet whose sequence leaves
+the window, or is taken by another packet, while it is open still completes, is dropped as a late packet and
+frees its handle. In revision 5 the window rule does not catch:
 
 - a stray fragment taken after a core reset, or after its group has advanced 2\ :sup:`18` - 8 or more
   sequences past it, which opens a packet that nothing completes
-- a stray fragment of a second packet with a sequence that its group holds, taken while the group still
-  holds the first one and after its handle has carried another packet, which is stored
 - a packet sent beyond its group's window, against the rule of eight packets in flight, whose group
   advances into reach between its fragments, so that its later fragments are stored without the earlier
 
@@ -336,8 +349,9 @@ Its differences are given after the concurrent events. ``ID`` tells the two apar
 revision 2's map. Revision 3, carried by the layouts of release 1.4 and the compact layout of release 1.5,
 reads ``ID`` as 0x524F4203 and mends the register port under a core reset (Core reset). Revision 4, carried
 by the compact layout of release 1.6, reads ``ID`` as 0x524F4204 and mends it under both resets (Both
-resets). Revision 5, carried by the compact layouts of releases 1.8 and 1.9, reads ``ID`` as 0x524F4205 and adds the
-window rule to the fragment checks (Errors).
+resets). Revision 5, carried by the compact layouts of releases 1.8, 1.9 and 1.10, reads ``ID`` as 0x524F4205 and
+adds the window and held-sequence rules to the fragment checks (Errors). ``ID`` does not tell these releases
+apart, and only release 1.10 has the held-sequence rule.
 
 .. list-table::
    :header-rows: 1
@@ -534,9 +548,7 @@ kind, group and handle of the same error. The rules of revision 1 hold for every
      - Outcome in ``FIRST_ERROR``
    * - a duplicate fragment
      - kind 1 with the fragment's group, handle and index
-   * - a late fragment, by any of the three late rules of the error table (a complete packet not yet
-       released, a packet that has left while the handle keeps its group and sequence, or a handle busy
-       with a packet of another group or sequence)
+   * - a late fragment, by any late rule of the error table
      - kind 2 with the fragment's group, handle and index
    * - a late packet
      - kind 3 with the packet's group and handle, and index 0

@@ -2023,9 +2023,10 @@ Revision 5
 ----------
 
 Revision 5 mends two faults of the fragment path that revisions 1 to 4 carry, and is laid out anew in the
-compact outline with release 1.5's outline and pins. A copy of a fragment of a packet that has left, taken
-after its handle has carried a later packet, opened a packet that nothing completes, and every later packet
-on the handle was then dropped as late (doc/interface.rst, Errors). And a lane could miss a fragment when
+compact outline with release 1.5's outline and pins. A copy of a fragment of a packet that has left, or of a
+second packet whose sequence its group held, taken after its handle has carried a later packet, opened a
+packet that nothing completes, and every later packet on the handle was then dropped as late
+(doc/interface.rst, Errors). And a lane could miss a fragment when
 the indexes of each packet came in a random order, so the workload then took up to 12 fewer than 24,000
 fragments in 12,000 cycles, and up to 2,057 fewer with every port sending the same orders in step. ``eco/rev5.patch`` holds the RTL and reset-check bench changes and
 ``eco/rev5_tb.patch`` the bench's, and ``make rev5-source`` applies them to a copy of revision 4's sources
@@ -2036,18 +2037,21 @@ Group window check
 ~~~~~~~~~~~~~~~~~~
 
 The context of a handle keeps the group and sequence of its last packet only, so it cannot tell a copy of an
-older packet from a new packet. The group's expected sequence can: every packet that has left has a
-sequence below it. ``rob_expected`` holds the expected sequence of each of the 128 groups in 18 flip-flops,
-2,304 in all, behind one clock gate a group whose enable is ORed with the core reset. The ordering unit
-writes an entry from its update register one edge after each advance (``expected_write``), and the lanes'
-clearing after a core reset writes 0 to entry ``init_address`` in each of its 128 cycles. Each lane reads the
-entry of its stage A fragment's group, a 128-to-1 selection, and registers it with the pending bit
-(``check_expected``). Stage B drops the fragment as late when the handle has no open packet and S - E,
-modulo 2\ :sup:`18`, is 8 or more, ahead of the context rules, so the context is left as it was. A fragment of
-an open packet is left to the context rules, because a second packet of a sequence that its group holds can
-open while that sequence is in the window and see it leave before its last fragment. Dropping that fragment
-would leave the packet open for good, while completing it lets the ordering unit drop it as a late packet
-and free its handle.
+older packet from a new packet. The group's record can: every packet that has left has a sequence below the
+expected one, and a packet that opens with a sequence that the group holds can only end as a late packet.
+``rob_expected`` holds each of the 128 groups' expected sequence and window bitmap in 26 flip-flops, 3,328 in
+all, behind one clock gate a group whose enable is ORed with the core reset. The ordering unit writes an
+entry from its update register one edge after each step that advances the group or inserts a packet
+(``expected_write``), and the lanes' clearing after a core reset writes 0 to entry ``init_address`` in each of
+its 128 cycles. Each lane reads the entry of its stage A fragment's group, a 128-to-1 selection, and
+registers the expected sequence and the bitmap bit of the fragment's sequence modulo 8 with the pending bit
+(``check_expected``, ``check_held``). Stage B drops the fragment as late when the handle has no open packet
+and either S - E, modulo 2\ :sup:`18`, is 8 or more or the bit is set, ahead of the context rules, so the
+context is left as it was. Inside the window the bit belongs to sequence S alone, and outside it the
+distance decides. A fragment of an open packet is left to the context rules, because a second packet of a
+sequence can open before its group holds that sequence, and see it held or leave before its last fragment.
+Dropping that fragment would leave the packet open for good, while completing it lets the ordering unit drop
+it as a late packet and free its handle.
 
 The window that stage B uses may be one or two cycles old, and that is safe in both directions. The ordering
 unit advances a group in cycle S. ``expected_write`` and the update register hold the advance from edge
@@ -2057,6 +2061,16 @@ first stage A cycle that can see the handle free is S + 2, which is also the fir
 entry. A copy of the released packet therefore meets either the pending bit or the advanced window. A
 legal fragment with sequence E + 8 can only be sent after packet E has left the output, at cycle S + 4 or
 later, and is checked about four cycles after it is taken, so an old entry never drops it.
+
+The bitmap bit is set by the same write one step after the ordering unit inserts a packet, at edge I + 2
+for an insertion in cycle I, and cleared by the write of the advance that releases it, with E. An old entry
+therefore never drops a fragment that the current entry would take: a release clears the bit and moves the
+window past S in one write, so S stays late. An entry that does not yet show an insertion lets a second
+packet open, and that packet completes and is dropped as a late packet as in revisions 1 to 4. In an idle
+engine the insertion of a packet whose completing fragment is taken at edge T is seen by a fragment taken at
+edge T + 5 or later, and not by one taken earlier (runs/rev5-tests). A copy of a fragment of a second packet can only come after that packet was dropped, and
+its drop is a step after the first packet's insertion, so the copy meets the bit, the closed context of its
+handle, or the advanced window once the first packet has left.
 
 Slot credits and release reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2100,7 +2114,7 @@ and not simulated.
 Outline
 ~~~~~~~
 
-Revision 5 keeps the compact outline, its pins and its settings. The table's 2,304 flip-flops, its 128 clock
+Revision 5 keeps the compact outline, its pins and its settings. The table's 3,328 flip-flops, its 128 clock
 gates and the two selections are offset by the three queue entries of each slot write queue that the read
 hold makes unnecessary, so revision 5 has 47,839 cells after synthesis and fills the same core to 65.0% after
 placement, and the floorplan check holds it to the compact layout's 65% (runs/rev5-02). The locked die limit is met
@@ -2156,6 +2170,9 @@ Both are cut to one lane, two handles, two groups, a window of 2 with sequences 
 or two fragments. The pipeline model leaves out the ingress path and feeds stage A directly, and keeps one
 slot credit per memory. Neither model covers two lanes, the registers, the resets, the 128-cycle clear,
 more than two fragments, the window of 8, the 18-bit sequence, malformed packets (review E2) or throughput.
+They model revisions 1 to 4: neither holds revision 5's group window table with its write one edge after a
+step and its read in stage A, nor the window and held-sequence checks, nor the release read hold, so they
+do not check revision 5's changes.
 A release-only step while another event waits in S2 needs three handles, which was checked in one run of
 15.8 million states and is not part of ``make model``. The slot queue's read forwarding is not reached
 at this size, so the directed bench run ``test=slots`` covers it.

@@ -22,21 +22,24 @@
    localparam COMPLETION_QUEUE_DEPTH = 6;
    localparam RELEASE_QUEUE_DEPTH = 3;
  
-@@ -141,6 +144,13 @@
+@@ -141,6 +144,16 @@
    wire [7:0]      read_address;
    wire [1:0]      clear_valid;
    wire [7:0]      clear_slot;
 +  wire            expected_write;
 +  wire [6:0]      expected_group;
 +  wire [17:0]     expected_sequence;
++  wire [7:0]      expected_held;
 +  wire [6:0]      lane0_window_group;
 +  wire [17:0]     lane0_window_expected;
++  wire [7:0]      lane0_window_held;
 +  wire [6:0]      lane1_window_group;
 +  wire [17:0]     lane1_window_expected;
++  wire [7:0]      lane1_window_held;
    wire            packet_event;
    wire            late_packet_event;
    wire [8:0]      late_packet_handle;
-@@ -460,7 +470,7 @@
+@@ -460,7 +473,7 @@
    // Check fragments against their packet contexts
    rob_lane #(
      .LANE                   (0),
@@ -45,16 +48,17 @@
      .COMPLETION_QUEUE_DEPTH (COMPLETION_QUEUE_DEPTH)
    ) u_lane_0 (
      .clk                 (core_clk),
-@@ -483,6 +493,8 @@
+@@ -483,6 +496,9 @@
      .completion_credit   (completion_credit[0]),
      .clear_valid         (clear_valid[0]),
      .clear_slot          (clear_slot),
 +    .window_group        (lane0_window_group),
 +    .window_expected     (lane0_window_expected),
++    .window_held         (lane0_window_held),
      .stored_event        (lane0_stored_event),
      .duplicate_event     (lane0_duplicate_event),
      .late_event          (lane0_late_event),
-@@ -493,7 +505,7 @@
+@@ -493,7 +509,7 @@
  
    rob_lane #(
      .LANE                   (1),
@@ -63,16 +67,17 @@
      .COMPLETION_QUEUE_DEPTH (COMPLETION_QUEUE_DEPTH)
    ) u_lane_1 (
      .clk                 (core_clk),
-@@ -516,6 +528,8 @@
+@@ -516,6 +532,9 @@
      .completion_credit   (completion_credit[1]),
      .clear_valid         (clear_valid[1]),
      .clear_slot          (clear_slot),
 +    .window_group        (lane1_window_group),
 +    .window_expected     (lane1_window_expected),
++    .window_held         (lane1_window_held),
      .stored_event        (lane1_stored_event),
      .duplicate_event     (lane1_duplicate_event),
      .late_event          (lane1_late_event),
-@@ -525,6 +539,9 @@
+@@ -525,6 +544,9 @@
    );
  
    // Store fragment slots
@@ -82,7 +87,7 @@
    rob_slot_bank #(
      .SLOT_QUEUE_DEPTH (SLOT_QUEUE_DEPTH)
    ) u_slot_bank_0 (
-@@ -537,7 +554,8 @@
+@@ -537,7 +559,8 @@
      .write_done    (lane0_slot_write_done),
      .read_enable   (bank0_read_enable),
      .read_address  (read_address),
@@ -92,7 +97,7 @@
    );
  
    rob_slot_bank #(
-@@ -552,7 +570,8 @@
+@@ -552,7 +575,8 @@
      .write_done    (lane1_slot_write_done),
      .read_enable   (bank1_read_enable),
      .read_address  (read_address),
@@ -102,7 +107,7 @@
    );
  
    // Order completed packets per group
-@@ -582,7 +601,26 @@
+@@ -582,7 +606,30 @@
      .release_last              (release_last),
      .release_group             (release_group),
      .release_sequence          (release_sequence),
@@ -110,10 +115,11 @@
 +    .release_credit            (release_credit),
 +    .expected_write            (expected_write),
 +    .expected_group            (expected_group),
-+    .expected_sequence         (expected_sequence)
++    .expected_sequence         (expected_sequence),
++    .expected_held             (expected_held)
 +  );
 +
-+  // Hold every group's expected sequence for the lanes' window check
++  // Hold every group's expected sequence and held bitmap for the lanes' window check
 +  rob_expected u_expected (
 +    .clk            (core_clk),
 +    .reset          (core_reset),
@@ -123,14 +129,17 @@
 +    .write_valid    (expected_write),
 +    .write_group    (expected_group),
 +    .write_sequence (expected_sequence),
++    .write_held     (expected_held),
 +    .lane0_group    (lane0_window_group),
 +    .lane0_expected (lane0_window_expected),
++    .lane0_held     (lane0_window_held),
 +    .lane1_group    (lane1_window_group),
-+    .lane1_expected (lane1_window_expected)
++    .lane1_expected (lane1_window_expected),
++    .lane1_held     (lane1_window_held)
    );
  
    // Release packets to the output
-@@ -604,6 +642,8 @@
+@@ -604,6 +651,8 @@
      .read_address       (read_address),
      .bank0_read_data    (bank0_read_data),
      .bank1_read_data    (bank1_read_data),
@@ -152,8 +161,8 @@
    reg         ingress_open_q;
 --- a/rtl/rob_expected.v
 +++ b/rtl/rob_expected.v
-@@ -0,0 +1,49 @@
-+// Expected sequence table
+@@ -0,0 +1,54 @@
++// Group window table
 +module rob_expected (
 +  input clk,
 +  input reset,
@@ -163,23 +172,26 @@
 +  input write_valid,
 +  input [6:0] write_group,
 +  input [17:0] write_sequence,
++  input [7:0] write_held,
 +  input [6:0] lane0_group,
 +  output [17:0] lane0_expected,
++  output [7:0] lane0_held,
 +  input [6:0] lane1_group,
-+  output [17:0] lane1_expected
++  output [17:0] lane1_expected,
++  output [7:0] lane1_held
 +);
 +
 +  // Clear every group during the initialization, else take the ordering unit's write
 +  wire write = init_active | write_valid;
 +  wire [6:0] address = init_active ? init_address : write_group;
-+  wire [17:0] data = init_active ? 18'd0 : write_sequence;
-+  wire [18*128-1:0] entries;
++  wire [25:0] data = init_active ? 26'd0 : {write_held, write_sequence};
++  wire [26*128-1:0] entries;
 +
 +  genvar g;
 +  generate
 +    for (g = 0; g < 128; g = g + 1) begin : group
 +      wire gated_clk;
-+      reg [17:0] expected;
++      reg [25:0] window;
 +
 +      // Open the entry's clock only for its write
 +      rob_clock_gate u_gate (
@@ -190,16 +202,18 @@
 +      );
 +
 +      always @(posedge gated_clk) begin
-+        expected <= data;
++        window <= data;
 +      end
 +
-+      assign entries[18*g+17:18*g] = expected;
++      assign entries[26*g+25:26*g] = window;
 +    end
 +  endgenerate
 +
 +  // Read one entry for each lane
-+  assign lane0_expected = entries[18*lane0_group+:18];
-+  assign lane1_expected = entries[18*lane1_group+:18];
++  assign lane0_expected = entries[26*lane0_group+:18];
++  assign lane0_held = entries[26*lane0_group+18+:8];
++  assign lane1_expected = entries[26*lane1_group+:18];
++  assign lane1_held = entries[26*lane1_group+18+:8];
 +
 +endmodule
 --- a/rtl/rob_lane.v
@@ -213,16 +227,17 @@
    parameter COMPLETION_QUEUE_DEPTH = 6
  ) (
    input clk,
-@@ -26,6 +26,8 @@
+@@ -26,6 +26,9 @@
    input completion_credit,
    input clear_valid,
    input [7:0] clear_slot,
 +  output [6:0] window_group,
 +  input [17:0] window_expected,
++  input [7:0] window_held,
    output reg stored_event,
    output reg duplicate_event,
    output reg late_event,
-@@ -45,9 +47,9 @@
+@@ -45,9 +48,9 @@
      end
    endfunction
  
@@ -234,16 +249,17 @@
    localparam [COMPLETION_WIDTH-1:0] COMPLETION_FULL = COMPLETION_QUEUE_DEPTH;
    localparam [0:0] LANE_BIT = LANE;
  
-@@ -60,6 +62,8 @@
+@@ -59,6 +62,9 @@
+   wire [70:0] head = input_entry[0];
    wire [7:0] head_slot = head[7:0];
    wire [2:0] head_index = head[10:8];
- 
-+  assign window_group = head[52:46];
++  wire [2:0] head_place = head[55:53];
 +
++  assign window_group = head[52:46];
+ 
    // Hold stage B
    reg check_valid;
-   reg [70:0] check_entry;
-@@ -67,8 +71,9 @@
+@@ -67,8 +73,9 @@
  
    // Let a fragment move on only if its slot write and its completion will find room
    // Credits are spent in stage B, by a stored fragment and by a completion, so stage A keeps one back for the
@@ -255,7 +271,7 @@
    reg [SLOT_WIDTH-1:0] slot_credits [0:7];
    reg [COMPLETION_WIDTH-1:0] completion_credits;
    wire [7:0] slot_room;
-@@ -76,8 +81,9 @@
+@@ -76,8 +83,9 @@
    genvar i;
    generate
      for (i = 0; i < 8; i = i + 1) begin : room
@@ -267,33 +283,36 @@
      end
    endgenerate
  
-@@ -136,6 +142,7 @@
+@@ -136,6 +144,8 @@
  
    reg check_pending;
    reg check_forward;
 +  reg [17:0] check_expected;
++  reg check_held;
  
    wire [7:0] check_slot = check_entry[7:0];
    wire check_last = check_entry[11];
-@@ -156,6 +163,7 @@
+@@ -156,6 +166,8 @@
        check_entry <= head;
        check_pending <= head_pending;
        check_forward <= check_valid & (check_slot == head_slot);
 +      check_expected <= window_expected;
++      check_held <= window_held[head_place];
      end
    end
  
-@@ -202,12 +210,20 @@
+@@ -202,12 +214,21 @@
    wire [17:0] context_sequence = packet_context[36:19];
    wire closed = packet_context[37];
  
-+  // Drop a fragment that would open a packet outside its group's window
++  // Drop a fragment that would open a packet outside its group's window or on a sequence that the group holds
 +  // The window is the one that stood when the pending bit was looked up, because the ordering unit writes
 +  // an advance one cycle before the release that clears the bit can show in stage A. A fragment of an open
-+  // packet is left to the context rules, so that a packet whose sequence leaves the window while it is open
-+  // still completes and is dropped whole as a late packet, freeing its handle.
++  // packet is left to the context rules, so that a packet whose sequence leaves the window or is held by
++  // another packet while it is open still completes and is dropped whole as a late packet, freeing its handle.
 +  wire [17:0] distance = check_sequence - check_expected;
 +  wire outside = (distance >= 18'd8);
++  wire excluded = outside | check_held;
 +
    // Check the fragment against its context
    wire [7:0] index_bit = 8'd1 << check_index;
@@ -301,13 +320,13 @@
    wire same_packet = (context_group == check_group) & (context_sequence == check_sequence);
    wire pending_now = check_pending | (check_forward & completion_valid);
 -  wire late = pending_now | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
-+  wire late = pending_now | (outside & (bitmap == 8'd0)) | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
++  wire late = pending_now | (excluded & (bitmap == 8'd0)) | (closed & same_packet) | ((bitmap != 8'd0) & ~same_packet);
    // A second last flag needs no rule of its own, because a known last index is always in the bitmap
    wire duplicate = ((bitmap & index_bit) != 8'd0)
                   | (last_known & (check_index > last_index))
 --- a/rtl/rob_order.v
 +++ b/rtl/rob_order.v
-@@ -29,7 +29,10 @@
+@@ -29,7 +29,11 @@
    output reg [2:0] release_last,
    output reg [6:0] release_group,
    output reg [17:0] release_sequence,
@@ -315,25 +334,27 @@
 +  input release_credit,
 +  output reg expected_write,
 +  output [6:0] expected_group,
-+  output [17:0] expected_sequence
++  output [17:0] expected_sequence,
++  output [7:0] expected_held
  );
  
    function integer count_width;
-@@ -275,6 +278,18 @@
+@@ -275,6 +279,19 @@
      end
    end
  
-+  // Write each advance of the expected sequence to the lanes' table from the update register
++  // Copy each change of the expected sequence or the held bitmap to the lanes' table from the update register
 +  always @(posedge clk) begin
 +    if (reset) begin
 +      expected_write <= 1'b0;
 +    end else begin
-+      expected_write <= step & release_now;
++      expected_write <= step & (release_now | inserted);
 +    end
 +  end
 +
 +  assign expected_group = update_group;
 +  assign expected_sequence = update_record[17:0];
++  assign expected_held = update_record[25:18];
 +
    // Send one request per step, a release or a drop
    wire request = step & (release_now | drop);
@@ -396,21 +417,23 @@
        assign pop = entry_valid[0] & ~read_enable[i];
 --- a/tests/lane_context.v
 +++ b/tests/lane_context.v
-@@ -23,6 +23,8 @@
+@@ -23,6 +23,9 @@
    input  wire        completion_credit,
    input  wire        clear_valid,
    input  wire [7:0]  clear_slot,
 +  output wire [6:0]  window_group,
 +  input  wire [17:0] window_expected,
++  input  wire [7:0]  window_held,
    output wire        stored_event,
    output wire        duplicate_event,
    output wire        late_event,
-@@ -72,6 +74,8 @@
+@@ -72,6 +75,9 @@
      .completion_credit   (completion_credit),
      .clear_valid         (clear_valid),
      .clear_slot          (clear_slot),
 +    .window_group        (window_group),
 +    .window_expected     (window_expected),
++    .window_held         (window_held),
      .stored_event        (stored_event),
      .duplicate_event     (duplicate_event),
      .late_event          (late_event),

@@ -28,7 +28,23 @@
    int        out_ready_mode;
    int        out_ready_percent;
    int        heavy_low_left;
-@@ -186,6 +193,11 @@
+@@ -176,6 +183,15 @@
+   longint    port_blocked_cycles;
+   int        outcome_count [3];
+ 
++  // Fragments that met a held packet of their sequence, those timed by model.record_cycles, and the fewest
++  // cycles after the completing fragment among the others
++  int        held_rule_count;
++  int        held_rule_timed;
++  longint    held_rule_closest;
++
++  // Last edge at which out_ready was low
++  longint    out_low_edge;
++
+   // Output handshake tracking
+   bit         out_stalled;
+   bit [319:0] out_stalled_desc;
+@@ -186,6 +202,11 @@
    longint    last_take [int];
    int        latency_of [int];
  
@@ -40,7 +56,7 @@
    // First offset of each concurrency sweep with the later outcome
    int        crossing [3];
  
-@@ -363,7 +375,12 @@
+@@ -363,7 +384,12 @@
        fragment[i] = make_fragment(9'(handle), 3'(i), i == size - 1, 18'($urandom), 16'($urandom), 7'(group), seq);
        order[i] = i;
      end
@@ -54,7 +70,7 @@
        for (int i = size - 1; i > 0; i--) begin
          int j;
          int t;
-@@ -413,6 +430,25 @@
+@@ -413,6 +439,25 @@
          end
        end
  
@@ -80,7 +96,15 @@
        TRAFFIC_SINGLE: begin
          for (int p = 0; p < PORTS; p++) begin
            if (lane_mask[p % 2] && port_queue[p].size() < 2) begin
-@@ -564,6 +600,10 @@
+@@ -558,12 +603,18 @@
+       end
+     end
+     out_ready = judge_core && core_rst_n === 1'b1 ? next_out_ready() : 1'b0;
++    if (!out_ready)
++      out_low_edge = edge_count + 1;
+     out_shown = out_valid === 1'b1 && !out_ready;
+     out_stalled = judge_core && core_rst_n === 1'b1 && out_valid === 1'b1 && !out_ready;
+     out_stalled_desc = out_desc;
      if (judge_core && core_rst_n === 1'b1 && out_valid === 1'b1 && out_ready) begin
        bit [8:0] handle;
        string    why;
@@ -91,7 +115,48 @@
        if (!model.take_output(out_desc, handle, why)) begin
          fail($sformatf("unexpected descriptor: %s; %s", chain_text(out_desc), why));
        end
-@@ -1276,6 +1316,10 @@
+@@ -595,7 +646,9 @@
+         int        outcome;
+         fragment = port_queue[p].pop_front();
+         presented[p] = 0;
+-        outcome = model.check_fragment(fragment);
++        outcome = model.check_fragment(fragment, edge_count + 1);
++        if (model.held_rule_gap >= 0)
++          held_rule_met(fragment, edge_count + 1);
+         outcome_count[outcome]++;
+         fragments_taken++;
+         lane_fragments[fragment[0]]++;
+@@ -694,6 +747,29 @@
+                      csr_ack, reg_edge, expected, port_taken));
+   end
+ 
++  // Judge a fragment that met a held packet of its sequence in the model
++  // The model holds a complete packet at once, while the engine records it up to RECORD_CYCLES after the edge
++  // that took its completing fragment, and later while completions wait, as with out_ready low. Outside the
++  // cases that set model.record_cycles, such a fragment must come later than that, or the model can't judge it.
++  function automatic void held_rule_met(bit [71:0] fragment, longint taken);
++    string packet;
++    packet = $sformatf("handle %0d index %0d of group %0d sequence %0d", fragment_handle(fragment),
++                       fragment_index(fragment), fragment_group(fragment), fragment_seq(fragment));
++    held_rule_count++;
++    if (model.record_cycles > 0)
++      held_rule_timed++;
++    else if (held_rule_closest < 0 || model.held_rule_gap < held_rule_closest)
++      held_rule_closest = model.held_rule_gap;
++    $display("held rule: %s taken at edge %0d, %0d after the held packet completed%s", packet, taken,
++             model.held_rule_gap, model.held_rule_gap < model.record_cycles ? ", before it is recorded" : "");
++    if (model.record_cycles == 0 && model.held_rule_gap < RECORD_CYCLES)
++      fail($sformatf("%s met its held packet %0d cycles after the completion, too soon for the model to judge", packet,
++                     model.held_rule_gap));
++    if (out_low_edge >= taken - model.held_rule_gap)
++      fail($sformatf("%s met its held packet with out_ready low since the completion, which the model can't judge",
++                     packet));
++  endfunction
++
+   // Timing helpers
+   task automatic wait_cycles(int n);
+     repeat (n) @(posedge core_clk);
+@@ -1276,6 +1352,10 @@
      ports_phase("twelve ports", 16'h7777);
      port_mask = 16'hFFFF;
      check_registers("ports");
@@ -102,7 +167,7 @@
    endtask
  
    // Late fragments against held packets on every handle
-@@ -1345,6 +1389,9 @@
+@@ -1345,6 +1425,9 @@
        expect_outcomes(0, 0, 64, $sformatf("held round %0d, stray fragments", round));
        check_registers($sformatf("held round %0d", round));
      end
@@ -112,7 +177,7 @@
    endtask
  
    // Register map checks
-@@ -1502,35 +1549,35 @@
+@@ -1502,50 +1585,71 @@
  
      $display("errors: late packets");
  
@@ -157,8 +222,47 @@
 +    expect_outcomes(8, 0, 1, "sequence behind the window, then a full window");
      check_registers("sequence behind the window");
  
-     // A second packet with a held sequence
-@@ -2402,14 +2449,26 @@
+-    // A second packet with a held sequence
++    // A second packet with a held sequence, sent after the first is held
+     f = '{fragment_of(130, 0, 1, 108, 2)};
+     send_in_order(2, f);
+     wait_idle(30);
+     f = '{fragment_of(132, 0, 0, 108, 2), fragment_of(132, 1, 1, 108, 2)};
+     send_in_order(4, f);
+     wait_idle(30);
+-    model.dropped.delete();
++    expect_outcomes(1, 0, 2, "second packet with a held sequence");
++    csr_expect(ADDR_LATE_FRAGMENTS, model.late_fragments, "LATE_FRAGMENTS after a second packet with a held sequence");
++    csr_expect(ADDR_LATE_PACKETS, 0, "LATE_PACKETS after a second packet with a held sequence");
+     f = '{fragment_of(132, 0, 1, 108, 0), fragment_of(134, 0, 1, 108, 1)};
+     send_in_order(6, f);
+     wait_idle(30);
+-    expect_outcomes(5, 0, 0, "second packet with a held sequence");
++    expect_outcomes(2, 0, 0, "held sequence released");
+     check_registers("second packet with a held sequence");
++
++    // A second packet with a held sequence, open before the first completes
++    f = '{fragment_of(136, 0, 0, 108, 4)};
++    send_in_order(8, f);
++    wait_idle(30);
++    f = '{fragment_of(138, 0, 1, 108, 4)};
++    send_in_order(10, f);
++    wait_idle(30);
++    f = '{fragment_of(136, 1, 1, 108, 4)};
++    send_in_order(12, f);
++    wait_idle(30);
++    model.dropped.delete();
++    expect_outcomes(3, 0, 0, "second packet open before the first completes");
++    csr_expect(ADDR_LATE_PACKETS, 1, "LATE_PACKETS after a second packet open before the first completes");
++    f = '{fragment_of(136, 0, 1, 108, 3)};
++    send_in_order(14, f);
++    wait_idle(30);
++    expect_outcomes(1, 0, 0, "held sequence released after a late packet");
++    check_registers("second packet open before the first completes");
+     csr_write_register(ADDR_FIRST_ERROR, 0);
+     csr_write_register(ADDR_STATUS, 32'h7);
+   endtask
+@@ -2402,14 +2506,43 @@
      wait_idle(30);
      expect_first_error(KIND_LATE_FRAGMENT, g + 3, 7, h + 8, {where, ": index 7 of another sequence"});
  
@@ -169,30 +273,48 @@
 +    wait_idle(30);
 +    expect_first_error(KIND_LATE_FRAGMENT, g + 4, 2, h + 10, {where, ": index 2 beyond the window"});
 +
++    // Late by the held-sequence rule: the group holds a complete packet of the sequence
++    // Index 1 goes first, so that this rule's index differs from every other case's.
++    clear_first_error({where, ", held sequence"});
++    for (int i = 0; i < 3; i++)
++      outcome_count[i] = 0;
++    push_fragment(lane + 2, fragment_of(h + 12, 0, 1, g + 4, 1));
++    wait_idle(30);
++    f = '{fragment_of(h + 10, 1, 0, g + 4, 1), fragment_of(h + 10, 3, 1, g + 4, 1), fragment_of(h + 10, 2, 0, g + 4, 1),
++          fragment_of(h + 10, 0, 0, g + 4, 1)};
++    send_in_order(lane, f);
++    wait_idle(40);
++    expect_outcomes(1, 0, 4, {where, ": second packet of a held sequence"});
++    expect_first_error(KIND_LATE_FRAGMENT, g + 4, 1, h + 10, {where, ": index 1 of a held sequence"});
++    push_fragment(lane + 4, fragment_of(h + 14, 0, 1, g + 4, 0));
++    wait_idle(30);
++
      // Late packet completed by a fragment of a non-zero index
-+    // A packet is late only where its group already holds another of its sequence.
++    // A packet is late only where it opened before its group held another of its sequence.
      clear_first_error({where, ", late packet"});
 -    f = '{fragment_of(h + 10, 0, 0, g + 4, 8), fragment_of(h + 10, 3, 1, g + 4, 8), fragment_of(h + 10, 2, 0, g + 4, 8),
 -          fragment_of(h + 10, 1, 0, g + 4, 8)};
-+    push_fragment(lane + 2, fragment_of(h + 12, 0, 1, g + 4, 1));
++    push_fragment(lane, fragment_of(h + 16, 0, 0, g + 5, 1));
 +    wait_idle(30);
-+    f = '{fragment_of(h + 10, 0, 0, g + 4, 1), fragment_of(h + 10, 3, 1, g + 4, 1), fragment_of(h + 10, 2, 0, g + 4, 1),
-+          fragment_of(h + 10, 1, 0, g + 4, 1)};
++    push_fragment(lane + 2, fragment_of(h + 18, 0, 1, g + 5, 1));
++    wait_idle(30);
++    f = '{fragment_of(h + 16, 3, 1, g + 5, 1), fragment_of(h + 16, 2, 0, g + 5, 1), fragment_of(h + 16, 1, 0, g + 5, 1)};
      send_in_order(lane, f);
      wait_idle(40);
      model.dropped.delete();
-     expect_first_error(KIND_LATE_PACKET, g + 4, 0, h + 10, {where, ": late packet completed by index 1"});
-+    push_fragment(lane + 4, fragment_of(h + 14, 0, 1, g + 4, 0));
+-    expect_first_error(KIND_LATE_PACKET, g + 4, 0, h + 10, {where, ": late packet completed by index 1"});
++    expect_first_error(KIND_LATE_PACKET, g + 5, 0, h + 16, {where, ": late packet completed by index 1"});
++    push_fragment(lane + 4, fragment_of(h + 20, 0, 1, g + 5, 0));
 +    wait_idle(30);
      clear_first_error({where, ", end of the cases"});
      check_registers({"first_error: ", where});
    endtask
-@@ -2473,25 +2532,34 @@
+@@ -2473,25 +2606,34 @@
    // As in the lane sweep, the offset counts core_clk edges between the two fragments, after FIRST_ERROR was
    // cleared and read back, so the phase of reg_clk does not enter.
    // The lane error wins up to the cycle in which the late packet is caught, and the late packet after it.
-+  // Each late packet repeats the sequence of a packet held on handle 232, and the group is then released from
-+  // handle 234, so the next offset uses the next two sequences.
++  // Each late packet opens on handle 230 before handle 232 completes a packet of the same sequence, which the
++  // group then holds, and the group is released from handle 234, so the next offset uses the next two sequences.
    task automatic late_packet_sweep();
      bit [31:0] lane_value;
      bit [31:0] packet_value;
@@ -205,13 +327,14 @@
 +    base = next_seq[92];
      for (int offset = 0; offset <= 12; offset++) begin
        packet_value = first_error_of(KIND_LATE_PACKET, 92, 0, 230);
-+      push_fragment(2, fragment_of(232, 0, 1, 92, base + 1));
-+      wait_idle(20);
-       clear_first_error("late packet sweep");
+-      clear_first_error("late packet sweep");
 -      push_fragment(4, fragment_of(230, 0, 0, 92, 8 + offset));
 +      push_fragment(4, fragment_of(230, 0, 0, 92, base + 1));
++      wait_idle(20);
++      push_fragment(2, fragment_of(232, 0, 1, 92, base + 1));
        wait_idle(20);
 -      push_fragment(6, fragment_of(230, 1, 1, 92, 8 + offset));
++      clear_first_error("late packet sweep");
 +      push_fragment(6, fragment_of(230, 1, 1, 92, base + 1));
        wait_cycles(offset);
        push_fragment(1, fragment_of(231, 5, 0, 93, 0));
@@ -224,13 +347,13 @@
        holder = data == lane_value ? "duplicate" : data == packet_value ? "late packet" : "neither";
        $display("first_error: duplicate %0d edges after the fragment that completes a late packet: 0x%08h (%s)",
                 offset, data, holder);
-@@ -2545,6 +2613,355 @@
+@@ -2545,6 +2687,466 @@
      check_registers("first_error");
    endtask
  
 +  // Copies of fragments of packets that have left
 +  // Each case starts from a core reset and counts its edges from the rise of core_rst_n, as the clearing does, so
-+  // the engine is idle with the ports open well before edge 170. Handle 461 carries every packet of a case.
++  // the engine is idle with the ports open well before edge 166. Handle 461 carries every packet of the first cases.
 +  typedef struct {
 +    int        at;
 +    int        port;
@@ -273,9 +396,12 @@
 +
 +  // Present each fragment so that it is taken at its edge, counted from the rise of core_rst_n
 +  // The fragment goes into its port's queue just after the edge before, so the driver presents it at the falling
-+  // edge between, where the idle port is ready.
++  // edge between, where the idle port is ready. Fragments of one edge follow each other in the schedule.
 +  task automatic take_schedule(string what, timed_fragment_t schedule [$]);
-+    foreach (schedule[i]) begin
++    int i;
++    int next;
++    i = 0;
++    while (i < schedule.size()) begin
 +      longint at;
 +      at = release_edge + schedule[i].at;
 +      if (edge_count >= at)
@@ -285,12 +411,19 @@
 +        #0.01;
 +      end
 +      first_take_edge = -1;
-+      push_fragment(schedule[i].port, schedule[i].fragment);
++      next = i;
++      while (next < schedule.size() && schedule[next].at == schedule[i].at) begin
++        push_fragment(schedule[next].port, schedule[next].fragment);
++        next++;
++      end
 +      @(posedge core_clk);
 +      #0.01;
-+      if (first_take_edge != at)
-+        fail($sformatf("%s: the fragment meant for edge %0d on port %0d was taken at edge %0d", what,
-+                       schedule[i].at, schedule[i].port, first_take_edge < 0 ? -1 : first_take_edge - release_edge));
++      for (int k = i; k < next; k++)
++        if (first_take_edge != at || port_queue[schedule[k].port].size() != 0)
++          fail($sformatf("%s: the fragment meant for edge %0d on port %0d was not taken there (first take at edge %0d)",
++                         what, schedule[k].at, schedule[k].port,
++                         first_take_edge < 0 ? -1 : first_take_edge - release_edge));
++      i = next;
 +    end
 +  endtask
 +
@@ -365,6 +498,7 @@
 +    stray_expect_t   expected;
 +    bit [71:0]       p0;
 +    bit [71:0]       q0;
++    bit [71:0]       y0;
 +    string           what;
 +
 +    $display("stray_copy: copies of fragments of packets that have left, edges counted from the rise of core_rst_n");
@@ -451,8 +585,108 @@
 +                 first_error: first_error_of(KIND_LATE_PACKET, 9, 0, 461)};
 +    stray_check(what, 215, expected, '{180, 182, 197, 225},
 +                '{sequence_key(9, 0), sequence_key(9, 1), sequence_key(9, 2), sequence_key(116, 0)});
++
++    // A copy of a fragment of a second packet of a held sequence
++    // Group 127 expects sequence 0 and holds packet H (handle 484) with sequence 1. Packet Y (handle 105) repeats
++    // that sequence 28 edges after H's last fragment, so both its fragments are late and the handle stays free.
++    // Packet Z then leaves on the handle, and the copy of Y's fragment 0 is late as well, so packets R and R2 of
++    // group 109 leave. Handle 339 releases group 127 last.
++    what = "stray_copy, copy of a fragment of a second packet of a held sequence";
++    $display("%s", what);
++    stray_reset();
++    y0 = fragment_of(105, 0, 0, 127, 1);
++    schedule = '{timed(166, 15, fragment_of(484, 0, 0, 127, 1)), timed(167, 12, fragment_of(484, 1, 0, 127, 1)),
++                 timed(168, 6, fragment_of(484, 2, 1, 127, 1)),
++                 timed(196, 3, y0), timed(197, 8, fragment_of(105, 1, 1, 127, 1)),
++                 timed(236, 6, fragment_of(105, 0, 1, 15, 0)),
++                 timed(306, 6, y0),
++                 timed(362, 15, fragment_of(105, 0, 1, 109, 0)),
++                 timed(366, 9, fragment_of(130, 0, 0, 109, 1)), timed(367, 1, fragment_of(130, 1, 1, 109, 1)),
++                 timed(462, 14, fragment_of(339, 0, 1, 127, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 8, packets: 5, late_fragments: 3, late_packets: 0,
++                 first_error: first_error_of(KIND_LATE_FRAGMENT, 127, 0, 105)};
++    stray_check(what, 462, expected, '{246, 372, 0, 472, 0},
++                '{sequence_key(15, 0), sequence_key(109, 0), sequence_key(109, 1), sequence_key(127, 0),
++                  sequence_key(127, 1)});
++
++    // Second packets of a held sequence around the time the group records the first
++    held_boundary_sweep();
 +    record_leaves = 0;
 +    check_registers("stray_copy");
++  endtask
++
++  // Boundary of the held-sequence rule
++  // Packet H (handle 470, port 4) completes group 50's sequence 1 at edge 170 while the group expects 0. A second
++  // single-fragment packet of that sequence is taken `offset` edges later, in H's lane (handle 472, port 6) or in
++  // the other lane (handle 471, port 7). From 5 edges on its fragment is late. Sooner, it opens, completes and is
++  // dropped as a late packet. Handle 474 then releases the group. Both packets carry one buffer and length, so
++  // the descriptor that leaves is the same whichever of them the engine holds, which is free at offset 0.
++  task automatic held_boundary_sweep();
++    timed_fragment_t schedule [$];
++    stray_expect_t   expected;
++    bit [17:0]       buffer;
++    bit [15:0]       length;
++    bit [31:0]       data;
++    bit [31:0]       first_value;
++    int              second;
++    string           what;
++
++    $display("stray_copy: second packets of a held sequence 0 to 8 edges after the first, from a core reset each");
++    for (int lane = 0; lane < 2; lane++)
++      for (int offset = 0; offset <= 8; offset++) begin
++        what = $sformatf("stray_copy, held sequence %s, second packet %0d edges after the first",
++                         lane == 0 ? "in one lane" : "across the lanes", offset);
++        stray_reset();
++        model.record_cycles = RECORD_CYCLES;
++        second = lane == 0 ? 472 : 471;
++        buffer = 18'($urandom);
++        length = 16'($urandom);
++        schedule = '{timed(170, 4, make_fragment(470, 0, 1, buffer, length, 50, 1)),
++                     timed(170 + offset, lane == 0 ? 6 : 7, make_fragment(9'(second), 0, 1, buffer, length, 50, 1)),
++                     timed(200, 10, fragment_of(474, 0, 1, 50, 0))};
++        take_schedule(what, schedule);
++        if (offset < RECORD_CYCLES)
++          expected = '{fragments: 3, packets: 2, late_fragments: 0, late_packets: 1,
++                       first_error: first_error_of(KIND_LATE_PACKET, 50, 0, 9'(second))};
++        else
++          expected = '{fragments: 2, packets: 2, late_fragments: 1, late_packets: 0,
++                       first_error: first_error_of(KIND_LATE_FRAGMENT, 50, 0, 9'(second))};
++
++        // Take either packet as the late one where both were taken at one edge
++        if (offset == 0) begin
++          while (edge_count < release_edge + 260)
++            @(posedge core_clk);
++          csr_read(ADDR_FIRST_ERROR, data);
++          first_value = first_error_of(KIND_LATE_PACKET, 50, 0, 470);
++          if (data != expected.first_error && data != first_value)
++            fail($sformatf("%s: FIRST_ERROR 0x%08h, expected a late packet of handle 470 or %0d", what, data, second));
++          else begin
++            $display("%s: the late packet was handle %0d", what, data[8:0]);
++            expected.first_error = data;
++            model.first_error = data;
++          end
++        end
++        stray_check(what, 200, expected, '{210, 0}, '{sequence_key(50, 0), sequence_key(50, 1)});
++        model.dropped.delete();
++        model.record_cycles = 0;
++      end
++
++    // A second packet that opens 2 edges after the first completes and takes its last fragment 10 edges later
++    // The open packet is judged by the context rules alone, so its last fragment is stored and it is dropped as
++    // a late packet.
++    what = "stray_copy, held sequence, second packet open before the first is recorded";
++    $display("%s", what);
++    stray_reset();
++    model.record_cycles = RECORD_CYCLES;
++    schedule = '{timed(170, 4, fragment_of(470, 0, 1, 50, 1)), timed(172, 7, fragment_of(471, 0, 0, 50, 1)),
++                 timed(182, 9, fragment_of(471, 1, 1, 50, 1)), timed(200, 10, fragment_of(474, 0, 1, 50, 0))};
++    take_schedule(what, schedule);
++    expected = '{fragments: 4, packets: 2, late_fragments: 0, late_packets: 1,
++                 first_error: first_error_of(KIND_LATE_PACKET, 50, 0, 471)};
++    stray_check(what, 200, expected, '{210, 0}, '{sequence_key(50, 0), sequence_key(50, 1)});
++    model.dropped.delete();
++    model.record_cycles = 0;
 +  endtask
 +
 +  // Fragment rate with the indexes of every packet in a random order
@@ -580,7 +814,7 @@
    // Core reset sweeps over one register access
    // Offset k places the fall of core_rst_n 0.37 of a cycle after core_clk edge k - RESET_SWEEP_LEAD, counted from the
    // edge that first samples the access, as in the concurrency sweeps. The outcome depends on a reg_clk edge, the one
-@@ -3389,6 +3806,8 @@
+@@ -3389,6 +3991,8 @@
      void'($value$plusargs("pressure=%s", pressure));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -589,7 +823,7 @@
      void'($urandom(seed));
  
      model = new();
-@@ -3419,6 +3838,7 @@
+@@ -3419,6 +4023,7 @@
        port_fragments[p] = 0;
      last_progress = 0;
      measure_latency = 0;
@@ -597,7 +831,18 @@
      reg_edge = 0;
      reg_low_seen = 0;
      reg_reset_left = 0;
-@@ -3483,6 +3903,11 @@
+@@ -3454,6 +4059,10 @@
+     count_first_takes = 0;
+     for (int i = 0; i < 3; i++)
+       outcome_count[i] = 0;
++    held_rule_count = 0;
++    held_rule_timed = 0;
++    held_rule_closest = -1;
++    out_low_edge = 0;
+     for (int h = 0; h < 512; h++)
+       handle_reserved[h] = 0;
+     for (int g = 0; g < 128; g++)
+@@ -3483,6 +4092,11 @@
        "first_error": max_cycles = 30000;
        "core_reset": max_cycles = 60000;
        "core_reset_sweep": max_cycles = 60000;
@@ -609,7 +854,7 @@
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -3521,6 +3946,9 @@
+@@ -3521,9 +4135,17 @@
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();
        "both_resets": test_both_resets();
@@ -619,9 +864,28 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
++    if (held_rule_count == 0)
++      $display("held rule: no fragment met a held packet of its sequence");
++    else
++      $display("held rule: %0d fragments met a held packet of their sequence, %0d of them timed, the closest untimed %0d cycles after the completion",
++               held_rule_count, held_rule_timed, held_rule_closest);
+     $display("FIGURE cycles %0d", cycle);
+     if (error_count == 0)
+       $display("BENCH PASS");
 --- a/tb/rob_model.sv
 +++ b/tb/rob_model.sv
-@@ -24,7 +24,7 @@
+@@ -6,6 +6,10 @@
+   localparam int GROUPS = 128;
+   localparam int WINDOW = 8;
+ 
++  // Cycles after the edge that takes a packet's completing fragment before an idle engine has it held for the
++  // held-sequence rule
++  localparam int RECORD_CYCLES = 5;
++
+   localparam int OUTCOME_STORED = 0;
+   localparam int OUTCOME_DUPLICATE = 1;
+   localparam int OUTCOME_LATE = 2;
+@@ -24,7 +28,7 @@
    localparam bit [11:0] ADDR_LATE_FRAGMENTS = 12'h01C;
    localparam bit [11:0] ADDR_LATE_PACKETS = 12'h020;
  
@@ -630,14 +894,105 @@
  
    // Fragment descriptor fields
    function automatic bit [8:0] fragment_handle(bit [71:0] d);
-@@ -188,7 +188,10 @@
+@@ -109,6 +113,18 @@
+     bit [7:0]  held [GROUPS];
+     bit [8:0]  held_handle [GROUPS][WINDOW];
+ 
++    // Edge that took the fragment completing each held packet, in the bench's numbering
++    longint    held_taken [GROUPS][WINDOW];
++
++    // Cycles that the held-sequence rule waits after a completion before it applies
++    // 0 keeps the model untimed. An idle engine records a completion within RECORD_CYCLES, so the bench sets that
++    // value only where the engine is idle with out_ready high.
++    int        record_cycles;
++
++    // Cycles from the held packet's completing fragment to the fragment that met the held-sequence rule in the
++    // last check, or -1 where the rule was not met
++    longint    held_rule_gap;
++
+     // Descriptors released and not yet seen at the output, in release order
+     release_t  released [$];
+ 
+@@ -126,6 +142,7 @@
+     bit [31:0] late_packets;
+ 
+     function new();
++      record_cycles = 0;
+       reset();
+     endfunction
+ 
+@@ -140,11 +157,14 @@
+       for (int g = 0; g < GROUPS; g++) begin
+         expected_seq[g] = 0;
+         held[g] = 0;
+-        for (int w = 0; w < WINDOW; w++)
++        for (int w = 0; w < WINDOW; w++) begin
+           held_handle[g][w] = 0;
++          held_taken[g][w] = 0;
++        end
+       end
+       released.delete();
+       dropped.delete();
++      held_rule_gap = -1;
+       ingress_enable = 0;
+       status_bits = 0;
+       first_error = 0;
+@@ -174,21 +194,34 @@
+     endfunction
+ 
+     // Check one fragment in the order of the error table
+-    function int check_fragment(bit [71:0] d);
++    // taken is the edge that took the fragment, in the bench's numbering.
++    function int check_fragment(bit [71:0] d, longint taken = 0);
+       bit [8:0]  h;
+       bit [2:0]  index;
+       bit        last;
+       bit [6:0]  group;
+       bit [17:0] seq;
+       bit [7:0]  above;
++      bit        held_match;
+       h = fragment_handle(d);
+       index = fragment_index(d);
+       last = fragment_last(d);
+       group = fragment_group(d);
        seq = fragment_seq(d);
  
++      // Find a held packet of the fragment's sequence
++      // Inside the window the sequence owns one held entry. A fragment checked before the ordering unit has
++      // recorded that packet still opens a packet of its own, which is dropped as a late packet when complete.
++      held_match = !open_packet[h] && 18'(seq - expected_seq[group]) < WINDOW && held[group][seq % WINDOW];
++      held_rule_gap = held_match ? taken - held_taken[group][seq % WINDOW] : -1;
++
        // Apply the late rules
 +      // A fragment that would open a packet outside its group's window is late, so a copy of a packet that has
-+      // left is late however many packets its handle has carried since.
++      // left is late however many packets its handle has carried since. A fragment of a held sequence is late
++      // too, so a copy of a packet dropped as late stays late while its group holds that sequence.
        if (complete[h] ||
 +          (!open_packet[h] && 18'(seq - expected_seq[group]) >= WINDOW) ||
++          (held_match && held_rule_gap >= record_cycles) ||
            (!open_packet[h] && previous_valid[h] && previous_group[h] == group && previous_seq[h] == seq) ||
            (open_packet[h] && (context_group[h] != group || context_seq[h] != seq))) begin
          late_fragments++;
+@@ -222,12 +255,12 @@
+       fragments++;
+ 
+       if (last_known[h] && arrived[h] == (8'hFF >> (7 - int'(last_index[h]))))
+-        complete_packet(h);
++        complete_packet(h, taken);
+       return OUTCOME_STORED;
+     endfunction
+ 
+     // Hold a complete packet in its group window, or drop it as late
+-    local function void complete_packet(bit [8:0] h);
++    local function void complete_packet(bit [8:0] h, longint taken);
+       bit [6:0]  group;
+       bit [17:0] seq;
+       bit [17:0] distance;
+@@ -244,6 +277,7 @@
+       end
+       held[group][seq % WINDOW] = 1;
+       held_handle[group][seq % WINDOW] = h;
++      held_taken[group][seq % WINDOW] = taken;
+ 
+       // Release the group in sequence
+       while (held[group][expected_seq[group] % WINDOW]) begin

@@ -1,5 +1,5 @@
-rev5-tests: the stray copy and the rate for any index order, on revisions 4 and 5
-=================================================================================
+rev5-tests: the stray copy, held sequences and the rate for any index order, on revisions 4 and 5
+=================================================================================================
 
 Commits 9dec795 and a29d542 (``eco/rev5.patch`` and ``eco/rev5_tb.patch``), and aa34a34 for the orders sent in
 step. The simulations of the first two sections are the four-state simulator's, on the sources that ``make
@@ -134,6 +134,54 @@ the 32 of ``test=ports``. The rate was measured, not proved. The plan gives the 
 waits for a slot credit and what it leaves open: the completion credits, and a wait of every release of
 about 256 cycles that traffic opening 255 packets on one lane and completing them with index 0 can cause,
 found by a separate reading of the change and not simulated.
+
+Copies of a second packet of a held sequence
+--------------------------------------------
+
+Release 1.10. A second packet with a sequence that its group held was stored until it completed, and then
+dropped as a late packet. A stray copy of one of its fragments, taken after its handle had carried another
+packet, met a closed context of another group and sequence, lay inside the window, and opened a packet that
+nothing completes, so every later packet on the handle was dropped as late and the group of the first waited
+for good. Each lane now also reads its group's window bitmap and drops a fragment that would open a packet on
+a sequence that the group holds (doc/plan.rst, Revision 5, Group window check).
+
+``test_stray_copy`` has two more parts. The first is the sequence of the interface's case: packet H (handle
+484, group 127, sequence 1) complete and held at edge 168, a second packet Y of the same group and sequence on
+handle 105 at edges 196 and 197, packet Z (group 15) on handle 105 at 236, a copy of Y's fragment 0 at 306, R
+(group 109, sequence 0) on handle 105 at 362, R2 (group 109, sequence 1) at 366 and 367, and group 127's
+sequence 0 at 462. Y's two fragments and the copy must be late fragments, and Z, R, R2 and group 127's two
+packets must leave. The second sweeps a second single-fragment packet of a held sequence from 0 to 8 edges
+after the fragment that completes the first, in the same lane and in the other, each from a core reset: below
+5 edges it must open, complete and be dropped as a late packet, and from 5 edges on it must be a late
+fragment, as the interface specification gives for an idle engine. The bench's model applies the rule at
+once, and a guard fails any run in which it applies the rule less than 5 cycles after a completion, or with
+``out_ready`` low since it, outside the sweep. The cases of ``test=errors`` and ``test=first_error`` that sent
+a second packet of a held sequence after a wait now expect late fragments, and their late packets now open
+before the packet that they clash with completes.
+
+The runs are the four-state simulator's on the sources that ``make rev5-source`` writes, and on the same bench
+with the RTL of release 1.9:
+
+.. code-block:: text
+
+   release 1.9's RTL (+test=stray_copy):
+   ERROR ... second packet of a held sequence: group 109 sequence 0 never left
+   ERROR ... second packet of a held sequence: group 109 sequence 1 never left
+   ERROR ... registers read FRAGMENTS 10 (expected 8) PACKETS 3 (expected 5) LATE_FRAGMENTS 1 (expected 3)
+             LATE_PACKETS 1 (expected 0) STATUS 0x00000106 (expected 0x00000102) FIRST_ERROR 0x837f0069 (expected 0x827f0069)
+   ERROR ... held sequence in one lane, second packet 5 edges after the first: registers read FRAGMENTS 3 (expected 2)
+             LATE_FRAGMENTS 0 (expected 1) LATE_PACKETS 1 (expected 0) ...
+   BENCH FAIL
+   release 1.10 (+test=stray_copy):
+   ... second packet of a held sequence: packets left in order 15/0 at 246 109/0 at 372 109/1 at 377 127/0 at 472 127/1 at 473
+   ... second packet of a held sequence: FRAGMENTS 8, PACKETS 5, LATE_FRAGMENTS 3, LATE_PACKETS 0, STATUS 0x102, FIRST_ERROR 0x827f0069
+   BENCH PASS
+
+On release 1.9's RTL ``test=held``, ``test=errors`` and ``test=first_error`` fail too, and every sweep point from
+5 edges on fails in both lanes. On release 1.10 every run of sign-off's list, ``test=stray_copy``,
+``test=core_reset_sweep`` and ``test=both_resets`` pass in the four-state simulator, and sign-off's bench check
+passed the list in Verilator (runs/rev5-03). The held rule was not run with ``out_ready`` low, where the
+interface gives no bound on the time to record a completion, nor at other clock periods.
 
 What was not run
 ----------------
