@@ -298,7 +298,8 @@ at edge T + n + 4 or later is checked against it, and one taken earlier is not. 
 completions wait for the ordering unit, for example while ``out_ready`` is low. A second packet with the same
 sequence is then late fragment by fragment, and so is a stray copy of a fragment of a second packet that was
 dropped as late, whatever its handle has carried since. A second packet whose first fragment is checked
-before the first packet is recorded opens, completes and is dropped as a late packet.
+before the first packet is recorded opens, and the one of the two that completes later is dropped as a late
+packet.
 
 A fragment of an open packet is judged by the context rules alone, so that a packet whose sequence leaves
 the window, or is taken by another packet, while it is open still completes, is dropped as a late packet and

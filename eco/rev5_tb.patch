@@ -131,8 +131,8 @@
    end
  
 +  // Judge a fragment that met a held packet of its sequence in the model
-+  // The model holds a complete packet at once, while the engine records it up to RECORD_CYCLES after the edge
-+  // that took its completing fragment, and later while completions wait, as with out_ready low. Outside the
++  // The model holds a complete packet at once, while the engine records it record_cycles_of(n) cycles after the
++  // edge that took its last n fragments, and later while completions wait, as with out_ready low. Outside the
 +  // cases that set model.record_cycles, such a fragment must come later than that, or the model can't judge it.
 +  function automatic void held_rule_met(bit [71:0] fragment, longint taken);
 +    string packet;
@@ -145,7 +145,7 @@
 +      held_rule_closest = model.held_rule_gap;
 +    $display("held rule: %s taken at edge %0d, %0d after the held packet completed%s", packet, taken,
 +             model.held_rule_gap, model.held_rule_gap < model.record_cycles ? ", before it is recorded" : "");
-+    if (model.record_cycles == 0 && model.held_rule_gap < RECORD_CYCLES)
++    if (model.record_cycles == 0 && model.held_rule_gap < record_cycles_of(model.held_rule_final_count))
 +      fail($sformatf("%s met its held packet %0d cycles after the completion, too soon for the model to judge", packet,
 +                     model.held_rule_gap));
 +    if (out_low_edge >= taken - model.held_rule_gap)
@@ -347,7 +347,7 @@
        holder = data == lane_value ? "duplicate" : data == packet_value ? "late packet" : "neither";
        $display("first_error: duplicate %0d edges after the fragment that completes a late packet: 0x%08h (%s)",
                 offset, data, holder);
-@@ -2545,6 +2687,466 @@
+@@ -2545,6 +2687,487 @@
      check_registers("first_error");
    endtask
  
@@ -617,11 +617,12 @@
 +  endtask
 +
 +  // Boundary of the held-sequence rule
-+  // Packet H (handle 470, port 4) completes group 50's sequence 1 at edge 170 while the group expects 0. A second
-+  // single-fragment packet of that sequence is taken `offset` edges later, in H's lane (handle 472, port 6) or in
-+  // the other lane (handle 471, port 7). From 5 edges on its fragment is late. Sooner, it opens, completes and is
-+  // dropped as a late packet. Handle 474 then releases the group. Both packets carry one buffer and length, so
-+  // the descriptor that leaves is the same whichever of them the engine holds, which is free at offset 0.
++  // Packet H (handle 470) completes group 50's sequence 1 at edge 170 while the group expects 0, with all its n
++  // fragments taken there: one on port 4, or four on ports 4, 0, 2 and 8. A second single-fragment packet of that
++  // sequence is taken `offset` edges later, in H's lane (handle 472, port 6) or in the other lane (handle 471,
++  // port 7). From n + 4 edges on its fragment is late. Sooner, it opens, completes and is dropped as a late
++  // packet. Handle 474 then releases the group. With n = 1 both packets carry one buffer and length, so the
++  // descriptor that leaves is the same whichever of them the engine holds, which is free at offset 0.
 +  task automatic held_boundary_sweep();
 +    timed_fragment_t schedule [$];
 +    stray_expect_t   expected;
@@ -629,48 +630,68 @@
 +    bit [15:0]       length;
 +    bit [31:0]       data;
 +    bit [31:0]       first_value;
++    int              held_ports [4];
++    int              record;
 +    int              second;
++    string           held_text;
 +    string           what;
 +
-+    $display("stray_copy: second packets of a held sequence 0 to 8 edges after the first, from a core reset each");
-+    for (int lane = 0; lane < 2; lane++)
-+      for (int offset = 0; offset <= 8; offset++) begin
-+        what = $sformatf("stray_copy, held sequence %s, second packet %0d edges after the first",
-+                         lane == 0 ? "in one lane" : "across the lanes", offset);
-+        stray_reset();
-+        model.record_cycles = RECORD_CYCLES;
-+        second = lane == 0 ? 472 : 471;
-+        buffer = 18'($urandom);
-+        length = 16'($urandom);
-+        schedule = '{timed(170, 4, make_fragment(470, 0, 1, buffer, length, 50, 1)),
-+                     timed(170 + offset, lane == 0 ? 6 : 7, make_fragment(9'(second), 0, 1, buffer, length, 50, 1)),
-+                     timed(200, 10, fragment_of(474, 0, 1, 50, 0))};
-+        take_schedule(what, schedule);
-+        if (offset < RECORD_CYCLES)
-+          expected = '{fragments: 3, packets: 2, late_fragments: 0, late_packets: 1,
-+                       first_error: first_error_of(KIND_LATE_PACKET, 50, 0, 9'(second))};
-+        else
-+          expected = '{fragments: 2, packets: 2, late_fragments: 1, late_packets: 0,
-+                       first_error: first_error_of(KIND_LATE_FRAGMENT, 50, 0, 9'(second))};
++    held_ports = '{4, 0, 2, 8};
++    for (int size = 1; size <= 4; size += 3) begin
++      int first_offset;
++      int last_offset;
++      first_offset = size == 1 ? 0 : 5;
++      last_offset = size == 1 ? 8 : 10;
++      record = record_cycles_of(size);
++      held_text = size == 1 ? "" : " of four fragments";
++      $display("stray_copy: second packets of a held sequence%s %0d to %0d edges after the first, late from %0d, %s",
++               held_text, first_offset, last_offset, record, "from a core reset each");
++      for (int lane = 0; lane < 2; lane++)
++        for (int offset = first_offset; offset <= last_offset; offset++) begin
++          what = $sformatf("stray_copy, held sequence%s %s, second packet %0d edges after the first", held_text,
++                           lane == 0 ? "in one lane" : "across the lanes", offset);
++          stray_reset();
++          model.record_cycles = record;
++          second = lane == 0 ? 472 : 471;
++          buffer = 18'($urandom);
++          length = 16'($urandom);
 +
-+        // Take either packet as the late one where both were taken at one edge
-+        if (offset == 0) begin
-+          while (edge_count < release_edge + 260)
-+            @(posedge core_clk);
-+          csr_read(ADDR_FIRST_ERROR, data);
-+          first_value = first_error_of(KIND_LATE_PACKET, 50, 0, 470);
-+          if (data != expected.first_error && data != first_value)
-+            fail($sformatf("%s: FIRST_ERROR 0x%08h, expected a late packet of handle 470 or %0d", what, data, second));
-+          else begin
-+            $display("%s: the late packet was handle %0d", what, data[8:0]);
-+            expected.first_error = data;
-+            model.first_error = data;
++          // Take all of H at edge 170
++          schedule.delete();
++          schedule.push_back(timed(170, held_ports[0], make_fragment(470, 0, size == 1, buffer, length, 50, 1)));
++          for (int i = 1; i < size; i++)
++            schedule.push_back(timed(170, held_ports[i], fragment_of(470, i, i == size - 1, 50, 1)));
++          schedule.push_back(timed(170 + offset, lane == 0 ? 6 : 7,
++                                   make_fragment(9'(second), 0, 1, buffer, length, 50, 1)));
++          schedule.push_back(timed(200, 10, fragment_of(474, 0, 1, 50, 0)));
++          take_schedule(what, schedule);
++          if (offset < record)
++            expected = '{fragments: size + 2, packets: 2, late_fragments: 0, late_packets: 1,
++                         first_error: first_error_of(KIND_LATE_PACKET, 50, 0, 9'(second))};
++          else
++            expected = '{fragments: size + 1, packets: 2, late_fragments: 1, late_packets: 0,
++                         first_error: first_error_of(KIND_LATE_FRAGMENT, 50, 0, 9'(second))};
++
++          // Take either packet as the late one where both were taken at one edge
++          if (offset == 0) begin
++            while (edge_count < release_edge + 260)
++              @(posedge core_clk);
++            csr_read(ADDR_FIRST_ERROR, data);
++            first_value = first_error_of(KIND_LATE_PACKET, 50, 0, 470);
++            if (data != expected.first_error && data != first_value)
++              fail($sformatf("%s: FIRST_ERROR 0x%08h, expected a late packet of handle 470 or %0d", what, data,
++                             second));
++            else begin
++              $display("%s: the late packet was handle %0d", what, data[8:0]);
++              expected.first_error = data;
++              model.first_error = data;
++            end
 +          end
++          stray_check(what, 200, expected, '{210, 0}, '{sequence_key(50, 0), sequence_key(50, 1)});
++          model.dropped.delete();
++          model.record_cycles = 0;
 +        end
-+        stray_check(what, 200, expected, '{210, 0}, '{sequence_key(50, 0), sequence_key(50, 1)});
-+        model.dropped.delete();
-+        model.record_cycles = 0;
-+      end
++    end
 +
 +    // A second packet that opens 2 edges after the first completes and takes its last fragment 10 edges later
 +    // The open packet is judged by the context rules alone, so its last fragment is stored and it is dropped as
@@ -678,7 +699,7 @@
 +    what = "stray_copy, held sequence, second packet open before the first is recorded";
 +    $display("%s", what);
 +    stray_reset();
-+    model.record_cycles = RECORD_CYCLES;
++    model.record_cycles = record_cycles_of(1);
 +    schedule = '{timed(170, 4, fragment_of(470, 0, 1, 50, 1)), timed(172, 7, fragment_of(471, 0, 0, 50, 1)),
 +                 timed(182, 9, fragment_of(471, 1, 1, 50, 1)), timed(200, 10, fragment_of(474, 0, 1, 50, 0))};
 +    take_schedule(what, schedule);
@@ -814,7 +835,7 @@
    // Core reset sweeps over one register access
    // Offset k places the fall of core_rst_n 0.37 of a cycle after core_clk edge k - RESET_SWEEP_LEAD, counted from the
    // edge that first samples the access, as in the concurrency sweeps. The outcome depends on a reg_clk edge, the one
-@@ -3389,6 +3991,8 @@
+@@ -3389,6 +4012,8 @@
      void'($value$plusargs("pressure=%s", pressure));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -823,7 +844,7 @@
      void'($urandom(seed));
  
      model = new();
-@@ -3419,6 +4023,7 @@
+@@ -3419,6 +4044,7 @@
        port_fragments[p] = 0;
      last_progress = 0;
      measure_latency = 0;
@@ -831,7 +852,7 @@
      reg_edge = 0;
      reg_low_seen = 0;
      reg_reset_left = 0;
-@@ -3454,6 +4059,10 @@
+@@ -3454,6 +4080,10 @@
      count_first_takes = 0;
      for (int i = 0; i < 3; i++)
        outcome_count[i] = 0;
@@ -842,19 +863,19 @@
      for (int h = 0; h < 512; h++)
        handle_reserved[h] = 0;
      for (int g = 0; g < 128; g++)
-@@ -3483,6 +4092,11 @@
+@@ -3483,6 +4113,11 @@
        "first_error": max_cycles = 30000;
        "core_reset": max_cycles = 60000;
        "core_reset_sweep": max_cycles = 60000;
 +      "held": max_cycles = 40000;
 +      "ports": max_cycles = 14000 * (repetitions + 8) + 10000;
-+      "stray_copy": max_cycles = 20000;
++      "stray_copy": max_cycles = 30000;
 +      "any_order": max_cycles = 14000 * repetitions + 2000;
 +      "in_step_order": max_cycles = 14000 * 8 + 2000;
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -3521,9 +4135,17 @@
+@@ -3521,9 +4156,17 @@
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();
        "both_resets": test_both_resets();
@@ -874,18 +895,21 @@
        $display("BENCH PASS");
 --- a/tb/rob_model.sv
 +++ b/tb/rob_model.sv
-@@ -6,6 +6,10 @@
+@@ -6,6 +6,13 @@
    localparam int GROUPS = 128;
    localparam int WINDOW = 8;
  
-+  // Cycles after the edge that takes a packet's completing fragment before an idle engine has it held for the
++  // Cycles after edge T that takes a packet's last n fragments before an idle engine has it held for the
 +  // held-sequence rule
-+  localparam int RECORD_CYCLES = 5;
++  // One lane checks one fragment per cycle, so each fragment taken at T adds a cycle.
++  function automatic int record_cycles_of(int n);
++    return n + 4;
++  endfunction
 +
    localparam int OUTCOME_STORED = 0;
    localparam int OUTCOME_DUPLICATE = 1;
    localparam int OUTCOME_LATE = 2;
-@@ -24,7 +28,7 @@
+@@ -24,7 +31,7 @@
    localparam bit [11:0] ADDR_LATE_FRAGMENTS = 12'h01C;
    localparam bit [11:0] ADDR_LATE_PACKETS = 12'h020;
  
@@ -894,26 +918,42 @@
  
    // Fragment descriptor fields
    function automatic bit [8:0] fragment_handle(bit [71:0] d);
-@@ -109,6 +113,18 @@
+@@ -99,6 +106,10 @@
+     bit [17:0] context_seq [HANDLES];
+     bit [33:0] entry [HANDLES][8];
+ 
++    // Edge that took each packet's latest stored fragment, and how many of its fragments that edge took
++    longint    latest_taken [HANDLES];
++    int        latest_count [HANDLES];
++
+     // Group and sequence of the packet that last left the handle
+     bit        previous_valid [HANDLES];
+     bit [6:0]  previous_group [HANDLES];
+@@ -109,6 +120,23 @@
      bit [7:0]  held [GROUPS];
      bit [8:0]  held_handle [GROUPS][WINDOW];
  
 +    // Edge that took the fragment completing each held packet, in the bench's numbering
 +    longint    held_taken [GROUPS][WINDOW];
 +
++    // Number of each held packet's fragments taken at that edge
++    int        held_final_count [GROUPS][WINDOW];
++
 +    // Cycles that the held-sequence rule waits after a completion before it applies
-+    // 0 keeps the model untimed. An idle engine records a completion within RECORD_CYCLES, so the bench sets that
-+    // value only where the engine is idle with out_ready high.
++    // 0 keeps the model untimed. An idle engine records a completion record_cycles_of(n) cycles after the edge
++    // that took the packet's last n fragments, so the bench sets that value only where the engine is idle with
++    // out_ready high and n is known.
 +    int        record_cycles;
 +
 +    // Cycles from the held packet's completing fragment to the fragment that met the held-sequence rule in the
-+    // last check, or -1 where the rule was not met
++    // last check, or -1 where the rule was not met, and that packet's fragments taken at its completing edge
 +    longint    held_rule_gap;
++    int        held_rule_final_count;
 +
      // Descriptors released and not yet seen at the output, in release order
      release_t  released [$];
  
-@@ -126,6 +142,7 @@
+@@ -126,6 +154,7 @@
      bit [31:0] late_packets;
  
      function new();
@@ -921,7 +961,7 @@
        reset();
      endfunction
  
-@@ -140,11 +157,14 @@
+@@ -140,11 +169,16 @@
        for (int g = 0; g < GROUPS; g++) begin
          expected_seq[g] = 0;
          held[g] = 0;
@@ -929,15 +969,26 @@
 +        for (int w = 0; w < WINDOW; w++) begin
            held_handle[g][w] = 0;
 +          held_taken[g][w] = 0;
++          held_final_count[g][w] = 0;
 +        end
        end
        released.delete();
        dropped.delete();
 +      held_rule_gap = -1;
++      held_rule_final_count = 0;
        ingress_enable = 0;
        status_bits = 0;
        first_error = 0;
-@@ -174,21 +194,34 @@
+@@ -165,6 +199,8 @@
+       context_seq[h] = 0;
+       for (int i = 0; i < 8; i++)
+         entry[h][i] = 0;
++      latest_taken[h] = 0;
++      latest_count[h] = 0;
+     endfunction
+ 
+     local function void record_error(int kind, bit [6:0] group, bit [2:0] index, bit [8:0] handle);
+@@ -174,21 +210,35 @@
      endfunction
  
      // Check one fragment in the order of the error table
@@ -962,6 +1013,7 @@
 +      // recorded that packet still opens a packet of its own, which is dropped as a late packet when complete.
 +      held_match = !open_packet[h] && 18'(seq - expected_seq[group]) < WINDOW && held[group][seq % WINDOW];
 +      held_rule_gap = held_match ? taken - held_taken[group][seq % WINDOW] : -1;
++      held_rule_final_count = held_match ? held_final_count[group][seq % WINDOW] : 0;
 +
        // Apply the late rules
 +      // A fragment that would open a packet outside its group's window is late, so a copy of a packet that has
@@ -973,7 +1025,22 @@
            (!open_packet[h] && previous_valid[h] && previous_group[h] == group && previous_seq[h] == seq) ||
            (open_packet[h] && (context_group[h] != group || context_seq[h] != seq))) begin
          late_fragments++;
-@@ -222,12 +255,12 @@
+@@ -215,6 +265,14 @@
+       end
+       arrived[h][index] = 1;
+       entry[h][index] = {fragment_length(d), fragment_buffer(d)};
++
++      // Count the packet's fragments taken at this edge
++      if (latest_count[h] == 0 || latest_taken[h] != taken) begin
++        latest_taken[h] = taken;
++        latest_count[h] = 0;
++      end
++      latest_count[h]++;
++
+       if (last) begin
+         last_known[h] = 1;
+         last_index[h] = index;
+@@ -222,12 +280,12 @@
        fragments++;
  
        if (last_known[h] && arrived[h] == (8'hFF >> (7 - int'(last_index[h]))))
@@ -988,11 +1055,12 @@
        bit [6:0]  group;
        bit [17:0] seq;
        bit [17:0] distance;
-@@ -244,6 +277,7 @@
+@@ -244,6 +302,8 @@
        end
        held[group][seq % WINDOW] = 1;
        held_handle[group][seq % WINDOW] = h;
 +      held_taken[group][seq % WINDOW] = taken;
++      held_final_count[group][seq % WINDOW] = latest_count[h];
  
        // Release the group in sequence
        while (held[group][expected_seq[group] % WINDOW]) begin
