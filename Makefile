@@ -691,9 +691,12 @@ $(COMPACT5_DESIGN): $(REV5_SRC)/design.json scripts/grade_design $(FLOW_CONFIG) 
 
 early function-checks: $(COMPACT5_DESIGN)
 
+# Make the compact layout's views, the reference of the abstract checks, without this grade's
+# SCAN_ENABLE_BUFFER, which would otherwise reach that make through the environment and route the compact
+# layout again with a buffer that it does not have.
 signoff: $(COMPACT5_DESIGN) $(FINAL_DEF) $(FINAL_GDS) views
 	rm -rf $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory -C . GRADE=compact views
+	env -u SCAN_ENABLE_BUFFER $(MAKE) --no-print-directory -C . GRADE=compact views
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_DIR) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(COMPACT5_OWN_CHECKS); do \
