@@ -677,7 +677,8 @@ COMPACT5_DESIGN := $(BUILD)/design.json
 # The abstract must equal the compact layout's, outline and pins, so that revision 5 takes its place in the chip.
 COMPACT5_OWN_CHECKS := check-floorplan check-yield check-clock check-slvt spares xcheck scan-shift port-slack port-slack-case \
   check-scan-stil check-scan-stil-case views-check check-lef-pins-case check-gds-case model-compare-case \
-  check-abstract check-abstract-order check-abstract-order-case final-equivalence reset-fall reset-fall-case
+  check-abstract check-abstract-order check-abstract-order-case final-equivalence reset-fall reset-fall-case \
+  rev5-mutant-proofs
 COMPACT5_ABSTRACT := ABSTRACT_REFERENCE_LEF=build/compact/views/$(DESIGN_NAME).lef \
   ABSTRACT_REFERENCE_DEF=build/compact/final/$(DESIGN_NAME).def
 

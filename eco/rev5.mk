@@ -26,3 +26,11 @@ $(REV5_SRC)/design.json: build/stamps/rev5_source.sha
 build/stamps/rev5_source.sha: $(REV5_PATCHES) FORCE
 	@$(MAKE) --no-print-directory rev4-source BUILD=build GRADE=800 > /dev/null
 	$(call stamp,$(shell find $(REV4_SRC) -type f | sort) $(REV5_PATCHES) eco/rev5.mk)
+
+# Prove the counter and lane mutants that sign-off counts as survivors equivalent on revision 5's RTL too
+.PHONY: rev5-mutant-proofs
+rev5-mutant-proofs: $(REV5_SRC)/design.json
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_PROOF_DIR=$(abspath $(REV5_DIR))/mutant_proofs \
+	  COUNTER_RTL="$(REV5_SRC)/rtl/rob_csr.v $(REV5_SRC)/rtl/rob_clock_gate.v" \
+	  LANE_RTL="$(REV5_SRC)/rtl/rob_lane_merge.v $(REV5_SRC)/rtl/rob_lane.v $(REV5_SRC)/rtl/rob_sram_rf.v" \
+	  LANE_CONTEXT=$(REV5_SRC)/tests/lane_context.v

@@ -88,19 +88,19 @@ alkaid_rob_compact_rev5,bench_cycles,3116
 alkaid_rob_compact_rev5,bench_fragments_per_kcycle,2000
 alkaid_rob_compact_rev5,bench_idle_latency_cycles,10
 alkaid_rob_compact_rev5,bench_packets_per_kcycle,500
-alkaid_rob_compact_rev5,cell_area_um2,10377.5
+alkaid_rob_compact_rev5,cell_area_um2,10954.5
 alkaid_rob_compact_rev5,core_area_um2,27406.6
 alkaid_rob_compact_rev5,die_area_um2,28870.4
 alkaid_rob_compact_rev5,excepted_endpoints,176
 alkaid_rob_compact_rev5,exceptions,10
-alkaid_rob_compact_rev5,hold_slack_ns,0.011389
+alkaid_rob_compact_rev5,hold_slack_ns,0.010971
 alkaid_rob_compact_rev5,max_delays_ns,1.25
 alkaid_rob_compact_rev5,period_ns,1.25
-alkaid_rob_compact_rev5,power_mw,116.823
-alkaid_rob_compact_rev5,setup_slack_ns,0.084279
-alkaid_rob_compact_rev5,synth_cells,47817
-alkaid_rob_compact_rev5,timed_endpoints,70679
-alkaid_rob_compact_rev5,wire_length_um,490933
+alkaid_rob_compact_rev5,power_mw,117.17
+alkaid_rob_compact_rev5,setup_slack_ns,0.141768
+alkaid_rob_compact_rev5,synth_cells,50044
+alkaid_rob_compact_rev5,timed_endpoints,74783
+alkaid_rob_compact_rev5,wire_length_um,525560
 alkaid_rob_eco,bench_cycles,3116
 alkaid_rob_eco,bench_fragments_per_kcycle,2000
 alkaid_rob_eco,bench_idle_latency_cycles,10
