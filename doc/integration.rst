@@ -1028,17 +1028,19 @@ clock 13 ps earlier at SS. Its timing models are written and compared with its r
 Revision 5 in the compact outline
 ---------------------------------
 
-Release 1.9 carries revision 5, laid out anew from synthesis in the compact outline, and takes the place of
-release 1.8's layout of it. Both read the same ``ID``, and differ only in the fragment rate when the indexes
-of each packet are not in order. Its outline, pins and pin order are those of release 1.5's compact layout, which sign-off's frozen check holds to that layout's DEF
-and ``make compact5-check-abstract`` compares in the LEF abstract, so you place it where the compact layout
+Release 1.10 carries revision 5, laid out anew from synthesis in the compact outline, and takes the place of
+the layouts of releases 1.8 and 1.9. All three read the same ``ID``. Release 1.9 differs from release 1.8 in
+the fragment rate when the indexes of each packet are not in order, and release 1.10 from release 1.9 in
+dropping a fragment that would open a packet on a sequence that its group holds. Its outline, pins and pin
+order are those of release 1.5's compact layout, which sign-off's frozen check holds to that layout's DEF and
+``make compact5-check-abstract`` compares in the LEF abstract, so you place it where the compact layout
 stands and route to the same pins. ``make compact5-views`` writes its hand-off views under
 build/compact5/views, with the same file and cell names. ``ID`` reads 0x524F4205.
 
-Revision 5 changes what the block does with stray fragments and with packets beyond their group's window
-(interface specification, Errors), and holds two fragments a cycle with the indexes of each packet in any
-order (Sending fragments). Its register map, ports and timing budgets are those of revision 4. Its inside
-differs: 16,772 scan flip-flops in eight chains of 2,096 and 2,097 (interface specification, Scan), its own
+Revision 5 changes what the block does with stray fragments, with packets beyond their group's window and
+with second packets of a sequence that their group holds (interface specification, Errors), and holds two
+fragments a cycle with the indexes of each packet in any order (Sending fragments). Its register map, ports and timing budgets are those of revision 4. Its inside
+differs: 17,798 scan flip-flops in eight chains of 2,224 and 2,225 (interface specification, Scan), its own
 spare cells, and a ``BUFx4_ASAP7_75t_L`` between the ``scan_en`` port and its loads.
 
 On the 800 MHz layouts of releases 1.1, 1.2 and 1.4 and the compact layouts of releases 1.5 and 1.6,
@@ -1049,7 +1051,7 @@ the block on those layouts, as on every port.
 ``make reset-fall`` times the fall of ``in<N>_ready``, ``out_valid`` and ``csr_ack`` after each reset through
 the reset synchronizers' set and clear arcs, at SS with sign-off's late derates, against the interface's 1 ns.
 The worst on the released layouts is 646.5 ps after ``core_rst_n`` on revision 4 (runs/reset-01), and on
-revision 5's layout of release 1.9 613.7 ps (runs/rev5-02).
+revision 5's layout of release 1.10 500.1 ps (runs/rev5-03).
 
 What was not run or checked
 ---------------------------

@@ -744,8 +744,8 @@ has only an inverted output, so chains 0 to 5 (1,979 flip-flops each) invert the
 (1,978 each) do not. ``scan_en`` must be low in functional mode,
 where ``scan_out`` has no meaning.
 
-Revision 5's layout has chains of its own, 16,772 flip-flops in all: chains 0 to 3 (2,097 each) invert their
-data, and chains 4 to 7 (2,096 each) do not. Chain 7 ends on the ``reg_clk`` flip-flops as before.
+Revision 5's layout has chains of its own, 17,798 flip-flops in all: chains 0 to 5 (2,225 each) invert their
+data, and chains 6 and 7 (2,224 each) do not. Chain 7 ends on the ``reg_clk`` flip-flops as before.
 
 Revision 2 keeps the chains of revision 1 unchanged. Its nine new flip-flops (``FIRST_ERROR.index`` and
 each lane's index of the fragment checked last) are not on a chain, so they can't be loaded or observed by

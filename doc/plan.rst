@@ -2115,10 +2115,11 @@ Outline
 ~~~~~~~
 
 Revision 5 keeps the compact outline, its pins and its settings. The table's 3,328 flip-flops, its 128 clock
-gates and the two selections are offset by the three queue entries of each slot write queue that the read
-hold makes unnecessary, so revision 5 has 47,839 cells after synthesis and fills the same core to 65.0% after
-placement, and the floorplan check holds it to the compact layout's 65% (runs/rev5-02). The locked die limit is met
-as before, and the start departs from the specification's 50% as the compact layout's does.
+gates and the two selections, less the three queue entries of each slot write queue that the read hold makes
+unnecessary, give revision 5 50,066 cells after synthesis, 17,804 of them registers, and fill the same core to
+67.0% after placement and 68.7% after routing (runs/rev5-03). The floorplan check holds it to the compact
+layout's 65% within its 5% tolerance. The locked die limit is met as before, and the start departs from the
+specification's 50% as the compact layout's does.
 
 Shift mode and the port
 ~~~~~~~~~~~~~~~~~~~~~~~

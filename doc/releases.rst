@@ -1,7 +1,7 @@
 Alkaid-ROB releases
 ===================
 
-Alkaid-ROB has eleven releases. A release is named by its commit, and the repository carries no tags.
+Alkaid-ROB has twelve releases. A release is named by its commit, and the repository carries no tags.
 Releases 1.1 to 1.5 keep their files, and ``make`` rebuilds their layouts byte for byte (runs/signoff-11).
 The figures of each product layout against its targets stand in the README's results table (README.rst,
 Results).
@@ -9,6 +9,7 @@ Results).
 =======  =======  =======================================================  =====================================
 Release  Commit   Layouts                                                  Sign-off
 =======  =======  =======================================================  =====================================
+1.10     a434146  revision 5 with the held-sequence rule, own layout       SIGNOFF PASS
 1.9      e568cdb  revision 5 with the read hold, own compact layout        SIGNOFF PASS
 1.8      9df93f2  revision 5, own layout in the compact outline            SIGNOFF PASS
 1.7      517de8f  layouts of 1.6 and 1.4, with timed simulation            SIGNOFF PASS, timed runs open
@@ -21,6 +22,56 @@ Release  Commit   Layouts                                                  Sign-
 1.1      1bff69a  register map revision 1, with spare cells                SIGNOFF PASS
 1.0      6160743  register map revision 1                                  SIGNOFF PASS
 =======  =======  =======================================================  =====================================
+
+Release 1.10
+------------
+
+:Commit: a434146
+:Runs: runs/rev5-tests, runs/rev5-03, runs/signoff-15, runs/ci-07
+
+Release 1.10 carries revision 5 with the held-sequence rule, on a layout of its own in the compact outline
+that takes the place of release 1.9's. A stray copy of a fragment of a second packet of a sequence that its
+group held, dropped as late, opened a packet that nothing completes once its handle had carried another
+packet, so every later packet on the handle was dropped and its group waited for good. A fragment that would
+open a packet on a held sequence is now late. ``ID`` still reads 0x524F4205, and the other layouts are those
+of release 1.8.
+
+Changes
+~~~~~~~
+
+- ``eco/rev5.patch``: the group window table holds each group's window bitmap beside its expected sequence,
+  3,328 flip-flops in all, written after every step of the ordering unit that inserts or releases a packet,
+  and each lane drops a fragment that would open a packet on a sequence that its group holds (doc/plan.rst,
+  Revision 5, Group window check).
+- ``eco/rev5_tb.patch``: ``test_stray_copy`` adds the interface's case of a copy of a second packet's fragment
+  and a sweep of the rule's boundary with held packets of one and four fragments, and the model applies the
+  rule. Cases of ``test=errors`` and ``test=first_error`` that sent a second packet of a held sequence after a
+  wait now expect late fragments.
+- The interface gives the rule and its timing in an idle engine, and the chains of 17,798 flip-flops.
+- ``make rev5-mutant-proofs`` proves mutants 15 and 28 on revision 5's RTL among its own checks, and revision
+  5's sign-off makes the compact layout's views without its own ``scan_en`` buffer setting.
+
+Results
+~~~~~~~
+
+The new cases fail on release 1.9's RTL and pass on release 1.10, where every bench run passes
+(runs/rev5-tests). The layout has 50,066 cells after synthesis and 61,800 after routing at 68.7%, setup
++141.8 ps at SS, hold +30.5 ps at SS and +11.0 ps at FF, clock insertion 275.6 ps with 33.1 ps of skew, 1.69%
+of drop and 117.2 mW on the workload, and its routed netlist is equivalent to its RTL (runs/rev5-03).
+Sign-off gave SIGNOFF PASS (runs/signoff-15), and every own check passed. CI gave 33 passed, 0 failed
+(runs/ci-07).
+
+Open items
+~~~~~~~~~~
+
+- ``ID`` does not tell releases 1.8, 1.9 and 1.10 apart, although their outcomes differ for a second packet
+  of a held sequence.
+- The time to record a complete packet, before which a second packet of its sequence still opens, has no bound
+  while completions wait for the ordering unit.
+- The protocol models hold neither the group window table nor its checks.
+- Carried from release 1.9: the rate measured and not proved, mutant 5, no timed simulation of revision 5,
+  the window rule's other limits, and the port buffer rule on the five older 800 MHz layouts
+  (``signoff/pending``).
 
 Release 1.9
 -----------

@@ -73,3 +73,9 @@ ci-05,5faf4ef,ci,,,,,,,.ci/run in a fresh clone: 32 passed 1 failed (compact5-ch
 ci-05,9df93f2,ci,,,,,,,.ci/run in a fresh clone: 33 passed 0 failed in 18 min 53 s beside sign-off runs; 4.0 GB in build/
 rev5-01,9df93f2,sign-off,178.1,0.0,10.1,0,0,11995,revision 5 laid out anew in the compact outline: 58372 cells synthesized; 70210 placed at 72.5% routed; every sign-off check but record passed and every own check; mutants 28 of 30 with a new survivor in rob_expected
 signoff-13,5faf4ef to 9df93f2,sign-off,178.1,0.0,10.1,0,0,11995,clean clone completed by hand: grade and grade revision 3 SIGNOFF PASS; five layouts SIGNOFF OPEN on the scan_en port buffer rule; revision 5 all but record; six released DEFs and revision 4's equal signoff-12; every own check passed
+rev5-02,aa34a34,sign-off,84.3,0.0,11.4,1,0,10377,revision 5 with the release read hold laid out anew in the compact outline: 47839 cells synthesized; 59094 placed at 66.6% routed; every sign-off check but record passed and every own check; mutants 28 of 30
+signoff-14,aa34a34 (layout inputs of e568cdb),sign-off,84.3,0.0,11.4,1,0,10377,--record run in the clean clone of signoff-13: revision 5 SIGNOFF PASS 29 passed; DEF 45f9ef02...0236f8d8 unchanged at c26d713
+ci-06,e568cdb,ci,,,,,,,.ci/run in a fresh clone with env -i and an empty HOME: 33 passed 0 failed in 26 min 45 s beside a sign-off run; 3.9 GB in build/
+ci-07,bc7dc93,ci,,,,,,,.ci/run in a fresh clone with env -i and an empty HOME: 33 passed 0 failed in 24 min 16 s beside a sign-off run; 3.9 GB in build/
+rev5-03,d23616c,sign-off,141.8,0.0,11.0,15,0,10954,revision 5 with the held-sequence rule laid out anew in the compact outline: 50066 cells synthesized; 61800 placed at 68.7% routed; same DEF b93cb487...c7ee1c4bb on 8 and 6 threads; every sign-off check and own check passed; mutants 27 of 30 with survivors 15 and 28 proved
+signoff-15,3d0ee92 to e428c1a,sign-off,141.8,0.0,11.0,15,0,10954,clean clone: release 1.9's DEF rebuilt byte for byte; first run stopped after it routed the compact layout again with a scan_en buffer (mended in e428c1a); --record run SIGNOFF PASS 28 passed with lock N/A in the clone and PASS in the checkout
