@@ -22,7 +22,10 @@ revision 5 with its larger group window table through global placement.
    33 passed, 0 failed
    ci exit 0 after 1456 s
 
-The clone has no locked files beside it, so sign-off's lock check had nothing to compare and reads N/A in
+A second fresh clone, of 8274be8, repeated the run alone in the same way: 33 passed, 0 failed, exit 0
+after 1257 s (20 minutes 57 seconds).
+
+The clones have no locked files beside them, so sign-off's lock check had nothing to compare and reads N/A in
 every step. The 24 minutes 16 seconds ran beside a sign-off of six threads. The build folder held 3.9 GB at
-the end. Commit e428c1a and the later ones change only revision 5's sign-off recipe, which CI does not run,
+the end. Commits e428c1a to 8274be8 change revision 5's sign-off recipe and own checks, which CI does not run,
 and documents.
