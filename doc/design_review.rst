@@ -473,8 +473,10 @@ path into ``check_held`` has 188.5 ps to spare. It found no serious fault and si
        taken in one cycle is recorded only for a fragment taken 8 cycles after them, because one lane
        checks one fragment a cycle.
      - minor
-     - The interface gives T + n + 4 for n fragments taken at the last edge T, as the Latency section does.
-     - ``test=stray_copy``, the boundary sweep with one and four fragments
+     - The interface's Errors section gives the boundary from the edge at which the lane checks the held
+       packet's last fragment, for any take pattern.
+     - ``test=stray_copy``, the boundary sweep with a held packet of one fragment and of four taken at one
+       edge; no case takes the held packet's fragments several to a cycle before its last edge
    * - R2
      - The plan's outline figures were those of release 1.9's layout, 1,024 flip-flops fewer.
      - minor

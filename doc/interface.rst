@@ -292,14 +292,17 @@ engine checks it, about four cycles after it is taken. E advances before the rel
 free, so in revision 5 a stray fragment of a packet that has left is late whenever it arrives, however many
 packets its handle has carried since, and so is every fragment of a packet sent beyond its group's window.
 
-A complete packet counts as held once the ordering unit has recorded it. In an idle engine, where the held
-packet's fragments end with n of them taken at edge T (n is 1 when they come one per cycle), a fragment taken
-at edge T + n + 4 or later is checked against it, and one taken earlier is not. Recording takes longer while
-completions wait for the ordering unit, for example while ``out_ready`` is low. A second packet with the same
-sequence is then late fragment by fragment, and so is a stray copy of a fragment of a second packet that was
-dropped as late, whatever its handle has carried since. A second packet whose first fragment is checked
-before the first packet is recorded opens, and the one of the two that completes later is dropped as a late
-packet.
+A complete packet counts as held once the ordering unit has recorded it. In an idle engine a lane checks a
+fragment taken at edge t at edge t + 4, or one edge after the fragment that it checked before, if that is
+later. A fragment taken at edge C + 1 or later, where C is the edge at which the held packet's last fragment
+is checked, is checked against it, and one taken earlier is not. C is T + n + 3 when the held packet's last n
+fragments are taken together at edge T and its lane has checked every earlier fragment by edge T + 3, as when
+its fragments come one per cycle (n = 1) or all at edge T. With two fragments taken at edge T - 1 and the last
+one at edge T, C is T + 5. Recording takes longer while completions wait for the ordering unit, for example
+while ``out_ready`` is low. A second packet with the same sequence is then late fragment by fragment, and so
+is a stray copy of a fragment of a second packet that was dropped as late, whatever its handle has carried
+since. A second packet whose first fragment is checked before the first packet is recorded opens, and the one
+of the two that completes later is dropped as a late packet.
 
 A fragment of an open packet is judged by the context rules alone, so that a packet whose sequence leaves
 the window, or is taken by another packet, while it is open still completes, is dropped as a late packet and

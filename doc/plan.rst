@@ -2062,15 +2062,15 @@ entry. A copy of the released packet therefore meets either the pending bit or t
 legal fragment with sequence E + 8 can only be sent after packet E has left the output, at cycle S + 4 or
 later, and is checked about four cycles after it is taken, so an old entry never drops it.
 
-The bitmap bit is set by the same write one step after the ordering unit inserts a packet, at edge I + 2
-for an insertion in cycle I, and cleared by the write of the advance that releases it, with E. An old entry
+The bitmap bit is set by the same write one step after the ordering unit inserts a packet, at edge I + 2 for
+an insertion in cycle I, and cleared by the write of the advance that releases it, with E. An old entry
 therefore never drops a fragment that the current entry would take: a release clears the bit and moves the
-window past S in one write, so S stays late. An entry that does not yet show an insertion lets a second
-packet open, and that packet completes and is dropped as a late packet as in revisions 1 to 4. In an idle
-engine the insertion of a packet whose completing fragment is taken at edge T is seen by a fragment taken at
-edge T + 5 or later, and not by one taken earlier (runs/rev5-tests). A copy of a fragment of a second packet can only come after that packet was dropped, and
-its drop is a step after the first packet's insertion, so the copy meets the bit, the closed context of its
-handle, or the advanced window once the first packet has left.
+window past S in one write, so S stays late. An entry that does not yet show an insertion lets a second packet
+open, and that packet completes and is dropped as a late packet as in revisions 1 to 4. The interface
+specification, section Errors, gives the edge from which a fragment is checked against a held packet in an
+idle engine. A copy of a fragment of a second packet can only come after that packet was dropped, and its drop
+is a step after the first packet's insertion, so the copy meets the bit, the closed context of its handle, or
+the advanced window once the first packet has left.
 
 Slot credits and release reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,14 +126,17 @@
          outcome_count[outcome]++;
          fragments_taken++;
          lane_fragments[fragment[0]]++;
-@@ -694,6 +747,29 @@
+@@ -694,6 +747,32 @@
                       csr_ack, reg_edge, expected, port_taken));
    end
  
 +  // Judge a fragment that met a held packet of its sequence in the model
 +  // The model holds a complete packet at once, while the engine records it record_cycles_of(n) cycles after the
-+  // edge that took its last n fragments, and later while completions wait, as with out_ready low. Outside the
-+  // cases that set model.record_cycles, such a fragment must come later than that, or the model can't judge it.
++  // edge that took its last n fragments at the earliest, later when its lane is still checking earlier fragments
++  // or while completions wait, as with out_ready low. Outside the cases that set model.record_cycles, such a
++  // fragment must come later than that, or the model can't judge it. A fragment that comes later than that but
++  // before the engine records the packet opens a packet in the engine and is late in the model, which the bench
++  // reports as a mismatch of the registers with the model.
 +  function automatic void held_rule_met(bit [71:0] fragment, longint taken);
 +    string packet;
 +    packet = $sformatf("handle %0d index %0d of group %0d sequence %0d", fragment_handle(fragment),
@@ -156,7 +159,7 @@
    // Timing helpers
    task automatic wait_cycles(int n);
      repeat (n) @(posedge core_clk);
-@@ -1276,6 +1352,10 @@
+@@ -1276,6 +1355,10 @@
      ports_phase("twelve ports", 16'h7777);
      port_mask = 16'hFFFF;
      check_registers("ports");
@@ -167,7 +170,7 @@
    endtask
  
    // Late fragments against held packets on every handle
-@@ -1345,6 +1425,9 @@
+@@ -1345,6 +1428,9 @@
        expect_outcomes(0, 0, 64, $sformatf("held round %0d, stray fragments", round));
        check_registers($sformatf("held round %0d", round));
      end
@@ -177,7 +180,7 @@
    endtask
  
    // Register map checks
-@@ -1502,50 +1585,71 @@
+@@ -1502,50 +1588,71 @@
  
      $display("errors: late packets");
  
@@ -262,7 +265,7 @@
      csr_write_register(ADDR_FIRST_ERROR, 0);
      csr_write_register(ADDR_STATUS, 32'h7);
    endtask
-@@ -2402,14 +2506,43 @@
+@@ -2402,14 +2509,43 @@
      wait_idle(30);
      expect_first_error(KIND_LATE_FRAGMENT, g + 3, 7, h + 8, {where, ": index 7 of another sequence"});
  
@@ -309,7 +312,7 @@
      clear_first_error({where, ", end of the cases"});
      check_registers({"first_error: ", where});
    endtask
-@@ -2473,25 +2606,34 @@
+@@ -2473,25 +2609,34 @@
    // As in the lane sweep, the offset counts core_clk edges between the two fragments, after FIRST_ERROR was
    // cleared and read back, so the phase of reg_clk does not enter.
    // The lane error wins up to the cycle in which the late packet is caught, and the late packet after it.
@@ -347,7 +350,7 @@
        holder = data == lane_value ? "duplicate" : data == packet_value ? "late packet" : "neither";
        $display("first_error: duplicate %0d edges after the fragment that completes a late packet: 0x%08h (%s)",
                 offset, data, holder);
-@@ -2545,6 +2687,487 @@
+@@ -2545,6 +2690,487 @@
      check_registers("first_error");
    endtask
  
@@ -835,7 +838,7 @@
    // Core reset sweeps over one register access
    // Offset k places the fall of core_rst_n 0.37 of a cycle after core_clk edge k - RESET_SWEEP_LEAD, counted from the
    // edge that first samples the access, as in the concurrency sweeps. The outcome depends on a reg_clk edge, the one
-@@ -3389,6 +4012,8 @@
+@@ -3389,6 +4015,8 @@
      void'($value$plusargs("pressure=%s", pressure));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
@@ -844,7 +847,7 @@
      void'($urandom(seed));
  
      model = new();
-@@ -3419,6 +4044,7 @@
+@@ -3419,6 +4047,7 @@
        port_fragments[p] = 0;
      last_progress = 0;
      measure_latency = 0;
@@ -852,7 +855,7 @@
      reg_edge = 0;
      reg_low_seen = 0;
      reg_reset_left = 0;
-@@ -3454,6 +4080,10 @@
+@@ -3454,6 +4083,10 @@
      count_first_takes = 0;
      for (int i = 0; i < 3; i++)
        outcome_count[i] = 0;
@@ -863,7 +866,7 @@
      for (int h = 0; h < 512; h++)
        handle_reserved[h] = 0;
      for (int g = 0; g < 128; g++)
-@@ -3483,6 +4113,11 @@
+@@ -3483,6 +4116,11 @@
        "first_error": max_cycles = 30000;
        "core_reset": max_cycles = 60000;
        "core_reset_sweep": max_cycles = 60000;
@@ -875,7 +878,7 @@
        default: max_cycles = 40000;
      endcase
      $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
-@@ -3521,9 +4156,17 @@
+@@ -3521,9 +4159,17 @@
        "first_error": test_first_error();
        "core_reset_sweep": test_core_reset_sweep();
        "both_resets": test_both_resets();
@@ -895,13 +898,14 @@
        $display("BENCH PASS");
 --- a/tb/rob_model.sv
 +++ b/tb/rob_model.sv
-@@ -6,6 +6,13 @@
+@@ -6,6 +6,14 @@
    localparam int GROUPS = 128;
    localparam int WINDOW = 8;
  
 +  // Cycles after edge T that takes a packet's last n fragments before an idle engine has it held for the
-+  // held-sequence rule
-+  // One lane checks one fragment per cycle, so each fragment taken at T adds a cycle.
++  // held-sequence rule, where the packet's lane has checked its earlier fragments by edge T + 3
++  // One lane checks one fragment per cycle, so each fragment taken at T adds a cycle. A lane still checking
++  // earlier fragments at T + 3 takes longer (interface specification, section Errors).
 +  function automatic int record_cycles_of(int n);
 +    return n + 4;
 +  endfunction
@@ -909,7 +913,7 @@
    localparam int OUTCOME_STORED = 0;
    localparam int OUTCOME_DUPLICATE = 1;
    localparam int OUTCOME_LATE = 2;
-@@ -24,7 +31,7 @@
+@@ -24,7 +32,7 @@
    localparam bit [11:0] ADDR_LATE_FRAGMENTS = 12'h01C;
    localparam bit [11:0] ADDR_LATE_PACKETS = 12'h020;
  
@@ -918,7 +922,7 @@
  
    // Fragment descriptor fields
    function automatic bit [8:0] fragment_handle(bit [71:0] d);
-@@ -99,6 +106,10 @@
+@@ -99,6 +107,10 @@
      bit [17:0] context_seq [HANDLES];
      bit [33:0] entry [HANDLES][8];
  
@@ -929,7 +933,7 @@
      // Group and sequence of the packet that last left the handle
      bit        previous_valid [HANDLES];
      bit [6:0]  previous_group [HANDLES];
-@@ -109,6 +120,23 @@
+@@ -109,6 +121,24 @@
      bit [7:0]  held [GROUPS];
      bit [8:0]  held_handle [GROUPS][WINDOW];
  
@@ -941,8 +945,9 @@
 +
 +    // Cycles that the held-sequence rule waits after a completion before it applies
 +    // 0 keeps the model untimed. An idle engine records a completion record_cycles_of(n) cycles after the edge
-+    // that took the packet's last n fragments, so the bench sets that value only where the engine is idle with
-+    // out_ready high and n is known.
++    // that took the packet's last n fragments where its lane has checked the earlier ones three cycles after that
++    // edge, so the bench sets that value only where the engine is idle with out_ready high and all of the
++    // packet's fragments are taken at one edge.
 +    int        record_cycles;
 +
 +    // Cycles from the held packet's completing fragment to the fragment that met the held-sequence rule in the
@@ -953,7 +958,7 @@
      // Descriptors released and not yet seen at the output, in release order
      release_t  released [$];
  
-@@ -126,6 +154,7 @@
+@@ -126,6 +156,7 @@
      bit [31:0] late_packets;
  
      function new();
@@ -961,7 +966,7 @@
        reset();
      endfunction
  
-@@ -140,11 +169,16 @@
+@@ -140,11 +171,16 @@
        for (int g = 0; g < GROUPS; g++) begin
          expected_seq[g] = 0;
          held[g] = 0;
@@ -979,7 +984,7 @@
        ingress_enable = 0;
        status_bits = 0;
        first_error = 0;
-@@ -165,6 +199,8 @@
+@@ -165,6 +201,8 @@
        context_seq[h] = 0;
        for (int i = 0; i < 8; i++)
          entry[h][i] = 0;
@@ -988,7 +993,7 @@
      endfunction
  
      local function void record_error(int kind, bit [6:0] group, bit [2:0] index, bit [8:0] handle);
-@@ -174,21 +210,35 @@
+@@ -174,21 +212,35 @@
      endfunction
  
      // Check one fragment in the order of the error table
@@ -1025,7 +1030,7 @@
            (!open_packet[h] && previous_valid[h] && previous_group[h] == group && previous_seq[h] == seq) ||
            (open_packet[h] && (context_group[h] != group || context_seq[h] != seq))) begin
          late_fragments++;
-@@ -215,6 +265,14 @@
+@@ -215,6 +267,14 @@
        end
        arrived[h][index] = 1;
        entry[h][index] = {fragment_length(d), fragment_buffer(d)};
@@ -1040,7 +1045,7 @@
        if (last) begin
          last_known[h] = 1;
          last_index[h] = index;
-@@ -222,12 +280,12 @@
+@@ -222,12 +282,12 @@
        fragments++;
  
        if (last_known[h] && arrived[h] == (8'hFF >> (7 - int'(last_index[h]))))
@@ -1055,7 +1060,7 @@
        bit [6:0]  group;
        bit [17:0] seq;
        bit [17:0] distance;
-@@ -244,6 +302,8 @@
+@@ -244,6 +304,8 @@
        end
        held[group][seq % WINDOW] = 1;
        held_handle[group][seq % WINDOW] = h;
