@@ -80,3 +80,4 @@ ci-07,bc7dc93,ci,,,,,,,.ci/run in a fresh clone with env -i and an empty HOME: 3
 rev5-03,d23616c,sign-off,141.8,0.0,11.0,15,0,10954,revision 5 with the held-sequence rule laid out anew in the compact outline: 50066 cells synthesized; 61800 placed at 68.7% routed; same DEF b93cb487...c7ee1c4bb on 8 and 6 threads; every sign-off check and own check passed; mutants 27 of 30 with survivors 15 and 28 proved
 signoff-15,3d0ee92 to e428c1a,sign-off,141.8,0.0,11.0,15,0,10954,clean clone: release 1.9's DEF rebuilt byte for byte; first run stopped after it routed the compact layout again with a scan_en buffer (mended in e428c1a); --record run SIGNOFF PASS 28 passed with lock N/A in the clone and PASS in the checkout
 ci-07,8274be8,ci,,,,,,,.ci/run in a second fresh clone with env -i and an empty HOME: 33 passed 0 failed in 20 min 57 s
+ci-08,5803dca,ci,,,,,,,.ci/run in a fresh clone with env -i and an empty HOME: 33 passed 0 failed in 21 min 24 s; 3.9 GB in build/
